@@ -1,0 +1,75 @@
+# Azulite-HLE sign-off limits, from the specification
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 50,000 cells; the bar is twice that estimate
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[timing]
+max_delay_ns = 1.0
+
+# Functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "clk_pkt"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# Scan shift clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "clk_pkt"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# Request interface, from the parser
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Response interface, to the rewrite stage
+[[timing.port]]
+name = ["resp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Scan ports in every mode, and every port in shift mode
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Estimated macro power for the drop analysis
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.0
+
+# Sustained lookup rate of the workload run
+[[goal]]
+figure = "bench_lookup_mlps"
+min = 850.0
