@@ -84,4 +84,26 @@ package hle_pkg;
     return crc;
   endfunction
 
+  // Key bits that feed one hash bit, from a zero seed
+  function automatic logic [KEY_W-1:0] crc_key_mask(input int hash_bit);
+    logic [KEY_W-1:0] mask;
+    logic [31:0] crc;
+    for (int i = 0; i < KEY_W; i++) begin
+      crc = crc32_key(32'd0, KEY_W'(1) << i);
+      mask[i] = crc[hash_bit];
+    end
+    return mask;
+  endfunction
+
+  // Seed bits that feed one hash bit, from a zero key
+  function automatic logic [31:0] crc_seed_mask(input int hash_bit);
+    logic [31:0] mask;
+    logic [31:0] crc;
+    for (int i = 0; i < 32; i++) begin
+      crc = crc32_key(32'd1 << i, '0);
+      mask[i] = crc[hash_bit];
+    end
+    return mask;
+  endfunction
+
 endpackage
