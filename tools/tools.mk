@@ -1,0 +1,39 @@
+# Synthesis, layout and equivalence tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Synthesis script and its run
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
+
+# Layout stage run: $(call LAYOUT_RUN,script,log)
+LAYOUT_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(2) $(1)
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links, so it runs in the real folder with its inputs one level down.
+EQ_DIR = $(BUILD_DIR)/eqcheck
+EQ_NETLIST = $(BUILD_DIR)/place/$(DESIGN).placed.v
+EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS = $(foreach part,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+    SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,$(EQ_LIB_DIR)/asap7sc7p5t_$(part)) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
+
+$(EQ_DIR)/result: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl
+	@echo "eqcheck: writing the reference and the job"
+	@mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/reference.v $(RTL_FILES)
+	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(EQ_NETLIST) $(BUILD_DIR)/synth/stages
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit_code
+	@tail -5 $(EQ_DIR)/eqcheck.log
+	@test "$$(cat $(EQ_DIR)/exit_code)" = 0 || { echo "eqcheck: the placed netlist is not proved equal to the RTL"; exit 1; }
+	@echo pass > $@
+
+# Cell counts by unit, from a build that keeps the units apart
+UNIT_COUNTS = $(BUILD_DIR)/synth/unit_cells.txt
+
+$(UNIT_COUNTS): $(BUILD_DIR)/synth/inputs.sha256 tools/unit_counts.tcl
+	SYNTH_DIR=$(BUILD_DIR)/synth $(GATESYN) tools/unit_counts.tcl > $(BUILD_DIR)/synth/units.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/units.log; exit 1; }
+	@grep -E "^=== |cells$$" $@ | paste - - | awk '{print "units:", $$2, $$(NF-2)}'
