@@ -1,0 +1,201 @@
+# Azulite-HLE floorplan
+
+source flow/settings.tcl
+set_thread_count $thread_count
+set stage_dir [file join $build_dir floorplan]
+file mkdir $stage_dir
+
+# Read the seven-layer kit, the cells and the memories
+puts "floorplan: reading the kit and the netlist"
+read_lef [file join $kit_dir asap7_tech_m7.lef]
+foreach vt {L SL} {
+    read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    read_lef [file join $platform_dir lef $macro.lef]
+}
+source flow/libraries.tcl
+read_verilog [file join $build_dir synth $design.synth.v]
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure cells and memories
+# Each flop counts at its scan twin's area, because the swap follows right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+puts [format "floorplan: %d cells of %.0f um2 with scan flops, memories %.0f um2" $cell_count $cell_area $macro_area]
+
+# Size a 3:2 die whose core holds cells and memories at the target utilization
+# The die height is a whole number of row pairs, so that both the die and the core stay on the site grid.
+# Solve (aspect * height - 2 * margin) * (height - 2 * margin) = core area for the die height
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set aspect $die_aspect
+set margin $core_margin
+set b [expr {2 * $margin * ($aspect + 1)}]
+set c [expr {4 * $margin * $margin - $core_target}]
+set height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set row_pair 0.54
+set height [expr {round($height / $row_pair) * $row_pair}]
+set width [expr {$aspect * $height}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$width - $margin}]
+set core_y1 [expr {$height - $margin}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" $width $height \
+          [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+source [file join $kit_dir make_tracks.tcl]
+
+# Find the memories of each bank and free list by master and instance path
+proc find_macro {block master_name path} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] getName] eq $master_name && [string first "$path." $name] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master_name under $path"
+    }
+    return [lindex $found 0]
+}
+foreach {bank path} $bank_instances {
+    set key_macro($bank) [find_macro $block fakeram_256x128 $path]
+    set result_macro($bank) [find_macro $block fakeram_256x64 $path]
+}
+foreach {bank path} $free_list_instances {
+    set free_macro($bank) [find_macro $block fakeregfile_64x64 $path]
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr macro_count }
+}
+if {$macro_count != [array size key_macro] + [array size result_macro] + [array size free_macro]} {
+    error "floorplan: $macro_count memories in the netlist, but the banks and free lists name fewer"
+}
+
+# Place the bank pairs against the north edge, the bucket pairs west
+# Each column holds a result macro on top of a key macro, 126 um tall. Columns of a pair face each other
+# across the channel: the west one mirrored (MY) so that its M4 pins face east, the east one upright (R0).
+# Pairs stand back to back and end at the east core edge, which leaves the west strip for the packet side.
+# place_macro snaps each macro to the track grid, so neighbours keep a hair of clearance and each macro
+# is placed from the one above it as it actually landed.
+set clearance 0.05
+set column_width [expr {[[$key_macro(B0) getMaster] getWidth] / double($dbu)}]
+set key_height [expr {[[$key_macro(B0) getMaster] getHeight] / double($dbu)}]
+set result_height [expr {[[$result_macro(B0) getMaster] getHeight] / double($dbu)}]
+set free_width [expr {[[$free_macro(N0) getMaster] getWidth] / double($dbu)}]
+set free_height [expr {[[$free_macro(N0) getMaster] getHeight] / double($dbu)}]
+set pair_width [expr {2 * $column_width + $channel_width + $clearance}]
+set west_strip [expr {$core_x1 - $core_x0 - [llength $bank_pairs] * $pair_width}]
+if {$west_strip < 30.0} {
+    error "floorplan: the west strip is only $west_strip um wide"
+}
+set pair_x [expr {$core_x0 + $west_strip}]
+set channels {}
+foreach pair $bank_pairs {
+    lassign $pair west_bank east_bank
+    set west_x $pair_x
+    set east_x [expr {$pair_x + $column_width + $channel_width}]
+    foreach bank [list $west_bank $east_bank] x [list $west_x $east_x] orient {MY R0} {
+        place_macro -macro_name [$result_macro($bank) getName] -location [list $x [expr {$core_y1 - $result_height - $clearance}]] -orientation $orient
+        set result_bottom [expr {[[$result_macro($bank) getBBox] yMin] / double($dbu)}]
+        place_macro -macro_name [$key_macro($bank) getName] -location [list $x [expr {$result_bottom - $key_height - $clearance}]] -orientation $orient
+        set key_bottom [expr {[[$key_macro($bank) getBBox] yMin] / double($dbu)}]
+        puts [format "floorplan: bank %s at x %.2f, %s, key macro from y %.2f" $bank $x $orient $key_bottom]
+
+        # Put the free list under the back half of its node bank, pins toward the channel
+        if {[info exists free_macro($bank)]} {
+            set free_x [expr {$orient eq "MY" ? $x : $x + $column_width - $free_width}]
+            place_macro -macro_name [$free_macro($bank) getName] -location [list $free_x [expr {$key_bottom - $free_height - $clearance}]] -orientation $orient
+            puts [format "floorplan: free list %s at x %.2f, %s" $bank $free_x $orient]
+        }
+    }
+    lappend channels [list [expr {$west_x + $column_width}] $key_bottom $east_x $core_y1]
+    set pair_x [expr {$pair_x + $pair_width}]
+}
+puts [format "floorplan: west strip %.2f um, channels %.2f um, band under the pairs %.2f um" \
+          $west_strip $channel_width [expr {$key_bottom - $core_y0}]]
+
+# Hold the channels to half density for global placement
+# Only the two banks' logic belongs there, and the key and result pins need the rest for their wires.
+# Placement removes these blockages again before legalizing.
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] [expr {$y1 - $macro_halo}]] -max_density 50
+}
+
+# Fix every memory where it stands
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Cut rows around the memories and place taps
+# Taps stand 25 um apart and at both ends of every row piece, so no cell is more than 30 um from one.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+puts "floorplan: [llength [$block getRows]] row pieces"
+
+# Fix the core clock and reset at the middle of the south edge
+set middle [expr {$width / 2}]
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$middle + 2.0}] 0] -force_to_die_boundary
+
+# Place the packet ports on the west edge and the test ports on the south edge
+set west_pins {clk_pkt rst_pkt_n req_valid req_ready resp_valid resp_ready}
+foreach bus {req_data resp_data} {
+    foreach port [get_ports $bus*] { lappend west_pins [get_name $port] }
+}
+set south_pins {scan_en test_mode}
+foreach bus {scan_in scan_out} {
+    foreach port [get_ports $bus*] { lappend south_pins [get_name $port] }
+}
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+
+# Check that every memory lies in the core, upright or mirrored, and clear of the others
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set core [$block getCoreArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: [$inst getName] leaves the core ([$box xMin] [$box yMin] [$box xMax] [$box yMax] vs [$core xMin] [$core yMin] [$core xMax] [$core yMax])"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+        error "floorplan: [$inst getName] stands [$inst getOrient]"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+puts "floorplan: [llength $macros] memories placed"
+
+# Save
+write_db [file join $stage_dir $design.odb]
+write_def [file join $stage_dir $design.def]
+puts "floorplan: done"

@@ -1,0 +1,85 @@
+# Azulite-HLE placement
+
+source flow/settings.tcl
+set_thread_count $thread_count
+set stage_dir [file join $build_dir place]
+file mkdir $stage_dir
+
+# Read the scan netlist and the libraries
+puts "place: reading the scan netlist"
+read_db [file join $build_dir scan $design.odb]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/libraries.tcl
+
+# Read the flow constraints and stop on one that names nothing
+utl::teeStringBegin
+read_sdc $flow_sdc
+set sdc_messages [utl::teeStringEnd]
+foreach line [split $sdc_messages \n] {
+    if {[regexp {not found|does nothing} $line]} {
+        error "place: a constraint matches nothing: $line"
+    }
+}
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Keep SLVT for timing repair after the clock tree
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+# Place globally, driven by timing and routability
+puts "place: global placement"
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the scan chains by location
+puts "place: stitching $scan_chains scan chains"
+source flow/stitch.tcl
+
+# Buffer long and high-fanout nets, scan_en among them
+puts "place: repairing slew, capacitance and fanout"
+estimate_parasitics -placement
+repair_design
+
+# Remove the channel blockages and legalize
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+puts "place: detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report the worst setup paths of each clock at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+    > [file join $stage_dir setup_paths.rpt]
+
+# Report the worst and total negative setup slack of each path group, the clocks and the crossings
+set summary {}
+foreach group [sta::path_group_names] {
+    set ends [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    if {![llength $ends]} continue
+    set slacks [lmap end $ends { sta::time_sta_ui [$end slack] }]
+    set total 0.0
+    foreach slack $slacks {
+        if {$slack < 0} { set total [expr {$total + $slack}] }
+    }
+    lappend summary [format "%-14s WNS %8.1f ps  TNS %10.1f ps  over %d endpoints" $group [tcl::mathfunc::min {*}$slacks] $total [llength $slacks]]
+}
+set report [open [file join $stage_dir slack_by_clock.rpt] w]
+foreach line $summary {
+    puts "place: $line"
+    puts $report $line
+}
+close $report
+report_worst_slack -max
+report_tns -max
+report_design_area
+report_design_area > [file join $stage_dir area.rpt]
+
+# Save
+write_db [file join $stage_dir $design.odb]
+write_def [file join $stage_dir $design.def]
+write_verilog [file join $stage_dir $design.placed.v]
+puts "place: done"
