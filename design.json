@@ -55,14 +55,27 @@
   "bench": {
     "top": "hle_tb",
     "files": [
+      "model/hle_ref_model.sv",
+      "tb/hle_tb_pkg.sv",
       "tb/hle_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_pkt",
+      "+test=reset_phase",
+      "+test=fill_full",
+      "+test=churn",
+      "+test=collide",
+      "+test=cfg",
+      "+test=chains",
+      "+test=backpressure",
+      "+test=misc"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/hle_ref_model.sv",
