@@ -1,0 +1,145 @@
+=========================
+Azulite-HLE Design Review
+=========================
+
+Before the RTL was written, concrete cases were worked through the
+architecture of the slice to find where it fails its requirements. Each
+finding below was shown with a failing case, and the Azulite-HLE Design
+Specification holds the fixed architecture. A second reading of the
+specification found R12 to R14.
+
+Tests are runs of the testbench, selected with ``+test=NAME``. Runs are flow
+runs recorded under runs/. Every test named below is in the testbench, but no
+result on the RTL has been recorded yet, and runs/ holds no record yet, so no
+finding is yet closed by its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A reset of one domain rewinds only its own FIFO pointers. After a core
+       reset the core replays requests that had already been answered, and
+       every later response carries a shifted tag.
+     - serious
+     - Both FIFOs and their pointer synchronizers are held in reset while
+       either reset is asserted, and leave it only when both resets are
+       released and the core is idle.
+     - reset_core, reset_pkt (every tag and the response count)
+   * - R2
+     - The registered req_ready stays high for a cycle after a packet reset,
+       and for two to three cycles after a core reset, so the parser
+       completes transfers that the slice drops.
+     - serious
+     - No port accepts a transfer while the logic behind it is in reset. The
+       handshake timing is settled by R12.
+     - reset_phase, and the first-cycle access in reset_core and reset_pkt
+   * - R3
+     - An INSERT queued behind a HASH_SEED write is hashed with the old seed,
+       is stored in the wrong bucket after the clear, and a later INSERT of
+       the same key stores a duplicate.
+     - serious
+     - A CFG_WRITE stops the front end at decode until it has completed.
+     - cfg (HASH_SEED followed at once by INSERT, LOOKUP, INSERT and DELETE
+       of one key)
+   * - R4
+     - A clock-gated context keeps its walk state through a core reset, so
+       later requests on its bucket wait for it forever, and a reorder entry
+       that powers up done is released.
+     - serious
+     - Every clock gate enable includes the reset of its domain.
+     - reset_core (CFG_WRITE and a same-bucket INSERT after the reset), the
+       gate-level runs from random and all-ones starts, and the four-state
+       reset check, whose script does not exist yet
+   * - R5
+     - With one node left, a later INSERT on a short chain takes the node
+       before an earlier INSERT on a long chain, so the earlier one gets
+       FULL against request order.
+     - serious
+     - While fewer than WALKERS nodes are free, INSERT and DELETE wait for
+       every earlier INSERT and DELETE.
+     - fill_full (every status against the reference model)
+   * - R6
+     - A key can only use its own bucket or a node, so uniformly hashed keys
+       reach FULL near 1,886 sessions, not 2,048.
+     - serious
+     - None, because the memory sizes are fixed by the requirements. The
+       interface states the capacity and the expected first FULL, and FULL
+       is an ordinary outcome.
+     - fill_full (``sessions_at_first_full`` equal to the model's)
+   * - R7
+     - A wide request crossbar to all eight banks would push synthesis near
+       53,700 cells, the sizing rule would pick 12 walkers, and the slice
+       would fall just short of one lookup per cycle.
+     - serious
+     - Dispatch issues bucket reads itself. Only walks and updates take a
+       context, the node crossbar carries about 120 bits and write data uses
+       one update bus.
+     - first synthesis cell count per unit (made at WALKERS = 16, 51,797
+       cells flat, not yet recorded in runs/) and workload ``lookup_mlps``
+       at the chosen WALKERS, not yet run
+   * - R8
+     - At FF a bank register next to its macro changes the macro inputs
+       before the 65 ps hold time ends, so about 1,700 pins each need a
+       delay cell.
+     - minor
+     - The macro clock pins are driven one tree level, about 60 ps, ahead of
+       the bank registers.
+     - hold at FF and the hold buffer count in the first full pass, not yet
+       run
+   * - R9
+     - While a HASH_SEED write holds dispatch, the credits still admit
+       requests for which no buffer space is left, so one is lost and every
+       later tag is shifted.
+     - serious
+     - req_ready is also low when the request FIFO has no room beyond the
+       input register.
+     - cfg (TABLE_CLEAR in traffic at the full source rate, every request
+       answered with its own tag)
+   * - R10
+     - An INSERT whose existence walk ended at the chain tail no longer holds
+       the chain head, which the new node needs as its next pointer.
+     - minor
+     - Every context keeps the chain head from the bucket response.
+     - chains (inserts into chains of 0 to 4 nodes, then a lookup of every
+       key)
+   * - R11
+     - A PROBE delayed by bank contention can read the age that a later
+       LOOKUP of the same entry has just written back.
+     - minor
+     - A LOOKUP waits for an earlier PROBE on its bucket.
+     - collide (PROBE then LOOKUP of one key with a short AGE_TICK)
+   * - R12
+     - The core reset gated the port handshakes asynchronously, so the
+       parser, 450 ps away, could count a transfer that the slice never took,
+       or resend one that it took.
+     - serious
+     - Both handshakes come from clk_pkt flops. The packet side closes
+       req_ready after it sees the core reset through a synchronizer, keeps
+       an offered response until it is taken, and resets its FIFO pointers
+       only after req_ready has closed.
+     - reset_phase (core reset at several phases before a clk_pkt edge),
+       reset_core
+   * - R13
+     - A packet reset alone could clear the FIFO words while the core
+       captured one, and the core would store a session that nobody
+       requested.
+     - serious
+     - The core's copy of the packet reset is synchronized before it stops
+       the intake, the FIFO words are not reset, and the pointers are reset
+       only after the core reports that it has stopped taking requests.
+     - reset_pkt (keys in flight are probed for a torn key)
+   * - R14
+     - Under churn the table reached FULL at about 1,657 sessions instead of
+       1,886, because DELETE of a bucket entry left its chain behind an empty
+       bucket.
+     - serious
+     - DELETE of a bucket entry that has a chain copies the head node into
+       the bucket and frees the node.
+     - churn (``sessions_at_first_full_churn`` equal to the model's), chains
+       (delete of the bucket entry)

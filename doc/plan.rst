@@ -1,0 +1,1183 @@
+==================================
+Azulite-HLE Design Specification
+==================================
+
+Azulite-HLE is the session lookup slice of a carrier-grade NAT. The chip
+carries eight slices, one per 400G pipeline, and each slice keeps a chained
+hash table of 2,048 entries (1,024 buckets and 1,024 overflow nodes) keyed by
+the IPv4 five-tuple. A slice accepts one request per core cycle and answers
+each request in request order. A miss is answered and left to the slow path
+outside the block. The behaviour at the ports and registers is given in the
+Azulite-HLE Interface, and this specification describes how the slice
+produces it.
+
+The slice is built flat as one level, ``azulite_hle``, on ASAP7 with routing
+on M1 to M7.
+
+Data flow
+=========
+
+A request enters on the packet clock, passes the request FIFO into the core
+clock domain and is hashed by the front end. Dispatch gives it a reorder slot,
+checks it against earlier requests on the same bucket and issues one bucket
+read per cycle, in request order, to the bucket bank that the hash selects.
+The bucket response settles most requests at once. A LOOKUP or PROBE that
+hits in its bucket, an INSERT that finds its key in the bucket, and a LOOKUP,
+PROBE or DELETE that misses in a bucket without a chain are written to the
+reorder buffer straight from the bucket pipeline. Any other table request is
+handed to a free walker context, which follows the chain through the node
+banks and performs the insert or delete. The reorder buffer releases results
+in order into the response FIFO, and the packet interface adds the tag and
+sends the response.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Clock
+     - Frequency
+     - Period in the SDC
+     - Logic
+   * - clk_core
+     - 850 MHz
+     - 1176 ps
+     - front end, dispatch, walkers, banks, free lists, reorder buffer, core
+       side of both FIFOs
+   * - clk_pkt
+     - 1.0 GHz
+     - 1000 ps
+     - request and response ports, credit counter, tag FIFO, packet side of
+       both FIFOs
+
+The clocks are asynchronous. A signal crosses between them only through one
+of the two asynchronous FIFOs or a two-flop synchronizer. Each crossing path
+is bounded by ``set_max_delay`` of at most 1000 ps with its hold check
+removed, so that the bits of a Gray pointer arrive within one period of the
+faster clock. Clock groups and blanket false paths are not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Mode
+     - Clocks
+     - scan_en
+     - test_mode
+   * - func
+     - clk_core 1176 ps, clk_pkt 1000 ps
+     - 0
+     - 0
+   * - shift
+     - both 10 ns (100 MHz)
+     - 1
+     - 1
+
+Setup uncertainty is 35 ps on clk_core and 30 ps on clk_pkt, and hold
+uncertainty is 10 ps, in both modes. Setup is signed off at SS (0.63 V,
+100 C), and hold at SS and FF.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - packet interface
+     - clk_pkt
+     - Registers both ports, counts 64 credits, keeps the tags of outstanding
+       requests in a 64-entry tag FIFO and replays ABORT after a core reset
+   * - request FIFO
+     - both
+     - Asynchronous FIFO of 8 words of 155 bits (opcode, translation, key)
+       with Gray pointers
+   * - response FIFO
+     - both
+     - Asynchronous FIFO of 8 words of 59 bits (status, nodes, data) with
+       Gray pointers
+   * - front end
+     - clk_core
+     - Decodes the opcode, computes the CRC-32 in one register stage, holds
+       the configuration registers, the epoch and the ten counters, and runs
+       the init sequencer
+   * - dispatch and bucket pipeline
+     - clk_core
+     - Allocates reorder slots, applies the ordering rules, issues one bucket
+       read per cycle into B0 to B3, settles bucket outcomes and hands the
+       remaining requests to contexts
+   * - walker pool
+     - clk_core
+     - WALKERS contexts, each holding key, translation, bucket, chain head,
+       node pointer, predecessor, reorder slot, opcode and state, for node
+       walks, inserts and deletes
+   * - node crossbar
+     - clk_core
+     - One round-robin arbiter per node bank over all contexts, and a
+       WALKERS-to-4 crossbar that carries key, row, refresh flag and context
+       number
+   * - update bus
+     - clk_core
+     - Takes one update per cycle from any context to any bank (node and
+       bucket writes, clears, pointer rewrites and the head-node copy)
+   * - banks B0 to B3 and N0 to N3
+     - clk_core
+     - Request register, key and result macros, 104-bit comparator,
+       next-pointer select, read-modify-write and age write-back, response
+       register
+   * - response paths
+     - clk_core
+     - Carry bucket responses to dispatch and the reorder buffer, and node
+       responses and update acknowledges to the contexts
+   * - free lists F0 to F3
+     - clk_core
+     - One per node bank, 256 node numbers in a 64x64 two-port macro with
+       four 16-bit slots per word and a one-word prefetch
+   * - reorder buffer
+     - clk_core
+     - 32 entries, one write port from the bucket pipeline and two completion
+       ports from the contexts, in-order release into the response FIFO
+
+The tag stays in the packet domain. The packet interface pushes each accepted
+tag into its tag FIFO and pops it onto the matching response.
+
+Dispatch issues a bucket read only when the free contexts outnumber the
+requests already in the bucket pipeline, so a handoff does not wait for
+a context. CFG_WRITE, CNT_READ and reserved opcodes pass through the bucket
+pipeline without a bank access.
+
+Chain hop pipeline
+==================
+
+A bank read, bucket or node, takes four stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - REQ
+     - The context requests its node bank, the arbiter grants and the
+       crossbar loads the bank request register. For a bucket read, dispatch
+       loads it.
+   * - 2
+     - MEM
+     - The request register drives the macro pins directly, and the macro
+       captures the address.
+   * - 3
+     - CMP
+     - Read data, 104-bit compare and next-pointer select, into the bank
+       response register.
+   * - 4
+     - RSP
+     - The response reaches the context, which loads its next node address.
+
+A hop therefore takes 4 cycles from one node-address register to the next
+when nothing contends. A bank accepts one access per cycle. It serves a
+read-modify-write or age write-back already started first, then the update
+bus, then reads. A read-modify-write holds the bank for 2 cycles and an age
+write-back for 1. Updates are rare, so this order costs little read bandwidth
+and keeps an update from waiting behind a stream of reads.
+
+Pointer rewrites are read-modify-write operations inside the bank, and the
+head-node copy of a DELETE is a read of the node followed by a write of the
+bucket on the update bus. The key therefore does not travel back to a context.
+Each context keeps its bucket's chain head from the bucket response, because
+a new node takes it as its next pointer.
+
+Ordering
+========
+
+Dispatch compares the bucket of the request at its head with all requests
+in the bucket pipeline and in the contexts, and holds the request when one of
+these rules applies:
+
+* A LOOKUP waits for earlier INSERT, DELETE and PROBE requests on its bucket,
+  and runs alongside earlier LOOKUPs.
+* An INSERT, DELETE or PROBE waits for every earlier request on its bucket.
+* While fewer than WALKERS nodes are free, an INSERT or DELETE also waits for
+  every earlier INSERT and DELETE.
+* A CFG_WRITE or CNT_READ waits until the reorder buffer is empty, and holds
+  dispatch until its own response has left the core.
+
+The LOOKUP rule against PROBE exists because a later LOOKUP could otherwise
+write back an age that an earlier PROBE, delayed by bank contention, reads.
+The exhaustion rule makes node allocation follow request order, so FULL is
+decided as the interface requires. With WALKERS or more nodes free, every
+active INSERT is sure to get a node.
+
+A freed node can be reused at once. Any walk that could reach it belongs to
+its bucket, so it either ended before the DELETE started or starts after the
+DELETE completed. Concurrent LOOKUPs of one entry may leave the age written
+by the earlier hit rather than the later, which the interface allows.
+
+A CFG_WRITE stops the front end at decode, so no later request is hashed
+before the write completes. A HASH_SEED or TABLE_CLEAR write then runs the
+init sequencer before its response is released.
+
+Table clear
+===========
+
+The init sequencer clears the valid and next-valid bits of all 256 rows of
+the eight banks in 256 cycles, writing a zero key word through each bank's
+init port. Meanwhile each free list is refilled with its 256 node numbers,
+one word of four per cycle, in 64 cycles. The sequence runs after a core
+reset, a TABLE_CLEAR and a HASH_SEED write, and dispatch is held until it
+ends, about 258 cycles in all. The clear is needed after reset because the
+macros power up with random contents. Result words are not cleared, because
+no result word is used unless its key word is valid.
+
+Packet interface and FIFOs
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 44 26
+
+   * - Register
+     - Width
+     - Loaded when
+     - Reset
+   * - input word
+     - 160
+     - a request is accepted
+     - none
+   * - input valid
+     - 1
+     - the held word has not yet entered the request FIFO
+     - packet reset
+   * - tag FIFO
+     - 64 x 5
+     - one cycle after acceptance
+     - pointers only
+   * - credit counter
+     - 7
+     - up at acceptance, down when a response is taken
+     - packet reset
+   * - output word
+     - 64
+     - a response or an ABORT is loaded
+     - none
+   * - output valid
+     - 1
+     - a response is offered
+     - packet reset
+   * - req_ready
+     - 1
+     - every cycle, from the next state
+     - packet reset
+
+The input and output words sit behind clock gates, so the late handshake
+inputs (req_valid 450 ps and resp_ready 500 ps into the cycle) each drive one
+gate enable rather than 160 or 64 multiplexers. The tag is therefore written
+one cycle after acceptance, which is early enough because no response returns
+that fast. req_ready is high only when the packet side is open, the credit
+counter will be below 64 after the edge, and the word in the input register
+finds room in the request FIFO at the next edge. With the input register the
+request path holds 9 words.
+
+Both FIFOs are instances of hle_async_fifo with 4-bit binary and Gray
+pointers, of which only the Gray register crosses. The write pointer passes
+three flops into the reader's clock and the read pointer two flops into the
+writer's clock. The third stage makes sure that the reader learns of a reset
+of the writer, which arrives through a catch flop and two synchronizer flops,
+no later than it could see a word written after that reset. Each FIFO word is
+behind its own clock gate and has no reset, and its gate enable leaves the
+reset out, so a reset cannot change a word that the other side may still
+take.
+
+Resets
+======
+
+Each domain has an active-low reset, ``rst_core_n`` and ``rst_pkt_n``.
+All flops other than the reset synchronizers use synchronized resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The eight
+reset synchronizer flops use DFFASRHQNx1_ASAP7_75t_L. Each clock gate enable
+of a reset register includes the reset of its domain, so gated registers are
+reset too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 18 32
+
+   * - Instance
+     - Clock
+     - Input
+     - Output
+   * - u_pkt_reset_sync
+     - clk_pkt
+     - rst_pkt_n
+     - packet reset, asserted at once, released at the second edge
+   * - u_core_reset_sync
+     - clk_core
+     - rst_core_n
+     - core reset, the same
+   * - u_core_reset_catch, u_core_reset_seen
+     - clk_pkt
+     - rst_core_n
+     - core reset seen by the packet side
+   * - u_pkt_reset_catch, u_pkt_reset_seen
+     - clk_core
+     - rst_pkt_n
+     - packet reset seen by the core side
+   * - u_pkt_reset_echo
+     - clk_pkt
+     - packet reset seen by the core
+     - echo of the packet reset
+   * - u_core_reset_echo
+     - clk_core
+     - core reset seen by the packet side
+     - echo of the core reset
+
+The catch stage is a reset synchronizer of its own, so it stretches even a
+short reset pulse over two edges, and the two flops behind it give a clean
+level to synchronous logic. With ``test_mode`` high each reset synchronizer
+passes its reset pin straight through, so the scan test controls the resets.
+
+The ports are driven from clk_pkt flops only. The packet reset clears
+req_ready and resp_valid at once through its synchronizer flop, and the core
+reset reaches them only through a synchronizer.
+
+Flush handshake
+---------------
+
+A reset of either domain starts a flush of both FIFOs, led by the packet side.
+Each side publishes flags from flops, which the other side reads through a
+two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 40 24
+
+   * - Side
+     - State
+     - Flag
+     - FIFO access
+     - Pointer clear
+   * - packet
+     - Closed
+     - request
+     - none, remaining tags answered with ABORT
+     - no
+   * - packet
+     - Flush
+     - request
+     - none
+     - one cycle
+   * - packet
+     - Release
+     - none
+     - none, ABORTs go on
+     - no
+   * - packet
+     - Open
+     - none
+     - normal, req_ready may rise
+     - no
+   * - core
+     - Closed
+     - none
+     - no intake, responses dropped
+     - no
+   * - core
+     - Flush
+     - flush
+     - no intake, responses dropped
+     - while in the state
+   * - core
+     - Open
+     - open
+     - normal
+     - no
+
+The packet side goes to Closed on a packet reset, on a core reset it has
+seen, or when, being Open, it sees the core side closed. From Closed it moves
+to Flush when it sees the core side in Flush, stays there one cycle, and then
+waits in Release until the core side is Open and the credit counter is zero.
+The core side goes to Closed on a core reset, and from Open when it sees a
+packet reset or the packet side's request. It moves to Flush when it sees the
+request, and to Open when the request is withdrawn, no packet reset is seen,
+and core_idle and init_done are high.
+
+A side acts on the other side's flags only after it has settled, which means
+that its own last reset has come back from the other domain as an echo that
+rose and fell. Without this, a short packet reset near the end of an earlier
+flush let the packet side act on flags from before its reset, open for a few
+cycles and answer the requests it had just accepted with ABORT, although a
+packet reset alone must not produce ABORT.
+
+The handshake keeps these properties by construction:
+
+* A side clears its pointers only while the other side is closed and has
+  stopped using the FIFOs. The packet side waits for the core side's Flush,
+  and the core side waits for the packet side's request.
+* A side opens only after the other side's pointers are zero, so both leave
+  the flush with empty FIFOs.
+* The core side opens before the packet side, so req_ready opens only when
+  the core can take requests.
+
+Reset sequences
+---------------
+
+After a core reset alone, the core side closes at the next clk_core edge. The
+packet side sees the reset 2 to 4 clk_pkt edges later, closes req_ready,
+keeps an offered response until it is taken and answers the remaining tags
+with ABORT. After the release and the table clear of about 260 core cycles the
+core side opens, and the packet side opens 2 to 3 clk_pkt edges later, once
+the last ABORT has been taken. A request accepted before the reset or in the
+first four clk_pkt edges after it can be answered either way, normally or
+with ABORT, depending on whether its response reached the packet side first.
+
+After a packet reset alone, req_ready and resp_valid fall at once, and the
+tag FIFO and credit counter clear. The core sees the reset 2 to 4 clk_core
+edges later, stops its intake and finishes what it has taken, dropping the
+responses. The packet side settles about 6 clk_pkt edges after the release and
+flushes, and it opens 2 to 3 clk_pkt edges after the core side, which opens
+once core_idle is high. When the core is already idle, req_ready rises about
+13 clk_pkt cycles after the release.
+
+Both resets need no order between them. Each side stays Closed while its own
+reset lasts, and the flush runs once both are released and the core is idle
+and initialized. After power-up req_ready rises about 310 clk_pkt cycles
+after both resets are released. These cycle counts come from RTL simulation
+and vary by a cycle with the phase of the clocks.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 24 18 18 16
+
+   * - Use
+     - Count
+     - Kit macro
+     - Size (um)
+     - Area (um2)
+     - Wrapper
+   * - key words
+     - 8
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 11,236
+     - hle_sram_key
+   * - result words
+     - 8
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 5,618
+     - hle_sram_result
+   * - free lists
+     - 4
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 936
+     - hle_sram_free
+
+The 20 macros cover 17,790 um2. They have typical timing views only, so
+sign-off derates them by 10%, and the figures that rest on them are
+estimates. Read data appears 218 ps after the clock, and the input pins need
+50 ps of setup and hold. All pins lie on one long edge as M4 shapes.
+
+The project has its own simulation models of the three macros, because the
+kit's register file model has the wrong ports and its RAM model ORs writes
+together. Each macro is reached only through its wrapper.
+
+Internal unit operation
+=======================
+
+This section gives the cycle-level behaviour of each unit inside the core.
+
+Request latency
+---------------
+
+Cycle p is the cycle in which the core pops a request from the request FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Cycle
+     - Unit
+     - Work
+   * - p
+     - front end
+     - FIFO word loaded into the pop register
+   * - p+1
+     - front end
+     - CRC-32 with HASH_SEED, bucket and opcode loaded into the hash register
+   * - p+2
+     - dispatch
+     - ordering check, reorder slot allocated, bucket read accepted (REQ)
+   * - p+3, p+4
+     - bucket pipeline
+     - bank MEM and CMP
+   * - p+5
+     - bucket pipeline
+     - bank RSP, outcome written to the reorder buffer or handoff
+   * - p+6
+     - reorder buffer
+     - in-order release into the response FIFO
+
+A request answered in its bucket leaves the core at p+6. A walk of n nodes
+starts its first node request at p+6, spends 4 cycles per node and one cycle
+in DONE, so it leaves at p+7+4n at the earliest. Every stage takes one request
+per cycle, including while other requests walk chains.
+
+Front end
+---------
+
+The front end holds a pop register and a hash register, which is the head of
+dispatch. It pops the FIFO when a word is present, stop_intake is low, and the
+pop register is empty or moves on in the same cycle. stop_intake blocks the
+pop in the cycle it rises, and a request already in the pop register is still
+executed. A request moves into the hash register unless a CFG_WRITE is in
+flight, the init sequencer is running, or dispatch has not taken the request
+ahead of it.
+
+When a CFG_WRITE enters the hash register, no later request leaves the pop
+register until the CFG_WRITE's response has left the core, so the request
+after a HASH_SEED write is hashed with the new seed. The registers are written
+in the cycle in which dispatch takes the CFG_WRITE. A HASH_SEED or TABLE_CLEAR
+write starts the init sequencer, and an AGE_TICK write restarts the epoch's
+cycle counter at 0.
+
+The init sequencer leaves a core reset already running. It drives the init
+port of all eight banks for rows 0 to 255 and starts the free lists' refill in
+its first cycle. While it is busy, no request enters the hash register and the
+reorder buffer releases nothing, so a CFG_WRITE is answered after the clear.
+init_done rises when the first sequence after a core reset ends, about 258
+cycles after the reset, and stays high until the next core reset.
+
+Dispatch
+--------
+
+Dispatch issues the request in the hash register when all conditions that
+apply to it hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Condition
+     - Applies to
+   * - no issued CFG_WRITE or CNT_READ whose response is still in the core
+     - every request
+   * - no active request on the same bucket (for a LOOKUP, no active INSERT,
+       DELETE or PROBE)
+     - table requests
+   * - while fewer than WALKERS nodes are free, no active INSERT or DELETE
+     - INSERT, DELETE
+   * - reorder buffer empty
+     - CFG_WRITE, CNT_READ
+   * - free contexts outnumber the table requests in the three pipeline
+       stages
+     - table requests
+   * - rd_ready of the bucket bank
+     - table requests
+   * - reorder buffer not full
+     - every request
+
+A slot is active from issue until its outcome is written to the reorder
+buffer. For each of the 32 slots dispatch keeps the active flag, the bucket
+and two class bits, and the head bucket is compared with all of them in one
+cycle. A stream of LOOKUPs keeps three requests in the pipeline, so four free
+contexts are needed to issue. Counter 9 counts each cycle in which a table
+request at the head is not issued, whatever the reason.
+
+A CNT_READ reads its counter in the issue cycle. It issues only with the
+reorder buffer empty, and a counter is updated at the clock edge at which the
+buffer's count drops, so the value includes every earlier request. CFG_WRITE,
+CNT_READ and the reserved opcodes take a reorder slot and pass the three
+stages without a bank access.
+
+The bank response arrives in the third stage, which writes the outcome with
+nodes 0 or hands the request to the lowest idle context:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Request
+     - Bucket hit
+     - Miss, no chain
+     - Miss, chain
+   * - LOOKUP
+     - OK, translation
+     - MISS
+     - handoff
+   * - PROBE
+     - OK, age
+     - MISS
+     - handoff
+   * - INSERT
+     - EXISTS
+     - handoff
+     - handoff
+   * - DELETE
+     - handoff
+     - MISS
+     - handoff
+
+The handoff carries the opcode, key, translation, bucket, slot, the bucket's
+hit and valid bits and its chain head.
+
+Walkers
+-------
+
+A context loads its request fields once at handoff, and its walk state on a
+second clock gate. Every context state resets to IDLE, so no context leaves a
+core reset busy. The node pointer starts at the chain head and the
+predecessor at the bucket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Request
+     - Condition at handoff
+     - First state
+   * - LOOKUP, PROBE
+     - chain present
+     - WALK_REQ
+   * - INSERT
+     - chain present
+     - WALK_REQ, to look for the key
+   * - INSERT
+     - no chain, bucket valid
+     - ALLOC
+   * - INSERT
+     - no chain, bucket empty
+     - WRITE_BUCKET
+   * - DELETE
+     - bucket hit, chain present
+     - PROMOTE, with nodes 1
+   * - DELETE
+     - bucket hit, no chain
+     - CLEAR_BUCKET
+   * - DELETE
+     - bucket miss, chain present
+     - WALK_REQ
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - State
+     - Action
+     - Next state
+   * - WALK_REQ
+     - node read request to the bank and row of the pointer
+     - WALK_WAIT at the grant
+   * - WALK_WAIT
+     - waits for the node response, counts the node
+     - see below
+   * - ALLOC
+     - asks the allocator for a node
+     - WRITE_NODE, or DONE with FULL when no node is left
+   * - WRITE_NODE
+     - UP_WRITE of the new node, its next fields set to the chain head
+     - LINK_BUCKET
+   * - LINK_BUCKET
+     - UP_SET_NEXT of the bucket to the new node
+     - DONE with OK
+   * - WRITE_BUCKET
+     - UP_WRITE of the bucket, keeping the chain fields
+     - DONE with OK
+   * - UNLINK
+     - UP_SET_NEXT of the predecessor to the deleted node's next fields
+     - FREE_NODE
+   * - CLEAR_BUCKET
+     - UP_CLEAR of the bucket
+     - DONE with OK
+   * - PROMOTE
+     - head-node copy into the bucket
+     - FREE_NODE
+   * - FREE_NODE
+     - returns the node to its free list
+     - DONE with OK
+   * - DONE
+     - completion request to the reorder buffer
+     - IDLE
+
+Each request line is held until its grant or acknowledge. In WALK_WAIT a hit
+ends a LOOKUP or PROBE with OK and an INSERT with EXISTS, and sends a DELETE
+to UNLINK. A miss with next valid moves the predecessor and pointer one node
+on and returns to WALK_REQ. At the chain end a LOOKUP, PROBE or DELETE ends
+with MISS, and an INSERT goes to ALLOC, or to WRITE_BUCKET when the bucket is
+empty.
+
+The pool gives each handoff to the lowest idle context and reports the idle
+count to dispatch. Two completions leave per cycle, port 0 taking the lowest
+context in DONE and port 1 the highest other one. A context in between can be
+passed over, but the full reorder buffer stops dispatch, so it is served in
+time.
+
+Reorder buffer
+--------------
+
+The buffer has three write ports, from the bucket pipeline and two from the
+contexts, which always name different slots. The head entry is released when
+it is done, the response FIFO has room and the init sequencer is idle. The
+done flags are plain flops cleared by reset, so no entry leaves a core reset
+done. A bucket hit holds its entry for 4 cycles, and a walk of n nodes at the
+head about 5 + 4n cycles, so dispatch stops only behind a head walk of 7 or
+more nodes. core_idle is a flop that is high only when the front end,
+pipeline, contexts, reorder buffer and init sequencer are all empty.
+
+Banks
+-----
+
+The eight banks are one design. Cycle 0 below is the cycle in which the bank
+accepts an access, so a read response is valid in cycle 3. The compare key of
+a read rides in the unused write-data bits of the request register, which
+saves a register in the MEM stage. Each cycle the bank picks one access in
+this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Priority
+     - Access
+     - Macro use
+   * - 1
+     - init write
+     - zero key word written to the init row
+   * - 2
+     - second half of a pointer rewrite whose read is in CMP
+     - key word written
+   * - 3
+     - pending age write-back
+     - result word written
+   * - 4
+     - update port
+     - as the operation needs
+   * - 5
+     - read port
+     - key and result word read
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 52 22
+
+   * - Update
+     - Code
+     - Macro accesses
+     - Done in cycle
+   * - UP_WRITE
+     - 0
+     - key and result word written in cycle 1
+     - 2
+   * - UP_SET_NEXT
+     - 1
+     - key word read in cycle 1, written in cycle 3 with the new next fields
+     - 4
+   * - UP_CLEAR
+     - 2
+     - key word read in cycle 1, written in cycle 3 with valid cleared
+     - 4
+   * - UP_READ
+     - 3
+     - key and result word read in cycle 1 and returned in cycle 2
+     - 2
+
+up_ready is low while an age write-back is pending or a pointer rewrite is in
+MEM or CMP. rd_ready is low in the same cases, except that a read may enter
+while a rewrite is in MEM, and it is also low when the update bus presents an
+update that the bank can take. Both come from bank registers and from the
+update bus flops, so no path runs from rd_valid to rd_ready. A read accepted
+while a rewrite is in MEM sees the old key word. That is safe because dispatch
+never lets a walk of a chain run alongside an INSERT or DELETE on it.
+
+A refresh read that hits with an age other than the epoch sets a pending
+write-back at the end of CMP. The bank takes nothing else in the next cycle
+and writes the epoch and the translation to the result word, or does so one
+cycle later when a pointer rewrite is in CMP. Reads accepted in the two cycles
+before still see the old age, and anything accepted after the response reaches
+the row only after the write. During init the bank writes only key words, and
+drops a pending write-back.
+
+Node crossbar and update bus
+----------------------------
+
+Each node bank has a round-robin arbiter over the contexts that request it,
+and grants only while the bank's rd_ready is high. The grant reaches the
+context in the REQ cycle, and a waiting context is passed over at most
+WALKERS - 1 times. Node responses do not pass the crossbar. Each node bank's
+response register is broadcast to all contexts, and the context whose number
+matches the tag takes it.
+
+The update bus has a single register, loaded round robin from the contexts
+that request an update. The register is freed in the cycle the target bank
+accepts it, so the bus carries one update per cycle to different banks. It
+keeps one update in flight per bank and returns the acknowledge to its context
+when the bank reports it done. The head-node copy (PROMOTE, code 4) holds the
+bus for its whole run:
+
+#. UP_READ of the node in its node bank.
+#. The key word, with valid forced to 1 and the next fields kept, and the
+   result word are loaded into the bus register.
+#. UP_WRITE of both words to the bucket.
+#. Acknowledge to the context when the bucket bank reports the write done.
+
+Free lists and node allocation
+------------------------------
+
+Each free list is a FIFO of up to 256 node rows in its 64x64 two-port macro,
+four 16-bit slots per word, tracked by head and tail pointers and a count.
+The table clear refills a list one word per cycle, in 64 cycles. A push writes
+one slot at the tail under a write mask. The list reads the head word ahead
+when its prefetch register is about to empty, and serves that cycle's pop from
+the macro output, so a pop is ready every cycle. A read is held back in a
+cycle in which a push writes the same word, because the macro gives no defined
+data then. This happens only when a list holds at most 5 or at least 253
+nodes, and it can cost one pop cycle.
+
+The node allocator grants at most one node per cycle, choosing the context
+and the list round robin over the lists that can pop, so allocations spread
+over the four node banks. When all four lists are empty and no push is on its
+way, the grant carries a no-node flag and the context answers FULL. Freed
+nodes pass one round-robin arbiter, one push per cycle for all lists. The
+total free count is registered. It drops in the cycle after an allocation and
+rises two cycles after a free is accepted, so it never shows more nodes than
+exist, which keeps the exhaustion rule of dispatch safe.
+
+Data registers in the banks, the update bus and the prefetch register have no
+reset value, because a reset control bit qualifies each of them.
+
+Sizes and margins
+=================
+
+Cells and walker count
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - Part
+     - Flops, plan
+     - Cells, plan
+     - Cells, first synthesis
+   * - packet interface, FIFOs, reset control
+     - 2,300
+     - 5,000
+     - 5,055
+   * - front end, CRC, counters, init
+     - 1,000
+     - 5,500
+     - 2,833
+   * - dispatch and bucket pipeline
+     - 900
+     - 3,000
+     - 2,716
+   * - walker pool, 16 contexts
+     - 4,200
+     - 7,500
+     - 15,338
+   * - node crossbar and update bus
+     - 300
+     - 7,000
+     - 7,283
+   * - 8 banks
+     - 2,600
+     - 6,500
+     - 9,553
+   * - response paths and glue logic
+     - 0
+     - 2,500
+     - 2,993
+   * - free lists and node allocator
+     - 300
+     - 800
+     - 2,269
+   * - reorder buffer
+     - 1,900
+     - 6,500
+     - 5,755
+   * - total
+     - 13,500
+     - 44,300
+     - 53,795
+
+A 16:1 one-hot multiplexer costs about 9 ASAP7 cells per bit, which is why
+the node crossbar carries only about 120 bits and write data uses the single
+update bus. WALKERS is set at the first synthesis, within 12 to 20, to the
+value that brings the placed count nearest 50,000.
+
+The last column comes from a synthesis with the units kept apart, at
+WALKERS = 16 and without timing closure. The flat synthesis gave 51,797 cells
+and 13,841 flops, and placement with its repair brought 58,245 cells. A
+context costs about 960 cells, not the planned 700, so 12 contexts would save
+about 3,800 cells, and the sizing rule points to WALKERS = 12. The workload
+run has yet to confirm the full lookup rate with 12 contexts. The synthesis
+and placement runs are to be recorded in runs/.
+
+Throughput
+----------
+
+The bucket pipeline takes one request per cycle, and loses a cycle only when
+an update or age write-back occupies the bucket bank it needs. In the stated
+workload, 30% of lookups walk past their bucket with an average of 1.5 nodes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - contexts busy on average
+     - 0.3 walks per cycle x (2 + 4 x 1.5) cycles
+     - about 2.4
+   * - node reads per node bank
+     - 0.3 x 1.5 reads per cycle over 4 banks
+     - about 0.11 per cycle
+   * - longest chain the reorder buffer covers
+     - 4 + 2 + 4n cycles within 32 entries
+     - about 6 nodes
+
+Twelve contexts therefore still cover bursts, bank conflicts and chain tails,
+and a longer chain at the head of the reorder buffer stalls dispatch. The
+testbench workload run reports ``lookup_mlps``, which must reach 850.
+
+An age write-back takes its bucket bank for one cycle. A LOOKUP hit whose
+stored age differs from the epoch therefore costs one issue cycle whenever the
+next request goes to the same bucket bank, about one time in four. In an
+early simulation of the core alone, 5,000 lookups on a full table with stale
+ages lost about 220 cycles, and about 510 with AGE_TICK at 50. The full rate is reached only while
+stored ages are at the current epoch, which holds with AGE_TICK at 0 or with
+epochs much longer than the time in which the hot sessions are looked up.
+Moving the write-back out of the read slots would remove this loss, and is an
+open design question.
+
+Compare cycle
+-------------
+
+The CMP stage is the tightest core path, because the macro read, the 104-bit
+compare and the next-pointer select share one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - clk_core period
+     - 1176
+   * - setup uncertainty
+     - -35
+   * - macro read, 218 ps with 10% derate
+     - -240
+   * - response register setup at SS, about
+     - -15
+   * - left for wires, compare and select, before 5% OCV
+     - 886
+
+The early macro clock described below launches the read data about 60 ps
+sooner and adds to this figure, but the budget does not rely on it. The
+request-register-to-macro path in the MEM stage pays for the early clock
+instead. It has 1176 - 35 - 60 - 55 = 1026 ps for clock-to-output and wire
+against the 50 ps pin setup with its derate.
+
+Hold at the macro pins
+----------------------
+
+A macro input must hold for 50 ps x 1.1 + 10 ps = 65 ps after the macro clock.
+A bank register next to the macro launches about 30 ps after its clock at FF,
+so on a balanced tree each of the 1,696 input pins of the 16 bank macros would
+need a delay cell (568 more pins sit on the free-list macros). The macro clock
+pins are therefore driven one tree level ahead of the registers, about 60 ps
+early, which leaves about 25 ps of hold margin. One tree level is shorter at
+FF than at SS, so hold at FF decides whether this holds. The first full pass
+records it with the number of hold buffers.
+
+Core area and outline
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Item
+     - Plan
+     - First floorplan
+   * - macro area
+     - 17,790 um2
+     - 17,790 um2
+   * - standard cell area
+     - 7,500 um2, estimate
+     - 9,262 um2, with scan flops
+   * - core area at 48% utilization
+     - 52,690 um2
+     - 56,476 um2 (47.9%)
+   * - core at 3:2, width x height
+     - 281 x 187 um
+     - 292.14 x 193.32 um
+   * - die, with a 2.16 um margin
+     -
+     - 296.46 x 197.64 um
+
+The die height is a whole number of row pairs. The outline is fixed at RTL
+freeze from the measured cell area at that time.
+
+Timing at the first placement
+-----------------------------
+
+With ideal clocks, placement parasitics, 5% OCV and 10% on the macros, the
+first placement at WALKERS = 16 gave these slacks at SS. They rest on
+typical-only macro views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path group
+     - WNS (ps)
+     - TNS (ps)
+     - Endpoints
+   * - clk_core
+     - -188.2
+     - -1,974.9
+     - 38,370
+   * - clk_pkt
+     - +81.6
+     - 0
+     - 5,580
+   * - clock crossings
+     - +98.5
+     - 0
+     - 17,169
+   * - reset inputs
+     - +838.2
+     - 0
+     - 8
+
+The worst clk_core paths are not in the compare cycle but in the one-stage
+CRC-32 of the front end, from the seed and key registers to the bucket. That
+stage must be restructured or split before the clock can close.
+
+Floorplan
+=========
+
+Data flows from west to east. The packet interface, the FIFOs, the front end,
+dispatch and the reorder buffer sit in a strip along the west edge, next to
+the request and response pins.
+
+The macros stay upright, in R0 or MY, because their pins are M4 shapes and M4
+runs horizontally. Each bank's key macro and result macro stand in one column
+126 um tall. Two columns face each other across a channel that holds both
+banks' logic, with the key macros at the channel mouth. The four pairs stand
+side by side against the north core edge, bucket pairs to the west.
+In the first floorplan each column has the result macro above the key macro,
+the west column of a pair in MY and the east one in R0, with a 22 um channel.
+The pairs stand back to back, flush with the east core edge. Eight columns
+take 8 x 16.72 = 134 um of the 292 um core width, the channels 88 um, and the
+west strip the remaining 70 um. Macros have a 2 um halo, and rows shorter than
+14 um beside them are dropped, because they would get no taps.
+
+The band of about 67 um south of the columns holds dispatch and the bucket
+pipeline under the bucket pairs, and the walker pool, node crossbar and update
+bus under the node pairs, where every channel opens. The free lists sit beside
+the node banks in that band. The floorplan can change after the first
+placement, with the congestion map and the worst paths as the reason.
+
+Clocking
+========
+
+Each clock is built as one tree with an insertion delay of at most 350 ps, to
+match the neighbouring pipelines. The macro clock pins hang on the register
+tree one level early. Clock gates are placed behind the wrapper
+hle_clock_gate on context, reorder entry, FIFO word and bank request
+registers, with scan_en on the test enable.
+
+Power grid
+==========
+
+The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
+and M7 vertical straps. Macro power pins are M4 stripes reached from M5. The
+block is fed at M7 points on the chip grid's 40 um pitch, which gives about
+35 feed points per rail over the core.
+
+M6 and M7 straps may take at most 25% of their layer's tracks over the
+standard cells. Both layers have a 64 nm track pitch and 32 nm minimum
+spacing, so a strap of width w closes about (w + 0.096 um) / 0.064 um tracks.
+A VDD and VSS pair repeated every P um then takes about 2 (w + 0.096) / P of
+the tracks, and 25% needs P of at least 8 (w + 0.096) um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 24 24
+
+   * - Layer
+     - Strap width, spacing
+     - Pair pitch
+     - Share, estimate
+     - Share, first grid
+   * - M5
+     - 0.12, 0.072 um
+     - 5.4 um
+     -
+     -
+   * - M6
+     - 0.288, 0.096 um
+     - 5.4 um
+     - 14.2%
+     - 15.8% (477 of 3,021)
+   * - M7
+     - 0.544, 0.192 um
+     - 10.24 um
+     - 12.5%
+     - 14.0% (638 of 4,565)
+
+Over the macros a grid of its own places M5 straps (0.12 um at 2.4 um) on the
+macros' M4 supply stripes. The grid script prints the measured share.
+
+The static drop must stay within 3% on each rail, which is 18.9 mV at the
+0.63 V sign-off supply. The macros draw an estimated 44 mW (3.0 mW for each
+key macro, 2.0 mW for each result macro and 1.0 mW for each free-list macro),
+about 70 mA, before the standard cells, whose power comes from the workload
+run's activity. The block is flat, so it owns the whole 3% that the
+specification allows. The drop has not been analysed yet.
+
+Threshold voltage
+=================
+
+The base library is LVT. SLVT is used only on critical paths, and on at most
+25% of instances, for the chip's leakage budget.
+
+Scan
+====
+
+The design has full scan with 16 chains, and no chain crosses a clock
+domain. Chains are stitched by location after the first global placement.
+Synchronizer and reset-synchronizer flops (62 in all) are not scanned, and
+no chain ends on a synchronizer. The flops are swapped for their scan twins
+after the floorplan, keeping the inverted output, so the chains invert.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Clock
+     - Chains
+     - Flops per chain, first placement
+   * - clk_core
+     - 14
+     - 854
+   * - clk_pkt
+     - 2
+     - 912 and 911 (scan_in and scan_out 14 and 15)
+
+A load of the longest chain takes about 9.1 us at the 100 MHz shift clock.
+The chains are stitched in vertical stripes of equal count from the south
+edge. They have not yet been simulated in shift.
