@@ -37,3 +37,8 @@ UNIT_COUNTS = $(BUILD_DIR)/synth/unit_cells.txt
 $(UNIT_COUNTS): $(BUILD_DIR)/synth/inputs.sha256 tools/unit_counts.tcl
 	SYNTH_DIR=$(BUILD_DIR)/synth $(GATESYN) tools/unit_counts.tcl > $(BUILD_DIR)/synth/units.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/units.log; exit 1; }
 	@grep -E "^=== |cells$$" $@ | paste - - | awk '{print "units:", $$2, $$(NF-2)}'
+
+# Simulation runs of the check scripts, to which the top module and the files are added
+# Netlists run without specify blocks, from unknown state, on the kit's cell models.
+SIM_RUN = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ps/1ps --top
+SIM_NETLIST_RUN = $(POPPY) sim -nospecify --threads 4 --build-threads 4 --timescale 1ps/1ps --top
