@@ -92,3 +92,6 @@ clean-flow:
 	rm -rf $(KIT_DIR) $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan $(BUILD_DIR)/place $(EQ_DIR)
 
 FORCE:
+
+# Project checks
+include scripts/checks.mk

@@ -1,0 +1,65 @@
+# Bad layouts for the checks
+
+source flow/settings.tcl
+set_thread_count $thread_count
+source scripts/scan_trace.tcl
+
+set bad_case $::env(BAD_CASE)
+set output $::env(BAD_DB)
+puts "bad_layouts: making $bad_case from the placed database"
+read_db [file join $build_dir place $design.odb]
+set block [ord::get_db_block]
+
+switch $bad_case {
+    memory_turned {
+        # Turn the first memory a quarter turn
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+                $inst setOrient R90
+                $inst setPlacementStatus FIRM
+                puts "bad_layouts: [instance_name $inst] turned R90"
+                break
+            }
+        }
+    }
+    pin_north {
+        # Move req_valid to the north edge
+        set die [$block getDieArea]
+        set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set top [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]
+        place_pin -pin_name req_valid -layer M5 -location [list $middle $top] -force_to_die_boundary
+        puts "bad_layouts: req_valid moved to the north edge"
+    }
+    chains_joined {
+        # Feed chain 1 from the end of chain 0 instead of from scan_in[1]
+        set first_chain [lindex [trace_chain $block 0] 0]
+        set second_chain [lindex [trace_chain $block 1] 0]
+        set joint [[[lindex $first_chain end] findITerm QN] getNet]
+        set scan_input [[lindex $second_chain 0] findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $joint
+        puts "bad_layouts: chain 1 now starts from [instance_name [lindex $first_chain end]]"
+    }
+    slvt_heavy {
+        # Swap every third standard cell that has an SLVT twin to it
+        set db [ord::get_db]
+        set swapped 0
+        set index 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin_name]} continue
+            if {[incr index] % 3} continue
+            set twin [$db findMaster $twin_name]
+            if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
+        }
+        puts "bad_layouts: $swapped cells swapped to SLVT"
+    }
+    default {
+        error "bad_layouts: unknown case $bad_case"
+    }
+}
+
+file mkdir [file dirname $output]
+write_db $output
+puts "bad_layouts: wrote $output"

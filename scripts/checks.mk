@@ -1,0 +1,124 @@
+# Project checks beside the sign-off command
+
+CHECKS_DIR := build/checks
+BAD_DIR := $(CHECKS_DIR)/bad
+CHECK_RUN := scripts/run_check.sh
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MEMORY_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregfile_64x64.v
+PLACED_DB := $(BUILD_DIR)/place/$(DESIGN).odb
+
+# Newest layout database and its stage, picked when the recipe runs
+NEWEST_DB = db=$(PLACED_DB); stage=placed; \
+    for step in cts route eco final; do \
+        if [ -f $(BUILD_DIR)/$$step/$(DESIGN).odb ]; then \
+            db=$(BUILD_DIR)/$$step/$(DESIGN).odb; \
+            case $$step in cts) stage=cts ;; *) stage=routed ;; esac; \
+        fi; \
+    done
+
+.PHONY: check-targets checks scan-sim xcheck checks-fail
+.PHONY: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database
+.PHONY: fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held
+
+# Cell models for gate-level simulation, made from the kit's RVT models
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(KIT_MODEL_DIR) $@
+
+# Floorplan and scan targets of the placed design, in CI
+flow-ci: check-targets
+check-targets: $(PLACED_DB)
+	@$(CHECK_RUN) check-targets $(CHECKS_DIR)/targets/check.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(CHECKS_DIR)/targets/check.log)
+
+# Targets that the sign-off command does not measure, on the newest database
+checks: $(PLACED_DB)
+	@mkdir -p $(CHECKS_DIR)/limits
+	@$(NEWEST_DB); \
+	if [ $$stage = placed ]; then echo "checks: no routed database yet, so the checks run on the placed one"; \
+	else echo "checks: running on the $$stage database $$db"; fi; \
+	LIMITS_DB=$$db LIMITS_STAGE=$$stage LIMITS_LOG=$(CHECKS_DIR)/limits/check.log $(CHECK_RUN) checks $(CHECKS_DIR)/limits/check.log \
+	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(CHECKS_DIR)/limits/check.log)
+
+# Scan shift through every chain of the newest netlist
+scan-sim: $(PLACED_DB) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(NEWEST_DB); echo "scan-sim: tracing the chains of the $$stage database $$db"; \
+	SCAN_DB=$$db SCAN_ORDER=$(CHECKS_DIR)/scan/chains.txt SCAN_NETLIST=$(CHECKS_DIR)/scan/netlist.v \
+	    $(CHECK_RUN) scan-order $(CHECKS_DIR)/scan/order.log $(call LAYOUT_RUN,scripts/scan_order.tcl,$(CHECKS_DIR)/scan/order.log)
+	@$(CHECK_RUN) scan-sim $(CHECKS_DIR)/scan/sim.log python3 scripts/scan_sim.py --order $(CHECKS_DIR)/scan/chains.txt \
+	    --netlist $(CHECKS_DIR)/scan/netlist.v --models $(CELL_MODELS) $(MEMORY_MODELS) --simulator "$(SIM_NETLIST_RUN)" \
+	    --work $(CHECKS_DIR)/scan
+
+# Reset from unknown state, on the RTL and the synthesized netlist
+XCHECK = python3 scripts/xcheck.py --bench scripts/xcheck_tb.sv --models $(MEMORY_MODELS)
+xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
+	@$(CHECK_RUN) xcheck $(CHECKS_DIR)/xcheck/xcheck.log $(XCHECK) --work $(CHECKS_DIR)/xcheck \
+	    --rtl models/cells_sim.v $(RTL_FILES) --rtl-simulator "$(SIM_RUN)" \
+	    --netlist $(SYNTH_NETLIST) --cells $(CELL_MODELS) --netlist-simulator "$(SIM_NETLIST_RUN)"
+
+# Bad inputs, made from the good ones
+$(BAD_DIR)/%.odb: $(PLACED_DB) scripts/bad_layouts.tcl scripts/scan_trace.tcl
+	@mkdir -p $(BAD_DIR)
+	BAD_CASE=$* BAD_DB=$@ $(call LAYOUT_RUN,scripts/bad_layouts.tcl,$(BAD_DIR)/$*.log) > /dev/null
+$(BAD_DIR)/settings.tcl: flow/settings.tcl scripts/bad_inputs.py
+	python3 scripts/bad_inputs.py top-layer $< $@
+$(BAD_DIR)/scan/chains.txt: $(PLACED_DB) scripts/scan_order.tcl scripts/scan_trace.tcl
+	@mkdir -p $(BAD_DIR)/scan
+	SCAN_DB=$(PLACED_DB) SCAN_ORDER=$@ SCAN_NETLIST=$(BAD_DIR)/scan/netlist.v \
+	    $(call LAYOUT_RUN,scripts/scan_order.tcl,$(BAD_DIR)/scan/order.log) > /dev/null
+$(BAD_DIR)/joined.v: $(BAD_DIR)/scan/chains.txt scripts/bad_inputs.py
+	python3 scripts/bad_inputs.py joined-chains $(BAD_DIR)/scan/netlist.v $< $@
+$(BAD_DIR)/chains_cut.txt: $(BAD_DIR)/scan/chains.txt scripts/bad_inputs.py
+	python3 scripts/bad_inputs.py cut-order $< $@
+$(BAD_DIR)/held_ready.v: $(SYNTH_NETLIST) scripts/bad_inputs.py
+	python3 scripts/bad_inputs.py held-ready $< $@
+
+# Each check must fail on its bad input with the expected message
+checks-fail: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database \
+    fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held
+	@echo "checks-fail: every check fails on its bad input"
+
+fail-memory-turned: $(BAD_DIR)/memory_turned.odb
+	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: memories_not_R0_or_MY [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-pin-north: $(BAD_DIR)/pin_north.odb
+	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: ports_off_their_side [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-chains-joined: $(BAD_DIR)/chains_joined.odb
+	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: scan_chains_complete [0-9]+ 16 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-top-layer: $(BAD_DIR)/settings.tcl $(PLACED_DB)
+	@TARGETS_SETTINGS=$< $(CHECK_RUN) --expect-fail '^check: signal_layers_top M8 M7 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-missing-database:
+	@TARGETS_DB=$(BAD_DIR)/absent.odb $(CHECK_RUN) --expect-fail '^check: ERROR .*absent.odb is missing' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-slvt-share: $(BAD_DIR)/slvt_heavy.odb
+	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
+	    $(CHECK_RUN) --expect-fail '^check: slvt_share_pct [0-9.]+ 25 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
+
+fail-no-clock-tree: $(PLACED_DB)
+	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
+	    $(CHECK_RUN) --expect-fail '^check: insertion_delay_clk_core_SS_ps no_clock_tree 350 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
+
+fail-scan-joined: $(BAD_DIR)/joined.v $(CELL_MODELS)
+	@$(CHECK_RUN) --expect-fail '^check: scan_chain_1_length [0-9]+ [0-9]+ FAIL' $@ $(BAD_DIR)/$@.log \
+	    python3 scripts/scan_sim.py --order $(BAD_DIR)/scan/chains.txt --netlist $< --models $(CELL_MODELS) $(MEMORY_MODELS) \
+	    --simulator "$(SIM_NETLIST_RUN)" --work $(BAD_DIR)/scan_joined
+
+fail-scan-order-cut: $(BAD_DIR)/chains_cut.txt $(CELL_MODELS)
+	@$(CHECK_RUN) --expect-fail "^check: ERROR .*can't be read" $@ $(BAD_DIR)/$@.log \
+	    python3 scripts/scan_sim.py --order $< --netlist $(BAD_DIR)/scan/netlist.v --models $(CELL_MODELS) $(MEMORY_MODELS) \
+	    --simulator "$(SIM_NETLIST_RUN)" --work $(BAD_DIR)/scan_cut
+
+fail-reset-held: $(BAD_DIR)/held_ready.v $(CELL_MODELS)
+	@$(CHECK_RUN) --expect-fail '^check: netlist_control_unknown_samples [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(XCHECK) --work $(BAD_DIR)/xcheck --netlist $< --cells $(CELL_MODELS) --netlist-simulator "$(SIM_NETLIST_RUN)"

@@ -1,0 +1,34 @@
+# Scan chain order
+
+source flow/settings.tcl
+set_thread_count $thread_count
+source scripts/scan_trace.tcl
+
+# Read the database
+set database $::env(SCAN_DB)
+set order_file $::env(SCAN_ORDER)
+puts "scan_order: reading $database"
+read_db $database
+set block [ord::get_db_block]
+
+# Write each chain's flops in shift order, with their polarity against scan_in
+file mkdir [file dirname $order_file]
+set order [open $order_file w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [trace_chain $block $chain] flops parities end_port problem out_parity
+    if {$problem ne ""} {
+        puts "scan_order: ERROR chain $chain $problem"
+        exit 2
+    }
+    puts $order "chain $chain [llength $flops] $out_parity $end_port"
+    foreach flop $flops parity $parities {
+        puts $order "flop $chain $parity [instance_name $flop]"
+    }
+    puts "scan_order: chain $chain, [llength $flops] flops to $end_port"
+}
+close $order
+puts "scan_order: wrote $order_file"
+
+# Write the netlist of the same database
+write_verilog $::env(SCAN_NETLIST)
+puts "scan_order: wrote $::env(SCAN_NETLIST)"
