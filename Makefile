@@ -95,3 +95,8 @@ FORCE:
 
 # Project checks
 include scripts/checks.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
