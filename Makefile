@@ -17,7 +17,8 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 KIT_FILES := $(KIT_DIR)/asap7_tech_m7.lef $(KIT_DIR)/make_tracks.tcl $(KIT_DIR)/setRC.tcl
 PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
 
-.PHONY: kit synth synth-units floorplan pdn scan place picture check-placed equivalence early flow-ci clean-flow FORCE
+.PHONY: kit synth synth-units floorplan pdn scan place picture check-placed equivalence early flow-ci \
+    cts route eco final views flow signoff clean-flow FORCE
 
 # Seven-layer kit
 kit: $(KIT_DIR)/kit.done
@@ -87,9 +88,86 @@ early: $(PLACED_DEF)
 
 flow-ci: place check-placed equivalence early
 
+# Stages after placement, on both corners
+STAGE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/reports.tcl constraints/azulite_hle.common.sdc
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+
+cts: $(BUILD_DIR)/cts/$(DESIGN).odb
+$(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/place/$(DESIGN).odb flow/cts.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
+	$(call LAYOUT_RUN,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log) > /dev/null
+	@grep -E "^cts:" $(BUILD_DIR)/cts/cts.log | grep -v " fed from "
+
+route: $(BUILD_DIR)/route/$(DESIGN).odb $(BUILD_DIR)/route/congestion.png
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/cts/$(DESIGN).odb flow/route.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/route/inputs.sha256
+	$(call LAYOUT_RUN,flow/route.tcl,$(BUILD_DIR)/route/route.log) > /dev/null
+	@grep -E "^route:" $(BUILD_DIR)/route/route.log
+$(BUILD_DIR)/route/congestion.png: $(BUILD_DIR)/route/$(DESIGN).odb flow/congestion.tcl
+	PICTURE_DEF=$(BUILD_DIR)/route/$(DESIGN).global.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/congestion.tcl > $(BUILD_DIR)/route/congestion.log 2>&1
+	@echo "picture: $@"
+
+eco: $(BUILD_DIR)/eco/$(DESIGN).odb
+$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
+	$(call LAYOUT_RUN,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log) > /dev/null
+	@grep -E "^eco:" $(BUILD_DIR)/eco/eco.log
+
+final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_GDS) $(FINAL_DIR)/final.png
+$(FINAL_DIR)/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/eco/$(DESIGN).odb flow/final.tcl $(STAGE_COMMON)
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
+	$(call LAYOUT_RUN,flow/final.tcl,$(FINAL_DIR)/final.log) > /dev/null
+	@grep -E "^(final|func):" $(FINAL_DIR)/final.log
+$(FINAL_DEF): $(FINAL_DIR)/$(DESIGN).odb
+
+# Stream the layout with the cells' own GDS and the seven-layer map
+# The memories have no GDS in the kit and stay empty. GDS layers 75 to 95 are V7, M8, V8, M9 and V9.
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(KIT_DIR)/kit.done
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_out=$@ -rd tech_file=$(KIT_DIR)/asap7_m7.lyt \
+	    -rd lef_files="$(abspath $(KIT_DIR)/asap7_tech_m7.lef) $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	    -rd cell_gds="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd allow_empty='fake.*' -rd top_layers="75 80 85 90 95" > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(FINAL_DIR)/gds.log
+
+$(FINAL_DIR)/final.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	@echo "picture: $@"
+
+# Hand-off views: the abstract and netlist come with the final stage, a timing view per corner in a session of its own
+VIEW_CORNERS := slow typical fast
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_SDC := $(foreach mode,common func shift,$(VIEW_DIR)/$(DESIGN).$(mode).sdc)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_SDC)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb flow/views.tcl constraints/azulite_hle.common.sdc
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* $(call LAYOUT_RUN,flow/views.tcl,$(VIEW_DIR)/views_$*.log) > /dev/null
+	@grep -E "^views:" $(VIEW_DIR)/views_$*.log
+$(VIEW_DIR)/$(DESIGN).%.sdc: constraints/azulite_hle.%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# Everything to GDS and views
+flow: final views $(BUILD_DIR)/route/congestion.png
+
+# Full rebuild from a clean tree, then sign-off and the project's own checks
+# Sign-off runs one at a time on this machine: it takes about 20 minutes and 30 GB at this size.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) flow
+	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) checks || status=1; exit $$status
+
 # Remove this flow's build folders
 clean-flow:
-	rm -rf $(KIT_DIR) $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan $(BUILD_DIR)/place $(EQ_DIR)
+	rm -rf $(KIT_DIR) $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan $(BUILD_DIR)/place $(EQ_DIR) \
+	    $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/eco $(FINAL_DIR) $(VIEW_DIR)
 
 FORCE:
 

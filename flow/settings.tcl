@@ -68,3 +68,28 @@ set pkt_scan_chains {14 15}
 set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+# SLVT is freed for timing repair from here on, and the hold buffers HB*xp67 with it.
+set cts_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The tree is built of SLVT buffers, which keep the insertion delay about 35 ps further under the
+# specification's limit than LVT ones, for about 950 cells of the SLVT share.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_max_skew 40
+set memory_clock_buffer BUFx4_ASAP7_75t_SL
+set memory_clock_lead 60
+set memory_clock_lead_tolerance 15
+set hold_margin 5
+
+# Routing
+# Detailed routing starts only when no clock misses setup on global routes by more than this.
+set route_setup_limit -25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set eco_rounds 2
+
+# Hand-off
+set handoff_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,237 @@
+# Azulite-HLE clock tree
+
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+set stage_dir [file join $build_dir cts]
+file mkdir $stage_dir
+
+# Read the placed design and both corners
+puts "cts: reading the placed design"
+read_db [file join $build_dir place $design.odb]
+set block [ord::get_db_block]
+source flow/corners.tcl
+read_sdc $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $cts_dont_use
+unset_dont_use $hold_buffers
+estimate_parasitics -placement
+
+# Take the memory clock pins off the tree before it is built
+# The tree builder would balance the memories against the registers. Each memory gets its own
+# buffer on the register tree afterwards, early enough that hold at its pins needs no delay cells.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        lappend memory_clock_pins [list $inst [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: took [llength $memory_clock_pins] memory clock pins off the tree"
+
+# Build one tree per clock
+puts "cts: building the clock trees"
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
+
+# Find the registers that launch into a memory, within a few cells of its input pins
+proc bank_registers {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+            lappend inputs [sta::db_to_sta_pin $iterm]
+        }
+    }
+    set registers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -levels 3] {
+        if {[get_property $pin is_register_clock]} {
+            lappend registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+    }
+    return $registers
+}
+
+# Return the mean clock arrival of registers, late (max) or early (min)
+proc mean_arrival {registers min_max} {
+    set total 0.0
+    set count 0
+    foreach register $registers {
+        set arrival [clock_arrival [sta::db_to_sta_pin [$register findITerm CLK]] $min_max]
+        if {$arrival eq {}} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / max($count, 1)}]
+}
+
+# List the ungated clock nets from a register up to the root, each with the late arrival at its driver
+# A net below a clock gate is left out, because a memory hung there would be gated with the registers.
+proc tree_ancestors {register} {
+    set chain {}
+    set net [[$register findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver $pin }
+        }
+        if {$driver eq "NULL"} {
+            lappend chain [list $net port 0.0]
+            break
+        }
+        set inst [$driver getInst]
+        set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "buffer"}]
+        lappend chain [list $net $kind [clock_arrival [sta::db_to_sta_pin $driver] max]]
+        set input [$inst findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    set ancestors {}
+    foreach link [lreverse $chain] {
+        lassign $link net kind arrival
+        if {$kind eq "gate"} break
+        set ancestors [linsert $ancestors 0 [list $net $arrival]]
+    }
+    return $ancestors
+}
+
+# Give each memory a clock buffer of its own beside its clock pins, fed from the register tree
+puts "cts: hanging the memories on the register tree"
+set memories [dict create]
+foreach entry $memory_clock_pins {
+    lassign $entry inst pin_name
+    dict lappend memories $inst $pin_name
+}
+set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set feeds {}
+set index 0
+dict for {inst pin_names} $memories {
+    set registers [bank_registers $inst]
+    set register_arrival [mean_arrival $registers max]
+
+    # Place the buffer just outside the memory edge that holds the clock pin
+    set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+    set memory_box [$inst getBBox]
+    if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$memory_box xMin] - $halo - [$buffer_master getWidth]}]
+    } else {
+        set x [expr {[$memory_box xMax] + $halo}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "memory_clock_buffer_$index"]
+    $buffer setLocation $x [expr {[$pin_box yMin] - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set memory_net [odb::dbNet_create $block "memory_clock_net_$index"]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm Y] connect $memory_net
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $memory_net
+    }
+    incr index
+
+    # Feed it from the deepest ungated tree net that is early enough, for a start
+    set candidates {}
+    foreach ancestor [tree_ancestors [lindex $registers 0]] {
+        lassign $ancestor tree_net driver_arrival
+        if {$driver_arrival <= $register_arrival - $memory_clock_lead} { lappend candidates $tree_net }
+    }
+    [$buffer findITerm A] connect [lindex $candidates 0]
+    lappend feeds [dict create memory $inst buffer $buffer registers $registers candidates $candidates level 0 \
+                       pin [sta::db_to_sta_pin [$inst findITerm [lindex $pin_names 0]]]]
+}
+
+# Move each feed up the tree until its memory clock leads the bank registers by memory_clock_lead at the slow corner
+# Feeds share tree nets and load each other, so every round times all memories again.
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach feed $feeds {
+        set register_arrival [mean_arrival [dict get $feed registers] max]
+        set lead [expr {$register_arrival - [clock_arrival [dict get $feed pin] max]}]
+        set level [dict get $feed level]
+        if {$lead < $memory_clock_lead - $memory_clock_lead_tolerance && $level + 1 < [llength [dict get $feed candidates]]} {
+            set input [[dict get $feed buffer] findITerm A]
+            $input disconnect
+            $input connect [lindex [dict get $feed candidates] [incr level]]
+            incr moved
+        }
+        lappend next_feeds [dict replace $feed level $level lead $lead]
+    }
+    set feeds $next_feeds
+    unset next_feeds
+    puts "cts: feed round $round moved $moved memory clocks"
+    if {!$moved} break
+}
+foreach feed $feeds {
+    puts [format "cts: %s fed from %s, lead %.1f ps" [[dict get $feed memory] getName] \
+              [[[[dict get $feed buffer] findITerm A] getNet] getName] [dict get $feed lead]]
+}
+
+# Propagate the clocks and read the constraints again, so port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Report the tree before repair
+puts "cts: clock tree before repair"
+report_insertion cts [file join $stage_dir insertion_tree.rpt]
+report_clock_skew > [file join $stage_dir skew_tree.rpt]
+report_clock_latency > [file join $stage_dir latency_tree.rpt]
+report_worst_slack -max
+report_worst_slack -min
+
+# Report each memory clock against its bank registers at both corners
+proc report_memory_lead {report_file} {
+    set report [open $report_file w]
+    foreach entry $::memory_clock_pins {
+        lassign $entry inst pin_name
+        set registers [bank_registers $inst]
+        set memory_pin [sta::db_to_sta_pin [$inst findITerm $pin_name]]
+        set line [format "%-60s" "[$inst getName]/$pin_name"]
+        foreach min_max {max min} corner {slow fast} {
+            set mean [mean_arrival $registers $min_max]
+            append line [format "  %s lead %6.1f ps" $corner [expr {$mean - [clock_arrival $memory_pin $min_max]}]]
+        }
+        puts $report $line
+    }
+    close $report
+}
+report_memory_lead [file join $stage_dir memory_lead.rpt]
+puts "cts: memory clock leads in [file join $stage_dir memory_lead.rpt]"
+
+# Repair setup and then hold at both corners
+puts "cts: repairing setup"
+repair_timing -setup
+puts "cts: repairing hold with a margin of $hold_margin ps"
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts "cts: hold repair added $hold_cells cells"
+
+# Legalize
+puts "cts: detailed placement"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree, the memory leads and the slack per path group
+report_insertion cts [file join $stage_dir insertion.rpt]
+report_clock_skew > [file join $stage_dir skew.rpt]
+report_clock_skew -hold >> [file join $stage_dir skew.rpt]
+report_memory_lead [file join $stage_dir memory_lead.rpt]
+set summary [file join $stage_dir slack_by_clock.rpt]
+file delete $summary
+report_slack_groups cts $summary max
+report_slack_groups cts $summary min
+report_cells cts $summary
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+    > [file join $stage_dir setup_paths.rpt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+    > [file join $stage_dir hold_paths.rpt]
+report_design_area
+
+# Save
+write_db [file join $stage_dir $design.odb]
+write_def [file join $stage_dir $design.def]
+puts "cts: done"

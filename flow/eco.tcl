@@ -1,0 +1,74 @@
+# Azulite-HLE timing ECO on the routed design
+
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+set stage_dir [file join $build_dir eco]
+file mkdir $stage_dir
+
+# Read the routed design and both corners
+puts "eco: reading the routed design"
+read_db [file join $build_dir route $design.odb]
+set block [ord::get_db_block]
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $cts_dont_use
+unset_dont_use $hold_buffers
+
+# Count what is left to mend on extracted wires
+proc count_misses {} {
+    extract_parasitics -for_timing -ext_model_file [file join $::kit_dir rcx_patterns.rules]
+    return [dict create setup [llength [timing_violations max]] hold [llength [timing_violations min]] \
+                slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+                fanout [sta::max_fanout_violation_count]]
+}
+set misses [count_misses]
+puts "eco: before the ECO: $misses"
+set summary [file join $stage_dir slack_by_clock.rpt]
+file delete $summary
+report_slack_groups eco $summary max
+report_slack_groups eco $summary min
+
+# Repair in rounds while anything is left, each round routing only the nets that it touched
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {![tcl::mathfunc::max {*}[dict values $misses]]} break
+    puts "eco: round $round"
+    remove_fillers
+    global_route -start_incremental
+    if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
+        repair_design
+    }
+    if {[dict get $misses setup]} {
+        repair_timing -setup
+    }
+    if {[dict get $misses hold]} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [file join $stage_dir drc_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    filler_placement $filler_cells
+    global_connect
+    set misses [count_misses]
+    puts "eco: after round $round: $misses"
+}
+if {$round == 1} {
+    puts "eco: nothing to mend, the routed design is kept as it is"
+}
+
+# Save before the last extraction, which drops the router's patches
+write_db [file join $stage_dir $design.odb]
+write_def [file join $stage_dir $design.def]
+
+# Report the result
+detailed_route -check_only -output_drc [file join $stage_dir drc_check.rpt]
+puts "eco: [count_markers [file join $stage_dir drc_check.rpt]] routing violations"
+extract_parasitics -for_timing -ext_model_file [file join $kit_dir rcx_patterns.rules]
+set summary [file join $stage_dir slack_after.rpt]
+file delete $summary
+report_slack_groups eco $summary max
+report_slack_groups eco $summary min
+report_cells eco $summary
+puts "eco: done"
