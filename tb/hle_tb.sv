@@ -70,6 +70,7 @@ module hle_tb;
   hle_txn presented = null;
   int next_id = 0;
   int outstanding = 0;
+  int outstanding_peak = 0;
   int requests_accepted = 0;
   int responses_taken = 0;
   int aborts = 0;
@@ -144,7 +145,8 @@ module hle_tb;
   function automatic void end_run();
     if (ended) return;
     ended = 1;
-    $display("%s: %0d requests accepted, %0d responses, %0d ABORT", test_name, requests_accepted, responses_taken, aborts);
+    $display("%s: %0d requests accepted, %0d responses, %0d ABORT, at most %0d outstanding", test_name, requests_accepted,
+             responses_taken, aborts, outstanding_peak);
     if (misses == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -335,6 +337,7 @@ module hle_tb;
     txn.must_abort = !rst_core_n;
     expect_queue.push_back(txn);
     outstanding++;
+    if (outstanding > outstanding_peak) outstanding_peak = outstanding;
     requests_accepted++;
     if (send_queue.size() > 0) gap_left = send_queue[0].gap;
   endfunction
@@ -777,6 +780,14 @@ module hle_tb;
         fail($sformatf("LOOKUP reading %0d nodes answered %0.3f ns after the fastest bucket hit, limit %0.3f ns", d, extra, limit));
     end
 
+    // Check each hop past the first, which leaves out the handoff
+    for (int d = 1; d < 4; d++) begin
+      real step = latency_high[d + 1] - latency_low[d];
+      real limit = 4 * core_period + core_period + PKT_PERIOD;
+      progress($sformatf("hop from depth %0d to %0d: at most %0.3f ns, limit %0.3f ns", d, d + 1, step, limit));
+      if (step > limit) fail($sformatf("hop from depth %0d to %0d took up to %0.3f ns, limit %0.3f ns", d, d + 1, step, limit));
+    end
+
     // Delete at every depth of chains of 0 to 4 nodes
     for (int length = 0; length <= 4; length++) begin
       for (int depth = 0; depth <= length; depth++) begin
@@ -806,7 +817,77 @@ module hle_tb;
       void'(send(OP_DELETE, chain_keys[4][j]));
       for (int k = j + 1; k <= 4; k++) void'(send(OP_LOOKUP, chain_keys[4][k]));
     end
+    wait_quiet();
+    progress("chain emptied from its bucket entry");
+
+    deep_walks(40, 8);
     read_counters();
+    wait_quiet();
+  endtask
+
+  // Deep walks on distinct buckets at full rate
+  task automatic deep_walks(int count, int rounds);
+    bit [103:0] keys [320];
+    int key_count [40];
+    int walk_bucket [40];
+    int found = 0;
+    int start = rand_below(BUCKETS);
+
+    // Chains of 4 nodes
+    for (int i = 0; i < BUCKETS && found < count; i++) begin
+      int bucket = (start + i * 37) % BUCKETS;
+      if (!planner.entry_valid[bucket] && planner.chain_length(bucket) == 0 && pool_count[bucket] >= 8) begin
+        walk_bucket[found] = bucket;
+        key_count[found] = 5;
+        for (int j = 0; j < 5; j++) begin
+          keys[found * 8 + j] = pool_take(bucket);
+          void'(send(OP_INSERT, keys[found * 8 + j], rand_xlat()));
+        end
+        found++;
+      end
+    end
+    if (found < count) fail($sformatf("bench found %0d empty buckets for deep walks, wanted %0d", found, count));
+    wait_quiet();
+    progress($sformatf("%0d buckets hold chains of 4 nodes", found));
+
+    // One request per bucket in each round, mostly at depth 3 or more
+    for (int round = 0; round < rounds; round++) begin
+      for (int c = 0; c < found; c++) begin
+        int pick = rand_below(100);
+        int deepest = -1;
+        int depth_max = -1;
+        int any = -1;
+        for (int j = 0; j < key_count[c]; j++) begin
+          int depth = planner.key_depth(keys[c * 8 + j]);
+          if (depth > depth_max) begin
+            depth_max = depth;
+            deepest = j;
+          end
+          if (depth >= 1 && (any < 0 || rand_below(2) == 0)) any = j;
+        end
+        if (pick < 40 && deepest >= 0) begin
+          void'(send(OP_PROBE, keys[c * 8 + deepest]));
+        end else if (pick < 65 && any >= 0) begin
+          void'(send(OP_LOOKUP, keys[c * 8 + any]));
+        end else if (pick < 80 && key_count[c] < 8) begin
+          keys[c * 8 + key_count[c]] = pool_take(walk_bucket[c]);
+          void'(send(OP_INSERT, keys[c * 8 + key_count[c]], rand_xlat()));
+          key_count[c]++;
+        end else if (pick < 92 && any >= 0) begin
+          void'(send(OP_DELETE, keys[c * 8 + any]));
+          void'(send(OP_INSERT, keys[c * 8 + any], rand_xlat()));
+        end else if (pool_first[walk_bucket[c]] >= 0) begin
+          void'(send(OP_PROBE, pool_key[pool_first[walk_bucket[c]]]));
+        end else begin
+          void'(send(OP_LOOKUP, keys[c * 8 + deepest]));
+        end
+      end
+    end
+    wait_quiet();
+    progress($sformatf("%0d rounds of deep walks on %0d buckets answered", rounds, found));
+
+    // Every key once more
+    for (int c = 0; c < found; c++) for (int j = 0; j < key_count[c]; j++) void'(send(OP_PROBE, keys[c * 8 + j]));
     wait_quiet();
   endtask
 
@@ -983,6 +1064,29 @@ module hle_tb;
     wait_quiet();
     progress($sformatf("near exhaustion: %0d FULL, %0d OK so far; %0d sessions, %0d free nodes", status_count[ST_FULL],
                        status_count[ST_OK], model.sessions(), model.free_nodes()));
+
+    // Hold the free nodes in bands around the ordering threshold at full rate
+    for (int i = 0; i < 800; i++) begin
+      int band = (i / 100) % 4;
+      int low = band == 0 ? 2 : (band == 1 ? 8 : (band == 2 ? 14 : 24));
+      int high = low + 8;
+      int free_now = planner.free_nodes();
+      if (free_now < low) begin
+        void'(send(OP_DELETE, live_key_where(2)));
+      end else if (free_now > high) begin
+        void'(send(OP_INSERT, rand_key(), rand_xlat()));
+      end else begin
+        void'(send(OP_DELETE, live_key_where(2)));
+        void'(send(OP_INSERT, rand_key(), rand_xlat()));
+        if (rand_below(2) == 0) void'(send(OP_LOOKUP, live_key()));
+      end
+    end
+    wait_quiet();
+    progress($sformatf("free nodes held in bands from 2 to 32: %0d sessions, %0d free nodes", model.sessions(),
+                       model.free_nodes()));
+
+    // Every live key once
+    foreach (live[i]) void'(send(OP_LOOKUP, live[i]));
     read_counters();
     wait_quiet();
   endtask
@@ -1052,11 +1156,23 @@ module hle_tb;
     wait_quiet();
   endtask
 
+  function automatic void check_hash(bit [103:0] key, bit [31:0] seed, bit [31:0] expected);
+    bit [31:0] crc = hle_crc(seed, key);
+    if (crc != expected) fail($sformatf("model hash of %h with seed %h is %h, expected %h", key, seed, crc, expected));
+  endfunction
+
   // misc
   task automatic run_misc();
     int bad_address [4] = '{3, 4, 128, 255};
     int bad_index [4] = '{10, 11, 128, 255};
     longint stalls_before;
+
+    // Check the model's hash against the published values
+    check_hash(104'h0, SEED_AT_RESET, 32'hF08B_B97D);
+    check_hash(104'h0a000001_c0a80101_04d2_0050_06, SEED_AT_RESET, 32'h44F3_CCDD);
+    check_hash(104'hac100509_08080808_cf08_0035_11, SEED_AT_RESET, 32'hB371_E7D6);
+    check_hash(104'h0a000001_c0a80101_04d2_0050_06, 32'h0000_0000, 32'hB478_75A0);
+    check_hash(104'h0a000001_c0a80101_04d2_0050_06, 32'h1234_5678, 32'h3C21_4CEE);
     populate(60);
 
     // Reserved opcodes and bad addresses
@@ -1272,7 +1388,22 @@ module hle_tb;
       resolve_pkt_reset();
       progress($sformatf("packet reset %0.0f ps before a clk_pkt edge: no response for dropped requests", phases[p] * 1000));
     end
+
+    // Core resets with the response port open and the bucket pipeline full
     set_ready(READY_ON);
+    for (int rep = 0; rep < 6; rep++) begin
+      int base;
+      populate(60);
+      base = requests_accepted;
+      for (int i = 0; i < 200; i++) void'(send(OP_LOOKUP, rand_below(4) == 0 ? rand_key() : live_key()));
+      wait_accepted(base + 40 + rand_below(80));
+      assert_core_reset(random_phase());
+      void'(send(OP_LOOKUP, rand_key()));
+      release_core_reset(random_phase());
+      mixed_traffic(40);
+      wait_quiet();
+      progress($sformatf("core reset %0d under full-rate lookups: every accepted request answered once", rep));
+    end
     read_counters();
     wait_quiet();
   endtask
