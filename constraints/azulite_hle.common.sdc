@@ -101,12 +101,13 @@ set_input_delay {*}$pkt_clock -min 0 $pkt_scan_in
 set_output_delay {*}$pkt_clock -max [expr {0.2 * $pkt_period}] $pkt_scan_out
 set_output_delay {*}$pkt_clock -min 0 $pkt_scan_out
 
-# Test controls reach both domains
+# Test controls
+# They reach both domains but change only between modes, so they are timed against clk_pkt alone
+# and their paths into clk_core fall under the crossing bound. A delay against clk_core as well
+# would count that clock's insertion into paths to the packet outputs that no mode times.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_clock -max [expr {0.2 * $core_period}] $test_inputs
-set_input_delay {*}$core_clock -min 0 $test_inputs
-set_input_delay {*}$pkt_clock -max [expr {0.2 * $pkt_period}] -add_delay $test_inputs
-set_input_delay {*}$pkt_clock -min 0 -add_delay $test_inputs
+set_input_delay {*}$pkt_clock -max [expr {0.2 * $pkt_period}] $test_inputs
+set_input_delay {*}$pkt_clock -min 0 $test_inputs
 
 # Reset pins
 # The resets assert at any time and are released through synchronizers, so they get a bound

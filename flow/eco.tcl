@@ -58,6 +58,17 @@ if {$round == 1} {
     puts "eco: nothing to mend, the routed design is kept as it is"
 }
 
+# Route again where the router left markers
+# A further detailed route goes on from the wires it has and works on the places that still fail.
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+    set check_file [file join $stage_dir drc_reroute$round.rpt]
+    detailed_route -check_only -output_drc $check_file
+    set markers [count_markers $check_file]
+    if {!$markers} break
+    puts "eco: routing again over $markers routing violations, round $round"
+    detailed_route -output_drc [file join $stage_dir drc_reroute_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+}
+
 # Save before the last extraction, which drops the router's patches
 write_db [file join $stage_dir $design.odb]
 write_def [file join $stage_dir $design.def]

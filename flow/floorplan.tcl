@@ -96,9 +96,10 @@ if {$macro_count != [array size key_macro] + [array size result_macro] + [array 
 # Each column holds a result macro on top of a key macro, 126 um tall. Columns of a pair face each other
 # across the channel: the west one mirrored (MY) so that its M4 pins face east, the east one upright (R0).
 # Pairs stand back to back and end at the east core edge, which leaves the west strip for the packet side.
-# place_macro snaps each macro to the track grid, so neighbours keep a hair of clearance and each macro
-# is placed from the one above it as it actually landed.
-set clearance 0.05
+# Neighbours keep 0.2 um apart, because their M4 obstructions count as wide metal and need 72 nm of
+# spacing, which 50 nm broke. place_macro snaps each macro to the track grid, so each macro is placed
+# from the one above it as it actually landed.
+set clearance 0.2
 set column_width [expr {[[$key_macro(B0) getMaster] getWidth] / double($dbu)}]
 set key_height [expr {[[$key_macro(B0) getMaster] getHeight] / double($dbu)}]
 set result_height [expr {[[$result_macro(B0) getMaster] getHeight] / double($dbu)}]
@@ -127,6 +128,21 @@ foreach pair $bank_pairs {
             set free_x [expr {$orient eq "MY" ? $x : $x + $column_width - $free_width}]
             place_macro -macro_name [$free_macro($bank) getName] -location [list $free_x [expr {$key_bottom - $free_height - $clearance}]] -orientation $orient
             puts [format "floorplan: free list %s at x %.2f, %s" $bank $free_x $orient]
+
+            # Keep cells away from its pin edge
+            # Its 210 pins stand on every other M4 track of one edge, and with cells right in front the
+            # router left shorts on M6 where their wires turn upward.
+            set free_box [$free_macro($bank) getBBox]
+            set free_y0 [expr {[$free_box yMin] / double($dbu)}]
+            set free_y1 [expr {[$free_box yMax] / double($dbu)}]
+            if {$orient eq "MY"} {
+                set room_x0 [expr {[$free_box xMax] / double($dbu)}]
+                set room_x1 [expr {$room_x0 + $free_pin_room}]
+            } else {
+                set room_x1 [expr {[$free_box xMin] / double($dbu)}]
+                set room_x0 [expr {$room_x1 - $free_pin_room}]
+            }
+            create_blockage -region [list $room_x0 $free_y0 $room_x1 $free_y1]
         }
     }
     lappend channels [list [expr {$west_x + $column_width}] $key_bottom $east_x $core_y1]
@@ -153,6 +169,24 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 puts "floorplan: [llength [$block getRows]] row pieces"
+
+# Take the taps out of the room in front of the free lists
+# The tap command ignores placement blockages, and a fixed cell under one fails the placement check.
+# Every row piece there keeps taps 25 um apart beyond the room, so no cell is left too far from one.
+set removed 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set room [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_cell} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$room xMax] && [$room xMin] < [$box xMax] && [$box yMin] < [$room yMax] && [$room yMin] < [$box yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+puts "floorplan: removed $removed taps from the room in front of the free lists"
 
 # Fix the core clock and reset at the middle of the south edge
 set middle [expr {$width / 2}]

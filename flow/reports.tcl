@@ -90,21 +90,16 @@ proc report_cells {prefix report_file} {
 
 # Count the markers in a routing violation report
 proc count_markers {report_file} {
-    if {![file exists $report_file]} { return 0 }
+    if {![file exists $report_file]} {
+        error "the router's report $report_file is missing"
+    }
     set stream [open $report_file]
     set count [regexp -all -line {^violation type:} [read $stream]]
     close $stream
     return $count
 }
 
-# Return the setup or hold violations that a repair can act on
-# Paths from test_mode are left out: they exist only while the flow leaves test_mode free, and both
-# sign-off modes hold it constant.
+# Return the failing setup or hold endpoints
 proc timing_violations {min_max} {
-    set violations {}
-    foreach end [find_timing_paths -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-        if {[get_full_name [$end startpoint]] eq "test_mode"} continue
-        lappend violations $end
-    }
-    return $violations
+    return [find_timing_paths -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
 }

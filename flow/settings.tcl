@@ -36,6 +36,7 @@ set free_list_instances {
 set bank_pairs {{B0 B1} {B2 B3} {N0 N1} {N2 N3}}
 set channel_width 22.0
 set macro_halo 2.0
+set free_pin_room 5.0
 
 # Floorplan: pins and taps
 set pin_layer_horizontal M4
@@ -90,6 +91,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # ECO
 set eco_rounds 2
+set eco_route_rounds 2
 
 # Hand-off
 set handoff_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
