@@ -162,7 +162,7 @@ flow: final views $(BUILD_DIR)/route/congestion.png
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) flow
-	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) -k checks scan-sim xcheck || status=1; exit $$status
 
 # Remove this flow's build folders
 clean-flow:

@@ -19,3 +19,24 @@ module ICGx2_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module INVx1_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_L (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule

@@ -22,6 +22,21 @@ module hle_reset_sync (
   end
 
   // Follow the pin in test mode
-  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  // The select is built from kit cells, because synthesis maps a plain select with a redundant
+  // term that keeps the raw reset in the cone of the logic behind it, where test_mode is 0.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (reset_out_n)
+  );
 
 endmodule
