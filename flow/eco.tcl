@@ -24,37 +24,90 @@ proc count_misses {} {
                 slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
                 fanout [sta::max_fanout_violation_count]]
 }
-set misses [count_misses]
-puts "eco: before the ECO: $misses"
-set summary [file join $stage_dir slack_by_clock.rpt]
-file delete $summary
-report_slack_groups eco $summary max
-report_slack_groups eco $summary min
 
-# Repair in rounds while anything is left, each round routing only the nets that it touched
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {![tcl::mathfunc::max {*}[dict values $misses]]} break
-    puts "eco: round $round"
-    remove_fillers
-    global_route -start_incremental
-    if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
-        repair_design
+# Describe each signal net by its pins, with their cells' masters and places
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $items]
     }
-    if {[dict get $misses setup]} {
-        repair_timing -setup
-    }
-    if {[dict get $misses hold]} {
-        repair_timing -hold -hold_margin $hold_margin
-    }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc [file join $stage_dir drc_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-    filler_placement $filler_cells
-    global_connect
-    set misses [count_misses]
-    puts "eco: after round $round: $misses"
+    return $pins
 }
-if {$round == 1} {
+
+# Repair in rounds, first with the flow constraints and then with the functional mode's on top
+# Hold at the ports counts from the mean clock arrival of the mode's own port registers, so a
+# scan input can pass in the flow and miss by a picosecond in functional mode.
+set round 0
+foreach mode {flow func} {
+    if {$mode eq "func"} {
+        read_sdc [file join [file dirname $flow_sdc] azulite_hle.func.sdc]
+    }
+    set misses [count_misses]
+    puts "eco: $mode constraints, before repair: $misses"
+    if {$mode eq "flow"} {
+        set summary [file join $stage_dir slack_by_clock.rpt]
+        file delete $summary
+        report_slack_groups eco $summary max
+        report_slack_groups eco $summary min
+    }
+    for {set mode_round 1} {$mode_round <= $eco_rounds} {incr mode_round} {
+        if {![tcl::mathfunc::max {*}[dict values $misses]]} break
+        incr round
+        puts "eco: round $round, $mode constraints"
+        set pins_before [net_pins $block]
+        set cells_before {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
+        }
+        remove_fillers
+        global_route -start_incremental
+        if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
+            repair_design
+        }
+        if {[dict get $misses setup]} {
+            repair_timing -setup
+        }
+        if {[dict get $misses hold]} {
+            repair_timing -hold -hold_margin [expr {$mode eq "flow" ? $hold_margin : $eco_hold_margin}]
+        }
+
+        # Legalize only new and resized cells, keeping the others where they are
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+
+        # Take away the wires of every net whose pins changed or moved, so those nets are routed again
+        set pins_after [net_pins $block]
+        set changed 0
+        dict for {name items} $pins_after {
+            if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            incr changed
+        }
+        puts "eco: $changed nets to route again"
+        global_route -end_incremental
+        detailed_route -output_drc [file join $stage_dir drc_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+        filler_placement $filler_cells
+        global_connect
+        set misses [count_misses]
+        puts "eco: after round $round: $misses"
+    }
+}
+if {$round == 0} {
     puts "eco: nothing to mend, the routed design is kept as it is"
 }
 
