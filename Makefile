@@ -174,6 +174,11 @@ FORCE:
 # Project checks
 include scripts/checks.mk
 
+# Protocol models, run outside continuous integration
+.PHONY: model
+model:
+	bash model/murphi/run_models.sh
+
 # Continuous integration, the README's test command
 .PHONY: ci
 ci:
