@@ -294,6 +294,29 @@ module hle_tb;
     return live_key();
   endfunction
 
+  // Pick a live key at one depth of a chain
+  function automatic bit [103:0] live_key_at_depth(int depth);
+    int start = rand_below(live.size());
+    for (int i = 0; i < live.size(); i++) begin
+      bit [103:0] key = live[(start + i) % live.size()];
+      if (planner.key_depth(key) == depth && planner.chain_length(planner.bucket_of(key)) > 0) return key;
+    end
+    fail($sformatf("bench found no live key at depth %0d of a chain", depth));
+    return live_key();
+  endfunction
+
+  // Pick a valid bucket by chain length, with a pool key left
+  function automatic int valid_bucket(int shortest, int longest);
+    int start = rand_below(BUCKETS);
+    for (int i = 0; i < BUCKETS; i++) begin
+      int bucket = (start + i * 97) % BUCKETS;
+      int length = planner.chain_length(bucket);
+      if (planner.entry_valid[bucket] && pool_count[bucket] > 0 && length >= shortest && length <= longest) return bucket;
+    end
+    fail($sformatf("bench found no valid bucket with a chain of %0d to %0d nodes", shortest, longest));
+    return start;
+  endfunction
+
   // Response check against the model
   function automatic void check_response(hle_txn txn);
     hle_expect_t want = model.execute(txn.op, txn.key, txn.xlat, txn.cycle_accept, txn.cycle_answer);
@@ -1026,6 +1049,14 @@ module hle_tb;
     wait_quiet();
   endtask
 
+  // Check that two requests were taken at consecutive clk_pkt edges
+  function automatic void check_consecutive(hle_txn first, hle_txn second);
+    real spacing = second.time_accept - first.time_accept;
+    if (spacing < 0.5 * PKT_PERIOD || spacing > 1.5 * PKT_PERIOD)
+      fail($sformatf("bench: %s and request %0d taken %0.3f ns apart, not at consecutive edges", describe(first), second.id,
+                     spacing));
+  endfunction
+
   // fill_full
   task automatic run_fill_full();
     int sent = 0;
@@ -1084,6 +1115,65 @@ module hle_tb;
     wait_quiet();
     progress($sformatf("free nodes held in bands from 2 to 32: %0d sessions, %0d free nodes", model.sessions(),
                        model.free_nodes()));
+
+    // Bring the table to exactly one free node
+    while (planner.free_nodes() > 1) void'(send(OP_INSERT, rand_key(), rand_xlat()));
+    while (planner.free_nodes() < 1) void'(send(OP_DELETE, live_key_where(2)));
+    wait_quiet();
+    build_pool(POOL_MAX);
+    progress($sformatf("one node free: %0d sessions", model.sessions()));
+
+    // Race for the last node, then free one under a waiting INSERT
+    for (int round = 0; round < 4; round++) begin
+      int shortest = 5 - round;
+      int depth = (round + 1) % 4;
+      int walk_bucket = valid_bucket(shortest, NODES);
+      int short_bucket = valid_bucket(0, 0);
+      int walk_length = planner.chain_length(walk_bucket);
+      hle_txn walking_insert;
+      hle_txn short_insert;
+      hle_txn freeing_delete;
+      hle_txn waiting_insert;
+
+      // Send an INSERT that walks a chain and, at the next edge, one into a bucket without a chain
+      if (planner.free_nodes() != 1) fail($sformatf("bench: %0d free nodes before the last-node race", planner.free_nodes()));
+      walking_insert = send(OP_INSERT, pool_take(walk_bucket), rand_xlat());
+      short_insert = send(OP_INSERT, pool_take(short_bucket), rand_xlat());
+      if (walking_insert.plan_status != ST_OK || short_insert.plan_status != ST_FULL)
+        fail("bench: last-node race not planned as OK then FULL");
+      wait_quiet();
+      check_consecutive(walking_insert, short_insert);
+      progress($sformatf("last node: INSERT walking %0d nodes of bucket %0d answered %s, next INSERT into bucket %0d answered %s",
+                         walk_length, walk_bucket, status_name(walking_insert.response[58:56]), short_bucket,
+                         status_name(short_insert.response[58:56])));
+
+      // Delete a node with none free, then at once insert where a node is needed
+      begin
+        bit [103:0] victim = live_key_at_depth(depth);
+        int victim_bucket = planner.bucket_of(victim);
+        int claim_bucket = valid_bucket(0, 0);
+        if (planner.free_nodes() != 0) fail($sformatf("bench: %0d free nodes before the freeing DELETE", planner.free_nodes()));
+        freeing_delete = send(OP_DELETE, victim);
+        waiting_insert = send(OP_INSERT, pool_take(claim_bucket), rand_xlat());
+        if (freeing_delete.plan_status != ST_OK || waiting_insert.plan_status != ST_OK)
+          fail("bench: freeing DELETE and waiting INSERT not planned as OK");
+        wait_quiet();
+        check_consecutive(freeing_delete, waiting_insert);
+        progress($sformatf("no node free: DELETE at depth %0d of bucket %0d answered %s, next INSERT into bucket %0d answered %s",
+                           depth, victim_bucket, status_name(freeing_delete.response[58:56]), claim_bucket,
+                           status_name(waiting_insert.response[58:56])));
+      end
+
+      // Look up all four keys, then free the node for the next round
+      void'(send(OP_LOOKUP, walking_insert.key));
+      void'(send(OP_LOOKUP, short_insert.key));
+      void'(send(OP_LOOKUP, freeing_delete.key));
+      void'(send(OP_LOOKUP, waiting_insert.key));
+      void'(send(OP_DELETE, waiting_insert.key));
+      wait_quiet();
+    end
+    progress($sformatf("last-node races and freeing DELETEs answered in request order: %0d sessions, %0d free nodes",
+                       model.sessions(), model.free_nodes()));
 
     // Every live key once
     foreach (live[i]) void'(send(OP_LOOKUP, live[i]));
