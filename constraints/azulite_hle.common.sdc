@@ -36,6 +36,11 @@ if {$hle_mode eq "func"} {
 } elseif {$hle_mode eq "shift"} {
     # Case analysis: scan shift has the scan enable and the reset bypass on
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+    # Case analysis: the tester holds both resets released while it shifts
+    # The bypass hands the reset pins straight to the registers and the port gates in test mode, so a
+    # reset during shift would clear the chains.
+    set_case_analysis 1 [get_ports {rst_core_n rst_pkt_n}]
 }
 
 # Drive and load every port
@@ -111,16 +116,24 @@ set_input_delay {*}$pkt_clock -min 0 $test_inputs
 
 # Reset pins
 # The resets assert at any time and are released through synchronizers, so they get a bound
-# instead of a clock. Hold is not checked because the synchronizers settle their release.
+# instead of a clock.
 set reset_inputs [get_ports {rst_core_n rst_pkt_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+
+# Skip hold from the reset pins, because the synchronizers settle their release
 set_false_path -hold -from $reset_inputs
 
 # Clock domain crossings
 # Every crossing goes through a Gray-coded FIFO pointer, a FIFO word read under a synchronized
 # pointer, or a two-flop synchronizer. The bound keeps the skew between pointer bits under one
-# destination period, and hold is not checked because the receiver never samples a changing word.
+# destination period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pkt]
+
+# Bound the packet to core crossings the same way, for the same reason
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_core]
+
+# Skip hold on core to packet crossings, because the receiver never samples a changing word
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pkt]
+
+# Skip hold on packet to core crossings for the same reason
 set_false_path -hold -from [get_clocks clk_pkt] -to [get_clocks clk_core]

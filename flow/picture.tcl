@@ -14,6 +14,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 }
 read_def $def_file
 
-# Draw the layout
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $png_file
+# Draw the layout, at 0.25 um a pixel unless told otherwise
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $png_file
 puts "picture: wrote $png_file"

@@ -36,6 +36,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 puts "place: stitching $scan_chains scan chains"
 source flow/stitch.tcl
 
+# Put a buffer behind every input and in front of every output
+# The chip then sees one known cell at each port, and no port meets the logic inside.
+puts "place: buffering the ports"
+buffer_ports
+
 # Buffer long and high-fanout nets, scan_en among them
 puts "place: repairing slew, capacitance and fanout"
 estimate_parasitics -placement

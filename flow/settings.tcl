@@ -46,17 +46,17 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_width 0.12
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
-set m6_width 0.288
+set m6_width 0.544
 set m6_spacing 0.096
-set m6_pitch 5.4
+set m6_pitch 6.4
 set m7_width 0.544
 set m7_spacing 0.192
-set m7_pitch 10.24
+set m7_pitch 7.04
 set strap_track_limit 0.25
-set macro_strap_width 0.12
+set macro_strap_width 0.216
 set macro_strap_pitch 2.4
 
 # Scan
