@@ -18,7 +18,7 @@ KIT_FILES := $(KIT_DIR)/asap7_tech_m7.lef $(KIT_DIR)/make_tracks.tcl $(KIT_DIR)/
 PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
 
 .PHONY: kit synth synth-units floorplan pdn scan place picture check-placed equivalence early flow-ci \
-    cts route eco final views flow signoff clean-flow FORCE
+    cts route eco final views flow signoff clean-flow readme-picture FORCE
 
 # Seven-layer kit
 kit: $(KIT_DIR)/kit.done
@@ -141,6 +141,13 @@ $(FINAL_DIR)/final.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	@echo "picture: $@"
 
+# Small picture of the routed layout for the README, committed with this rule as its generator
+readme-picture: doc/layout.png
+doc/layout.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/readme_picture.log 2>&1
+	@echo "picture: $@"
+
 # Hand-off views: the abstract and netlist come with the final stage, a timing view per corner in a session of its own
 VIEW_CORNERS := slow typical fast
 VIEW_DIR := $(BUILD_DIR)/views
@@ -158,11 +165,13 @@ $(VIEW_DIR)/$(DESIGN).%.sdc: constraints/azulite_hle.%.sdc
 flow: final views $(BUILD_DIR)/route/congestion.png
 
 # Full rebuild from a clean tree, then sign-off and the project's own checks
-# Sign-off runs one at a time on this machine: it takes about 20 minutes and 30 GB at this size.
+# Sign-off runs one at a time on this machine: it takes about 50 minutes and 30 GB at this size.
+# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) flow
-	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) -k checks scan-sim xcheck || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks scan-sim xcheck || status=1; exit $$status
 
 # Remove this flow's build folders
 clean-flow:

@@ -1,10 +1,14 @@
 include = "signoff/azulite_hle.limits.toml"
 design = "design.json"
 
+# Build folder of the flow; another can be judged with -D build=FOLDER
+[vars]
+build = "build/azulite_hle"
+
 [files]
-synth = "build/azulite_hle/synth/azulite_hle.synth.v"
-def = "build/azulite_hle/final/azulite_hle.def"
-gds = "build/azulite_hle/final/azulite_hle.gds"
+synth = "$build/synth/azulite_hle.synth.v"
+def = "$build/final/azulite_hle.def"
+gds = "$build/final/azulite_hle.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -61,18 +65,18 @@ reason = "the scan chains are stitched by location after the first global placem
 # Each rail is fed at the chip grid's 40 um pitch, at the M7 strap of that rail nearest to each point.
 [power]
 sources.VDD = [
-  ["M7", 24.376, 20.0], ["M7", 55.096, 20.0], ["M7", 96.056, 20.0], ["M7", 137.016, 20.0], ["M7", 177.976, 20.0], ["M7", 218.936, 20.0], ["M7", 259.896, 20.0],
-  ["M7", 24.376, 60.0], ["M7", 55.096, 60.0], ["M7", 96.056, 60.0], ["M7", 137.016, 60.0], ["M7", 177.976, 60.0], ["M7", 218.936, 60.0], ["M7", 259.896, 60.0],
-  ["M7", 24.376, 100.0], ["M7", 55.096, 100.0], ["M7", 96.056, 100.0], ["M7", 137.016, 100.0], ["M7", 177.976, 100.0], ["M7", 218.936, 100.0], ["M7", 259.896, 100.0],
-  ["M7", 24.376, 140.0], ["M7", 55.096, 140.0], ["M7", 96.056, 140.0], ["M7", 137.016, 140.0], ["M7", 177.976, 140.0], ["M7", 218.936, 140.0], ["M7", 259.896, 140.0],
-  ["M7", 24.376, 180.0], ["M7", 55.096, 180.0], ["M7", 96.056, 180.0], ["M7", 137.016, 180.0], ["M7", 177.976, 180.0], ["M7", 218.936, 180.0], ["M7", 259.896, 180.0],
+  ["M7", 17.976, 20.0], ["M7", 60.216, 20.0], ["M7", 102.456, 20.0], ["M7", 137.656, 20.0], ["M7", 179.896, 20.0], ["M7", 222.136, 20.0], ["M7", 257.336, 20.0],
+  ["M7", 17.976, 60.0], ["M7", 60.216, 60.0], ["M7", 102.456, 60.0], ["M7", 137.656, 60.0], ["M7", 179.896, 60.0], ["M7", 222.136, 60.0], ["M7", 257.336, 60.0],
+  ["M7", 17.976, 100.0], ["M7", 60.216, 100.0], ["M7", 102.456, 100.0], ["M7", 137.656, 100.0], ["M7", 179.896, 100.0], ["M7", 222.136, 100.0], ["M7", 257.336, 100.0],
+  ["M7", 17.976, 140.0], ["M7", 60.216, 140.0], ["M7", 102.456, 140.0], ["M7", 137.656, 140.0], ["M7", 179.896, 140.0], ["M7", 222.136, 140.0], ["M7", 257.336, 140.0],
+  ["M7", 17.976, 180.0], ["M7", 60.216, 180.0], ["M7", 102.456, 180.0], ["M7", 137.656, 180.0], ["M7", 179.896, 180.0], ["M7", 222.136, 180.0], ["M7", 257.336, 180.0],
 ]
 sources.VSS = [
-  ["M7", 23.640, 20.0], ["M7", 64.600, 20.0], ["M7", 95.320, 20.0], ["M7", 136.280, 20.0], ["M7", 177.240, 20.0], ["M7", 218.200, 20.0], ["M7", 259.160, 20.0],
-  ["M7", 23.640, 60.0], ["M7", 64.600, 60.0], ["M7", 95.320, 60.0], ["M7", 136.280, 60.0], ["M7", 177.240, 60.0], ["M7", 218.200, 60.0], ["M7", 259.160, 60.0],
-  ["M7", 23.640, 100.0], ["M7", 64.600, 100.0], ["M7", 95.320, 100.0], ["M7", 136.280, 100.0], ["M7", 177.240, 100.0], ["M7", 218.200, 100.0], ["M7", 259.160, 100.0],
-  ["M7", 23.640, 140.0], ["M7", 64.600, 140.0], ["M7", 95.320, 140.0], ["M7", 136.280, 140.0], ["M7", 177.240, 140.0], ["M7", 218.200, 140.0], ["M7", 259.160, 140.0],
-  ["M7", 23.640, 180.0], ["M7", 64.600, 180.0], ["M7", 95.320, 180.0], ["M7", 136.280, 180.0], ["M7", 177.240, 180.0], ["M7", 218.200, 180.0], ["M7", 259.160, 180.0],
+  ["M7", 17.240, 20.0], ["M7", 59.480, 20.0], ["M7", 101.720, 20.0], ["M7", 136.920, 20.0], ["M7", 179.160, 20.0], ["M7", 221.400, 20.0], ["M7", 256.600, 20.0],
+  ["M7", 17.240, 60.0], ["M7", 59.480, 60.0], ["M7", 101.720, 60.0], ["M7", 136.920, 60.0], ["M7", 179.160, 60.0], ["M7", 221.400, 60.0], ["M7", 256.600, 60.0],
+  ["M7", 17.240, 100.0], ["M7", 59.480, 100.0], ["M7", 101.720, 100.0], ["M7", 136.920, 100.0], ["M7", 179.160, 100.0], ["M7", 221.400, 100.0], ["M7", 256.600, 100.0],
+  ["M7", 17.240, 140.0], ["M7", 59.480, 140.0], ["M7", 101.720, 140.0], ["M7", 136.920, 140.0], ["M7", 179.160, 140.0], ["M7", 221.400, 140.0], ["M7", 256.600, 140.0],
+  ["M7", 17.240, 180.0], ["M7", 59.480, 180.0], ["M7", 101.720, 180.0], ["M7", 136.920, 180.0], ["M7", 179.160, 180.0], ["M7", 221.400, 180.0], ["M7", 256.600, 180.0],
 ]
 
 # Clock domain crossings
