@@ -171,7 +171,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) flow
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks scan-sim xcheck || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks scan-sim xcheck ir-check fail-ir-one-source || status=1; exit $$status
 
 # Remove this flow's build folders
 clean-flow:
