@@ -59,6 +59,12 @@ def held_ready(args):
     if driver is None:
         sys.exit("bad_inputs: FAIL no cell drives req_ready")
     inputs = {net for pin, net in driver.items() if pin != "Y"}
+
+    # Look through an inverter or buffer between the flop and the driver
+    for cell, name, match in cells:
+        cell_pins = pins(match.group(3))
+        if cell.startswith(("INV", "BUF")) and cell_pins.get("Y") in inputs:
+            inputs.add(cell_pins.get("A"))
     flop = next((match for cell, name, match in cells if cell.startswith("DFF") and pins(match.group(3)).get("QN") in inputs), None)
     if flop is None:
         sys.exit("bad_inputs: FAIL no flop feeds the req_ready driver")

@@ -23,6 +23,9 @@ step() {
     fi
 }
 
+# Write the seven-layer kit, whose extraction rules the sign-off configuration names
+step kit make kit
+
 # Judge the sources, the testbench, coverage and mutants
 step function signoff run signoff/azulite_hle.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
