@@ -40,6 +40,46 @@ proc net_pins {block} {
     return $pins
 }
 
+# Route again every net whose pins changed or moved since the global router's incremental start
+# Their wires are taken away, so the global router gives them new routes and the detailed router
+# routes them afresh around the wires that stay.
+proc route_changed_nets {block pins_before drc_file} {
+    set changed 0
+    dict for {name items} [net_pins $block] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr changed
+    }
+    puts "eco: $changed nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    filler_placement $::filler_cells
+    global_connect
+}
+
+# Return the place and the signal nets of each marker in a router's report
+proc marker_places {block report_file} {
+    set stream [open $report_file]
+    set places {}
+    set nets {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source [split [string trim $sources]] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+                }
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            lappend places [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $nets]
+        }
+    }
+    close $stream
+    return $places
+}
+
 # Repair in rounds, first with the flow constraints and then with the functional mode's on top
 # Hold at the ports counts from the mean clock arrival of the mode's own port registers, so a
 # scan input can pass in the flow and miss by a picosecond in functional mode.
@@ -89,20 +129,7 @@ foreach mode {flow func} {
         detailed_placement
         foreach inst $locked { $inst setPlacementStatus PLACED }
 
-        # Take away the wires of every net whose pins changed or moved, so those nets are routed again
-        set pins_after [net_pins $block]
-        set changed 0
-        dict for {name items} $pins_after {
-            if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            incr changed
-        }
-        puts "eco: $changed nets to route again"
-        global_route -end_incremental
-        detailed_route -output_drc [file join $stage_dir drc_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-        filler_placement $filler_cells
-        global_connect
+        route_changed_nets $block $pins_before [file join $stage_dir drc_round$round.rpt]
         set misses [count_misses]
         puts "eco: after round $round: $misses"
     }
@@ -112,14 +139,49 @@ if {$round == 0} {
 }
 
 # Route again where the router left markers
-# A further detailed route goes on from the wires it has and works on the places that still fail.
+# A further detailed route goes on from its wires. Where that is not enough, the cell of each marked
+# net nearest to the marker moves by two sites, so that its nets get new global and detailed routes.
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
     set check_file [file join $stage_dir drc_reroute$round.rpt]
     detailed_route -check_only -output_drc $check_file
     set markers [count_markers $check_file]
     if {!$markers} break
-    puts "eco: routing again over $markers routing violations, round $round"
-    detailed_route -output_drc [file join $stage_dir drc_reroute_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    if {$round == 1} {
+        puts "eco: routing again over $markers routing violations, round $round"
+        detailed_route -output_drc [file join $stage_dir drc_reroute_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+        continue
+    }
+    puts "eco: moving cells at $markers routing violations, round $round"
+    set pins_before [net_pins $block]
+    remove_fillers
+    global_route -start_incremental
+    set moved {}
+    foreach place [marker_places $block $check_file] {
+        lassign $place x y nets
+        foreach net $nets {
+            set nearest ""
+            set distance inf
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+                lassign [$inst getLocation] inst_x inst_y
+                set here [expr {hypot($inst_x / double($dbu) - $x, $inst_y / double($dbu) - $y)}]
+                if {$here < $distance} {
+                    set distance $here
+                    set nearest $inst
+                }
+            }
+            if {$nearest eq "" || $nearest in $moved} continue
+            lassign [$nearest getLocation] inst_x inst_y
+            $nearest setLocation [expr {$inst_x + 2 * $site_width}] $inst_y
+            lappend moved $nearest
+        }
+    }
+    puts "eco: moved [llength $moved] cells: [lmap inst $moved { $inst getName }]"
+    detailed_placement
+    route_changed_nets $block $pins_before [file join $stage_dir drc_reroute_round$round.rpt]
 }
 
 # Save before the last extraction, which drops the router's patches

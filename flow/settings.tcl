@@ -91,7 +91,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # ECO
 set eco_rounds 2
-set eco_route_rounds 2
+set eco_route_rounds 3
 # The ECO mends hold misses that only the functional mode shows with a small margin, since the flow's
 # margin would resize thousands of paths that pass at a few picoseconds.
 set eco_hold_margin 2

@@ -91,9 +91,8 @@ reason = "the packet reset asserts at once and is released through its own synch
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_ctrl.u_core_reset_sync.first_stage", "u_reset_ctrl.u_core_reset_sync.second_stage",
-      "u_reset_ctrl.u_core_reset_catch.first_stage", "u_reset_ctrl.u_core_reset_catch.second_stage",
-      "u_reset_ctrl.u_core_reset_seen.stage"]
-reason = "the core reset asserts at once and is released through its own synchronizer in each domain; the packet side passes the caught reset through a second synchronizer before its logic reads it"
+      "u_reset_ctrl.u_core_reset_catch.first_stage", "u_reset_ctrl.u_core_reset_catch.second_stage"]
+reason = "the core reset asserts at once and is released through its own synchronizer in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
