@@ -38,3 +38,36 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - not run
      - 51,797
      - 26,741
+   * - :doc:`003-first-routing`
+     - 4a3a115, with the test controls timed against clk_pkt alone
+     - detailed routing; extraction refused the shorts
+     - +73.6 / +104.6 (flow constraints)
+     - 0
+     - +2.8 at FF
+     - 0
+     - 23
+     - 60,614
+     - not extracted
+   * - :doc:`004-first-signoff`
+     - 35209c3
+     - GDS and the whole sign-off, FAIL on 5 checks
+     - +156.2 at SS (both clocks); shift -1,168.9
+     - 0 in func
+     - +7.0 at FF
+     - 0
+     - 0
+     - 60,135
+     - 27,281 (9,491 cells, 17,790 macros)
+   * - :doc:`005-grid-and-ports`
+     - c6e2fa8
+     - GDS and the whole sign-off, FAIL on IR drop only
+     - +83.1 / +138.4; shift +750.1
+     - 0
+     - +7.3 at FF
+     - 0
+     - 0
+     - 61,455
+     - 27,420 (9,629 cells, 17,790 macros)
+
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Grid and ports", written by
+``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
