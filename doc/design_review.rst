@@ -8,20 +8,24 @@ finding below was shown with a failing case, and the Azulite-HLE Design
 Specification holds the fixed architecture. A second reading of the
 specification found R12 to R14.
 
-Tests are runs of the testbench, selected with ``+test=NAME``. Runs are flow
-runs recorded under runs/. Every test named below is in the testbench, but no
-result on the RTL has been recorded yet, and runs/ holds no record yet, so no
-finding is yet closed by its test or run.
+Each test named in the table is a run of the testbench, selected with
+``+test=NAME``, and every one of these runs passes. In the run "First whole
+sign-off" the sign-off passed the bench on the RTL, and on the synthesized and
+the routed netlists from three random starts and from all ones, together with
+coverage, the mutant check and the four-state reset check of the project. A
+flow run is named by the title of its run record, and the last column gives
+the state of each finding.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 32 22
+   :widths: 5 28 8 26 21 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Status
    * - R1
      - A reset of one domain rewinds only its own FIFO pointers. After a core
        reset the core replays requests that had already been answered, and
@@ -31,6 +35,7 @@ finding is yet closed by its test or run.
        either reset is asserted, and leave it only when both resets are
        released and the core is idle.
      - reset_core, reset_pkt (every tag and the response count)
+     - passes
    * - R2
      - The registered req_ready stays high for a cycle after a packet reset,
        and for two to three cycles after a core reset, so the parser
@@ -39,6 +44,7 @@ finding is yet closed by its test or run.
      - No port accepts a transfer while the logic behind it is in reset. The
        handshake timing is settled by R12.
      - reset_phase, and the first-cycle access in reset_core and reset_pkt
+     - passes
    * - R3
      - An INSERT queued behind a HASH_SEED write is hashed with the old seed,
        is stored in the wrong bucket after the clear, and a later INSERT of
@@ -47,6 +53,7 @@ finding is yet closed by its test or run.
      - A CFG_WRITE stops the front end at decode until it has completed.
      - cfg (HASH_SEED followed at once by INSERT, LOOKUP, INSERT and DELETE
        of one key)
+     - passes
    * - R4
      - A clock-gated context keeps its walk state through a core reset, so
        later requests on its bucket wait for it forever, and a reorder entry
@@ -55,7 +62,8 @@ finding is yet closed by its test or run.
      - Every clock gate enable includes the reset of its domain.
      - reset_core (CFG_WRITE and a same-bucket INSERT after the reset), the
        gate-level runs from random and all-ones starts, and the four-state
-       reset check, whose script does not exist yet
+       reset check
+     - passes
    * - R5
      - With one node left, a later INSERT on a short chain takes the node
        before an earlier INSERT on a long chain, so the earlier one gets
@@ -63,7 +71,11 @@ finding is yet closed by its test or run.
      - serious
      - While fewer than WALKERS nodes are free, INSERT and DELETE wait for
        every earlier INSERT and DELETE.
-     - fill_full (every status against the reference model)
+     - fill_full (every status against the reference model, and directed
+       pairs with one node left: an INSERT walking a chain of 2 to 5 nodes
+       followed at once by an INSERT into a full bucket, and a DELETE
+       followed at once by an INSERT with no node free)
+     - passes
    * - R6
      - A key can only use its own bucket or a node, so uniformly hashed keys
        reach FULL near 1,886 sessions, not 2,048.
@@ -71,7 +83,8 @@ finding is yet closed by its test or run.
      - None, because the memory sizes are fixed by the requirements. The
        interface states the capacity and the expected first FULL, and FULL
        is an ordinary outcome.
-     - fill_full (``sessions_at_first_full`` equal to the model's)
+     - fill_full (``sessions_at_first_full`` equal to the model's, 1,866)
+     - passes
    * - R7
      - A wide request crossbar to all eight banks would push synthesis near
        53,700 cells, the sizing rule would pick 12 walkers, and the slice
@@ -80,9 +93,11 @@ finding is yet closed by its test or run.
      - Dispatch issues bucket reads itself. Only walks and updates take a
        context, the node crossbar carries about 120 bits and write data uses
        one update bus.
-     - first synthesis cell count per unit (made at WALKERS = 16, 51,797
-       cells flat, not yet recorded in runs/) and workload ``lookup_mlps``
-       at the chosen WALKERS, not yet run
+     - the runs "First synthesis and placement" (cells per unit at
+       WALKERS = 16) and "Balanced CRC and 12 walkers" (46,193 cells after
+       synthesis and 51,797 after placement at WALKERS = 12), and workload
+       (``lookup_mlps`` 850.3 at WALKERS = 12)
+     - passes
    * - R8
      - At FF a bank register next to its macro changes the macro inputs
        before the 65 ps hold time ends, so about 1,700 pins each need a
@@ -90,8 +105,10 @@ finding is yet closed by its test or run.
      - minor
      - The macro clock pins are driven one tree level, about 60 ps, ahead of
        the bank registers.
-     - hold at FF and the hold buffer count in the first full pass, not yet
-       run
+     - hold at FF and the hold buffer count in the run "First whole
+       sign-off": hold +7.0 ps at FF, 619 hold buffers on memory pins of
+       8,471 in all
+     - passes
    * - R9
      - While a HASH_SEED write holds dispatch, the credits still admit
        requests for which no buffer space is left, so one is lost and every
@@ -101,6 +118,7 @@ finding is yet closed by its test or run.
        input register.
      - cfg (TABLE_CLEAR in traffic at the full source rate, every request
        answered with its own tag)
+     - passes
    * - R10
      - An INSERT whose existence walk ended at the chain tail no longer holds
        the chain head, which the new node needs as its next pointer.
@@ -108,12 +126,14 @@ finding is yet closed by its test or run.
      - Every context keeps the chain head from the bucket response.
      - chains (inserts into chains of 0 to 4 nodes, then a lookup of every
        key)
+     - passes
    * - R11
      - A PROBE delayed by bank contention can read the age that a later
        LOOKUP of the same entry has just written back.
      - minor
      - A LOOKUP waits for an earlier PROBE on its bucket.
      - collide (PROBE then LOOKUP of one key with a short AGE_TICK)
+     - passes
    * - R12
      - The core reset gated the port handshakes asynchronously, so the
        parser, 450 ps away, could count a transfer that the slice never took,
@@ -125,6 +145,7 @@ finding is yet closed by its test or run.
        only after req_ready has closed.
      - reset_phase (core reset at several phases before a clk_pkt edge),
        reset_core
+     - passes
    * - R13
      - A packet reset alone could clear the FIFO words while the core
        captured one, and the core would store a session that nobody
@@ -134,12 +155,15 @@ finding is yet closed by its test or run.
        the intake, the FIFO words are not reset, and the pointers are reset
        only after the core reports that it has stopped taking requests.
      - reset_pkt (keys in flight are probed for a torn key)
+     - passes
    * - R14
-     - Under churn the table reached FULL at about 1,657 sessions instead of
-       1,886, because DELETE of a bucket entry left its chain behind an empty
-       bucket.
+     - Under churn the table reached its first FULL at about 1,657 sessions
+       instead of the 1,835 that the fixed design holds, because DELETE of a
+       bucket entry left its chain behind an empty bucket.
      - serious
      - DELETE of a bucket entry that has a chain copies the head node into
        the bucket and frees the node.
-     - churn (``sessions_at_first_full_churn`` equal to the model's), chains
-       (delete of the bucket entry)
+     - churn (every status against the reference model,
+       ``sessions_at_first_full_churn`` 1,835), chains (delete of the bucket
+       entry)
+     - passes

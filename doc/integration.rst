@@ -3,15 +3,16 @@ Azulite-HLE Integration Guide
 ===============================
 
 Azulite-HLE is a hard block, ``azulite_hle``, with 20 SRAM macros and about
-50,000 standard cells, built on ASAP7 with M1 to M7 only. The chip places
+52,000 standard cells, built on ASAP7 with M1 to M7 only. The chip places
 eight of them, one per 400G pipeline. Each connects to its pipeline's parser
 and rewrite stage on the west edge, and takes its core clock, reset and scan
 signals on the south edge. The behaviour at the ports is specified in the
 Azulite-HLE Interface.
 
-The block has been floorplanned and placed once, and has not yet been routed.
-Figures marked as planned come from the Azulite-HLE Design Specification and
-are replaced by measured values when the first full pass exists.
+The block has been taken through the whole flow to GDS and through the whole
+sign-off. The figures in this guide come from the runs "First whole sign-off"
+and "Grid and ports" in runs/, and a limit given without a measured figure
+comes from the Azulite-HLE Design Specification.
 
 Pins
 ====
@@ -51,12 +52,13 @@ Pins
 
 The block has 266 pins, placed on M4 and M5. clk_core sits at the middle of
 the south edge with rst_core_n 2 um east of it. Every port of the stream
-interfaces is registered inside the block on clk_pkt, and req_ready and
-resp_valid come straight from flops.
+interfaces is registered inside the block on clk_pkt, and every port has a
+buffer of its own between the pin and the logic. req_ready and resp_valid
+each come from a flop through one gate, with which the packet reset
+synchronizer drops them as soon as rst_pkt_n falls.
 
-The first floorplan gives a die of 296.46 x 197.64 um, a 3:2 rectangle wider
-than tall. The outline is fixed at RTL freeze and may change slightly until
-then.
+The die is 290.79 x 193.86 um, a 3:2 rectangle wider than tall, fixed at RTL
+freeze.
 
 Clocks
 ======
@@ -74,12 +76,12 @@ Clocks
      - 1176 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, not yet measured
+     - at most 350 ps, 323 ps measured at SS
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, not yet measured
+     - at most 350 ps, 135 ps measured at SS
 
 The two clocks are asynchronous to each other, and you may deliver them with
 any phase. In shift mode both run at 100 MHz. The insertion delay limit
@@ -161,12 +163,16 @@ Power
 
 The block's grid ends in M7 vertical straps, and you feed it at M7 points on
 the chip grid's 40 um pitch. The grid uses M1 and M2 followpins, M5 vertical,
-M6 horizontal and M7 vertical straps, with M6 and M7 straps taking at most 25%
-of their tracks over the standard cells. Static IR drop inside the block must
-stay within 3% per rail, which is 18.9 mV at 0.63 V. The analysis assumes
-3.0 mW for each of the eight 256x128 macros, 2.0 mW for each of the eight
-256x64 macros and 1.0 mW for each of the four 64x64 macros. The drop has not
-yet been analysed.
+M6 horizontal and M7 vertical straps. M6 and M7 straps take 21.3% and 20.2%
+of their tracks over the standard cells, within the 25% allowed. Static IR
+drop inside the block must stay within 3% per rail, which is 21 mV at the
+0.7 V of the typical corner. The analysis assumes 3.0 mW for each of the eight
+256x128 macros, 2.0 mW for each of the eight 256x64 macros and 1.0 mW for each
+of the four 64x64 macros. With these estimates the project's own drop check
+reads 1.6% on VDD and 1.7% on VSS, fed at 35 points of each rail. The sign-off
+analysis adds the estimates to the power that the kit's macro views state, and
+reads 4.2%, so the drop is not signed off. The block's drop adds to the
+chip's own.
 
 Scan
 ====
@@ -176,13 +182,18 @@ the same index. For shift you set scan_en and test_mode to 1 and run both
 clocks at 100 MHz. test_mode makes the block's internal resets follow
 rst_core_n and rst_pkt_n directly. In functional operation you tie scan_en
 and test_mode to 0. The RTL drives scan_out to 0, and the chains exist only
-in the placed netlist. After the first placement the 14 clk_core chains hold
-854 flops each, and the two clk_pkt chains (index 14 and 15) hold 912 and
-911. Each scan flop passes its inverted output to the next, so the data is
-inverted at every stage. The chains have not yet been simulated in shift.
+in the placed netlist. The 14 clk_core chains (index 0 to 13) hold 786 to
+788 flops each, and the two clk_pkt chains (index 14 and 15) hold 915 and
+914. The 62 synchronizer and reset-synchronizer flops are not scanned. Each
+scan flop passes its inverted output to the next, so the data is inverted at
+every stage. The project's shift simulation loads and unloads every chain of
+the routed netlist and checks its length and order.
 
 Hand-off views
 ==============
+
+``make flow`` builds every view from a clean checkout into build/azulite_hle.
+The project commits none of them.
 
 .. list-table::
    :header-rows: 1
@@ -190,29 +201,36 @@ Hand-off views
 
    * - View
      - Content
-     - Status
+     - Place
    * - GDS
-     - Routed block, merged with the macro layouts
-     - to be delivered
+     - Routed block with the cells' layouts, no shape on M8, M9, V7 or V8;
+       the memories have no layout in the kit and stay empty cells
+     - final/azulite_hle.gds
    * - LEF
      - Abstract with pins, obstructions on M1 to M7 and power pins on M7
-     - to be delivered
+     - final/azulite_hle.lef
    * - Liberty
-     - Timing model of the ports at SS and FF
-     - to be delivered
+     - Timing model of the ports at SS, TT and FF, each written in a session
+       of its own from constraints without the input driving cells
+     - views/azulite_hle_slow.lib, _typical.lib, _fast.lib
    * - netlist
-     - Routed Verilog netlist with scan chains
-     - to be delivered
+     - Routed Verilog netlist with scan chains, without taps and fill, and a
+       copy with supply pins
+     - final/azulite_hle.v, final/azulite_hle.pg.v
    * - SPEF
-     - Extracted parasitics of the routed block
-     - to be delivered
+     - Extracted parasitics of the routed block, one set of rules for every
+       corner
+     - final/azulite_hle.slow.spef and the same for typical and fast
    * - SDC
-     - Constraints of the func and shift modes
-     - to be delivered
+     - Constraints of the func and shift modes and their common part; the
+       common part reads the port budget helper of the sign-off command,
+       which counts each budget from the mean clock arrival at the port
+       registers
+     - views/azulite_hle.func.sdc, .shift.sdc, .common.sdc
    * - seven-layer set-up script
-     - Produces the reduced technology files from the installed kit
-     - to be delivered
+     - Writes the reduced technology LEF, layer list and RC tables from the
+       installed kit
+     - flow/setup_kit.tcl, run by ``make kit``
 
-The project's make build is to produce every view from a clean checkout.
-None of them has been built yet, and no figure in this document has been
-measured on a layout.
+The timing views rest on the memories' typical-only views, derated by 10%,
+so every path through a memory is an estimate.

@@ -103,9 +103,9 @@ Units
        Gray pointers
    * - front end
      - clk_core
-     - Decodes the opcode, computes the CRC-32 in one register stage, holds
-       the configuration registers, the epoch and the ten counters, and runs
-       the init sequencer
+     - Decodes the opcode, computes the CRC-32 bucket in one register stage
+       as balanced XOR trees, holds the configuration registers, the epoch and
+       the ten counters, and runs the init sequencer
    * - dispatch and bucket pipeline
      - clk_core
      - Allocates reorder slots, applies the ordering rules, issues one bucket
@@ -513,7 +513,8 @@ Cycle p is the cycle in which the core pops a request from the request FIFO.
      - FIFO word loaded into the pop register
    * - p+1
      - front end
-     - CRC-32 with HASH_SEED, bucket and opcode loaded into the hash register
+     - CRC-32 of the key with the stored seed term, bucket and opcode loaded
+       into the hash register
    * - p+2
      - dispatch
      - ordering check, reorder slot allocated, bucket read accepted (REQ)
@@ -549,6 +550,18 @@ after a HASH_SEED write is hashed with the new seed. The registers are written
 in the cycle in which dispatch takes the CFG_WRITE. A HASH_SEED or TABLE_CLEAR
 write starts the init sequencer, and an AGE_TICK write restarts the epoch's
 cycle counter at 0.
+
+The bucket is bits 9:0 of the CRC-32 of the key, seeded with HASH_SEED. The
+CRC is linear in the key and in the seed, so each bucket bit is the XOR of a
+fixed set of key bits and of one seed term. The key sets are constant masks
+that the package function ``crc_key_mask`` derives from the CRC's definition
+at elaboration, so each bucket bit is one balanced XOR tree. The ten seed
+terms, from ``crc_seed_mask``, are computed once when HASH_SEED is written and
+kept in a 10-bit register (``seed_bucket``), whose reset value follows from
+the seed's reset value. The 32-bit seed itself is not kept, because nothing
+reads it back. An earlier version of the RTL used the bit-serial loop of the
+definition, which was synthesized as a long chain of selects and missed the
+clock at the first placement, as section Timing at placement shows.
 
 The init sequencer leaves a core reset already running. It drives the init
 port of all eight banks for rows 0 to 255 and starts the free lists' refill in
@@ -854,6 +867,52 @@ exist, which keeps the exhaustion rule of dispatch safe.
 Data registers in the banks, the update bus and the prefetch register have no
 reset value, because a reset control bit qualifies each of them.
 
+Protocol models
+===============
+
+The ordering rules and the timing of the banks and the update bus are checked
+by two Murphi models in ``model/murphi``, which ``make model`` runs with rumur
+outside CI. Both are built at the smallest size at which requests collide: two
+buckets, two nodes, two contexts (and three in a second run of the pipeline
+model), three requests of any table opcode and key, and four start tables
+from an empty table to a full one with a chain of two nodes. The exhaustion
+threshold, WALKERS, is the model's context count.
+
+The message model lets every unit take its messages in any order and after
+any delay, and a message that its receiver does not expect in its present
+state is an error. It checks the rules of section Ordering under every timing.
+The pipeline model advances every unit one core cycle at a time, with the
+dispatch conditions and the bucket outcome table of section Dispatch, the
+access order, rewrite timing and write-back of section Banks, the bus register
+and PROMOTE of section Node crossbar and update bus, and the free count of
+section Free lists and node allocation. Both models compare every released
+response with a sequential reference in request order. They check that a node
+is free, in exactly one chain or held by the one context that links or unlinks
+it, and that every request is answered.
+
+Both models pass on the rules as specified, and they show why the two rules
+that the design review added are needed. Without the rule that a LOOKUP waits for an earlier PROBE on its
+bucket, the message model gives the PROBE the age written back by the later
+LOOKUP. Without the exhaustion rule, the pipeline model answers FULL to an
+INSERT that walks a chain while a later INSERT into a full bucket without a
+chain takes the last node. The run script keeps both as runs that must fail,
+and the testbench runs collide and fill_full cover the two cases. The
+pipeline model reaches a read taken while a rewrite is in MEM and a write-back
+held behind a rewrite in CMP, and neither changes a response.
+
+Writing the pipeline model needed a few choices that this specification
+leaves open. A freed node can be allocated three cycles after the free list
+takes it, as for a list that holds no other node. The reorder buffer never
+fills at this size. Every arbiter starts with the last context as its last
+winner, because letting each start anywhere makes the state space too large
+for the five-minute limit of a run.
+
+The models leave out configuration writes, counter reads, the init sequencer,
+resets, the packet side, a moving epoch, more than one bank of each kind,
+chains longer than two nodes and more than three requests. The PROBE race
+therefore appears only in the message model, because in the pipeline model it
+needs a fourth request to keep the node bank busy.
+
 Sizes and margins
 =================
 
@@ -915,12 +974,27 @@ update bus. WALKERS is set at the first synthesis, within 12 to 20, to the
 value that brings the placed count nearest 50,000.
 
 The last column comes from a synthesis with the units kept apart, at
-WALKERS = 16 and without timing closure. The flat synthesis gave 51,797 cells
-and 13,841 flops, and placement with its repair brought 58,245 cells. A
-context costs about 960 cells, not the planned 700, so 12 contexts would save
-about 3,800 cells, and the sizing rule points to WALKERS = 12. The workload
-run has yet to confirm the full lookup rate with 12 contexts. The synthesis
-and placement runs are to be recorded in runs/.
+WALKERS = 16 and without timing closure. A context costs about 960 cells, not
+the planned 700. The flat syntheses and placements of the runs "First
+synthesis and placement" and "Balanced CRC and 12 walkers" gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - WALKERS
+     - Cells after synthesis
+     - Cells after placement, besides taps
+   * - 16
+     - 51,797
+     - 58,245
+   * - 12
+     - 46,193
+     - 51,797
+
+Twelve, the smallest count allowed, brings the placed count nearest 50,000,
+so WALKERS is 12, a local parameter of ``azulite_hle``. The workload run
+confirms the full lookup rate with 12 contexts, as section Throughput shows.
 
 Throughput
 ----------
@@ -947,8 +1021,27 @@ workload, 30% of lookups walk past their bucket with an average of 1.5 nodes.
      - about 6 nodes
 
 Twelve contexts therefore still cover bursts, bank conflicts and chain tails,
-and a longer chain at the head of the reorder buffer stalls dispatch. The
-testbench workload run reports ``lookup_mlps``, which must reach 850.
+and a longer chain at the head of the reorder buffer stalls dispatch.
+
+The workload run of the testbench sends lookups at the full source rate, 70%
+of them bucket hits and the rest one or two nodes deep, for 1.5 nodes per
+overflow walk. It reports ``lookup_mlps`` over the lookups in the middle of
+the run, which must reach 850.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - Figure
+     - WALKERS
+     - Commit
+     - Result
+   * - lookup_mlps
+     - 12
+     - 4a3a115
+     - 850.3
+
+The workload run keeps AGE_TICK at 0, so it makes no age write-back.
 
 An age write-back takes its bucket bank for one cycle. A LOOKUP hit whose
 stored age differs from the epoch therefore costs one issue cycle whenever the
@@ -963,8 +1056,8 @@ open design question.
 Compare cycle
 -------------
 
-The CMP stage is the tightest core path, because the macro read, the 104-bit
-compare and the next-pointer select share one cycle.
+The CMP stage has the tightest budget of the core paths, because the macro
+read, the 104-bit compare and the next-pointer select share one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -998,8 +1091,16 @@ so on a balanced tree each of the 1,696 input pins of the 16 bank macros would
 need a delay cell (568 more pins sit on the free-list macros). The macro clock
 pins are therefore driven one tree level ahead of the registers, about 60 ps
 early, which leaves about 25 ps of hold margin. One tree level is shorter at
-FF than at SS, so hold at FF decides whether this holds. The first full pass
-records it with the number of hold buffers.
+FF than at SS, so hold at FF decides whether this holds.
+
+The clock tree stage takes the memory clock pins off the tree, builds the
+register tree, and gives each memory a buffer of its own beside its clock pin,
+fed from the register tree at the deepest point that leads the memory's bank
+registers by 60 ps. In the run "First whole sign-off" the memory clocks
+arrived at 220.3 ps on average at SS against 274.8 ps for the registers, and
+at 194.4 ps against 237.0 ps at FF. Hold passed at FF with 7.0 ps to spare,
+and 619 hold buffers sat on memory pins, against the 1,696 that a balanced
+tree would have needed at the bank macros alone.
 
 Core area and outline
 ---------------------
@@ -1010,61 +1111,58 @@ Core area and outline
 
    * - Item
      - Plan
-     - First floorplan
-   * - macro area
+     - Floorplan at WALKERS = 12
+   * - macro area, 20 memories
      - 17,790 um2
      - 17,790 um2
    * - standard cell area
      - 7,500 um2, estimate
-     - 9,262 um2, with scan flops
+     - 8,229 um2, with scan flops
    * - core area at 48% utilization
      - 52,690 um2
-     - 56,476 um2 (47.9%)
+     - 54,298 um2 (47.9%)
    * - core at 3:2, width x height
      - 281 x 187 um
-     - 292.14 x 193.32 um
+     - 286.47 x 189.54 um
    * - die, with a 2.16 um margin
      -
-     - 296.46 x 197.64 um
+     - 290.79 x 193.86 um
 
 The die height is a whole number of row pairs. The outline is fixed at RTL
 freeze from the measured cell area at that time.
 
-Timing at the first placement
------------------------------
+Timing at placement
+-------------------
 
-With ideal clocks, placement parasitics, 5% OCV and 10% on the macros, the
-first placement at WALKERS = 16 gave these slacks at SS. They rest on
-typical-only macro views and are estimates.
+With ideal clocks, placement parasitics, 5% OCV and 10% on the macros, two
+placements gave these slacks at SS. They rest on typical-only macro views and
+are estimates. The first is the run "First synthesis and placement", at
+WALKERS = 16 with the bit-serial CRC-32. The second is the run "Balanced CRC
+and 12 walkers", at WALKERS = 12 with the CRC-32 as balanced XOR trees.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
-   * - Path group
-     - WNS (ps)
-     - TNS (ps)
-     - Endpoints
+   * - Path group, WNS (ps)
+     - First synthesis and placement
+     - Balanced CRC and 12 walkers
    * - clk_core
      - -188.2
-     - -1,974.9
-     - 38,370
+     - +50.7
    * - clk_pkt
      - +81.6
-     - 0
-     - 5,580
+     - +84.9
    * - clock crossings
      - +98.5
-     - 0
-     - 17,169
-   * - reset inputs
-     - +838.2
-     - 0
-     - 8
+     - +79.7
 
-The worst clk_core paths are not in the compare cycle but in the one-stage
-CRC-32 of the front end, from the seed and key registers to the bucket. That
-stage must be restructured or split before the clock can close.
+At the first placement every failing clk_core path ran from the seed and key
+registers of the front end into its bucket register, with a TNS of
+-1,974.9 ps. Synthesis had kept the 104 steps of the bit-serial CRC as a chain
+of selects. With the hash written as described in section Front end, the
+second placement has no failing path in either clock or in the crossings.
+Neither run built the clock tree, checked hold or routed the block.
 
 Floorplan
 =========
@@ -1078,14 +1176,15 @@ runs horizontally. Each bank's key macro and result macro stand in one column
 126 um tall. Two columns face each other across a channel that holds both
 banks' logic, with the key macros at the channel mouth. The four pairs stand
 side by side against the north core edge, bucket pairs to the west.
-In the first floorplan each column has the result macro above the key macro,
+In the floorplan each column has the result macro above the key macro,
 the west column of a pair in MY and the east one in R0, with a 22 um channel.
 The pairs stand back to back, flush with the east core edge. Eight columns
-take 8 x 16.72 = 134 um of the 292 um core width, the channels 88 um, and the
-west strip the remaining 70 um. Macros have a 2 um halo, and rows shorter than
-14 um beside them are dropped, because they would get no taps.
+take 8 x 16.72 = 134 um of the 286.47 um core width, the channels 88 um, and
+the west strip the remaining width of about 64 um. Macros have a 2 um halo,
+and rows shorter than 14 um beside them are dropped, because they would get
+no taps.
 
-The band of about 67 um south of the columns holds dispatch and the bucket
+The band of about 63 um south of the columns holds dispatch and the bucket
 pipeline under the bucket pairs, and the walker pool, node crossbar and update
 bus under the node pairs, where every channel opens. The free lists sit beside
 the node banks in that band. The floorplan can change after the first
@@ -1100,6 +1199,11 @@ tree one level early. Clock gates are placed behind the wrapper
 hle_clock_gate on context, reorder entry, FIFO word and bank request
 registers, with scan_en on the test enable.
 
+The trees are built of SLVT buffers and routed on M4 to M7. In the run "First
+whole sign-off" the latest register of clk_core saw its clock 311.6 ps after
+the pin at SS and the mean register 274.8 ps, and clk_pkt's 128.4 ps and
+125.7 ps. Skew between registers was 53 ps.
+
 Power grid
 ==========
 
@@ -1109,10 +1213,11 @@ block is fed at M7 points on the chip grid's 40 um pitch, which gives about
 35 feed points per rail over the core.
 
 M6 and M7 straps may take at most 25% of their layer's tracks over the
-standard cells. Both layers have a 64 nm track pitch and 32 nm minimum
-spacing, so a strap of width w closes about (w + 0.096 um) / 0.064 um tracks.
-A VDD and VSS pair repeated every P um then takes about 2 (w + 0.096) / P of
-the tracks, and 25% needs P of at least 8 (w + 0.096) um.
+standard cells. Both layers have a 64 nm track pitch, and a least-width wire
+must keep 72 nm from a wide strap, so a strap of width w closes about
+(w + 0.176 um) / 0.064 um tracks. A VDD and VSS pair repeated every P um then
+takes about 2 (w + 0.176) / P of the tracks. The kit allows M6 and M7 straps
+of at most 0.544 um, and M5 straps only in steps of 0.096 um.
 
 .. list-table::
    :header-rows: 1
@@ -1121,33 +1226,45 @@ the tracks, and 25% needs P of at least 8 (w + 0.096) um.
    * - Layer
      - Strap width, spacing
      - Pair pitch
-     - Share, estimate
      - Share, first grid
+     - Share, present grid
    * - M5
-     - 0.12, 0.072 um
+     - 0.216, 0.072 um
      - 5.4 um
      -
      -
    * - M6
-     - 0.288, 0.096 um
-     - 5.4 um
-     - 14.2%
-     - 15.8% (477 of 3,021)
+     - 0.544, 0.096 um
+     - 6.4 um
+     - 15.8% (0.288 um at 5.4 um)
+     - 21.3% (630 of 2,962)
    * - M7
      - 0.544, 0.192 um
-     - 10.24 um
-     - 12.5%
-     - 14.0% (638 of 4,565)
+     - 7.04 um
+     - 13.8% (at 10.24 um)
+     - 20.2% (902 of 4,476)
 
-Over the macros a grid of its own places M5 straps (0.12 um at 2.4 um) on the
-macros' M4 supply stripes. The grid script prints the measured share.
+Over the macros a grid of its own places M5 straps (0.216 um at 2.4 um) on
+the macros' M4 supply stripes. The grid script prints the measured share, and
+the project's target check measures it again on the routed layout.
 
-The static drop must stay within 3% on each rail, which is 18.9 mV at the
-0.63 V sign-off supply. The macros draw an estimated 44 mW (3.0 mW for each
-key macro, 2.0 mW for each result macro and 1.0 mW for each free-list macro),
-about 70 mA, before the standard cells, whose power comes from the workload
-run's activity. The block is flat, so it owns the whole 3% that the
-specification allows. The drop has not been analysed yet.
+The static drop must stay within 3% on each rail, which is 21 mV at the
+0.7 V of the typical corner at which the power is analysed. The macros draw an
+estimated 44 mW (3.0 mW for each key macro, 2.0 mW for each result macro and
+1.0 mW for each free-list macro) before the standard cells, whose power comes
+from the workload run's activity. The block is flat, so it owns the whole 3%
+that the specification allows. Each rail is fed from the M7 strap of that rail
+nearest to each point of a 40 um grid that starts 20 um inside the south-west
+corner of the die, 35 points for each rail.
+
+The first grid read 6.1% in the sign-off's analysis, and the present one 4.2%,
+at the free-list macro of bank N3 in the south-east corner, which lies farther
+from a feed point than any other macro. The sign-off analysis adds the
+estimates above to the 57.6 mW that the kit's macro views already state, so
+its macros draw 101.7 mW, and a free list 5.7 mW instead of 1.0 mW. The
+project's own drop check solves the same grid with each macro at its estimate
+alone. The runs "First whole sign-off" and "Grid and ports" record the
+figures.
 
 Threshold voltage
 =================
@@ -1159,25 +1276,25 @@ Scan
 ====
 
 The design has full scan with 16 chains, and no chain crosses a clock
-domain. Chains are stitched by location after the first global placement.
-Synchronizer and reset-synchronizer flops (62 in all) are not scanned, and
-no chain ends on a synchronizer. The flops are swapped for their scan twins
-after the floorplan, keeping the inverted output, so the chains invert.
+domain. After the floorplan, 12,859 flops are swapped for their scan twins,
+keeping the inverted output, so the chains invert. The 62 synchronizer and
+reset-synchronizer flops are not scanned, and no chain ends on a
+synchronizer. Chains are stitched by location after the first global
+placement, in vertical stripes of equal count from the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 20 30 50
 
    * - Clock
      - Chains
-     - Flops per chain, first placement
+     - Flops per chain, at stitching
    * - clk_core
-     - 14
-     - 854
+     - 14, index 0 to 13
+     - 786 to 788
    * - clk_pkt
-     - 2
-     - 912 and 911 (scan_in and scan_out 14 and 15)
+     - 2, index 14 and 15
+     - 915 and 914
 
-A load of the longest chain takes about 9.1 us at the 100 MHz shift clock.
-The chains are stitched in vertical stripes of equal count from the south
-edge. They have not yet been simulated in shift.
+A load of the longest chain takes about 9.2 us at the 100 MHz shift clock.
+No result of a shift simulation through every chain is recorded yet.
