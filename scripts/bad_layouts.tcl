@@ -55,6 +55,28 @@ switch $bad_case {
         }
         puts "bad_layouts: $swapped cells swapped to SLVT"
     }
+    straps_doubled {
+        # Add a VDD strap beside every M7 strap of the grid
+        set layer [[[ord::get_db] getTech] findLayer M7]
+        set net [$block findNet VDD]
+        set wire [odb::dbSWire_create $net ROUTED]
+        set added 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                set shift [expr {3 * [$box getDX]}]
+                odb::dbSBox_create $wire $layer [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax] STRIPE
+                incr added
+            }
+        }
+        puts "bad_layouts: $added M7 straps added"
+    }
+    square_die {
+        # Make the die as tall as it is wide
+        set die [$block getDieArea]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
+        puts "bad_layouts: die made square"
+    }
     default {
         error "bad_layouts: unknown case $bad_case"
     }

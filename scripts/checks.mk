@@ -20,6 +20,7 @@ NEWEST_DB = db=$(PLACED_DB); stage=placed; \
 .PHONY: check-targets checks scan-sim xcheck checks-fail
 .PHONY: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database
 .PHONY: fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held
+.PHONY: fail-straps-doubled fail-square-die
 
 # Cell models for gate-level simulation, made from the kit's RVT models
 $(CELL_MODELS): scripts/cell_models.py
@@ -94,7 +95,8 @@ $(BAD_DIR)/held_ready.v: $(SYNTH_NETLIST) scripts/bad_inputs.py
 
 # Each check must fail on its bad input with the expected message
 checks-fail: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database \
-    fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held
+    fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held \
+    fail-straps-doubled fail-square-die
 	@echo "checks-fail: every check fails on its bad input"
 
 fail-memory-turned: $(BAD_DIR)/memory_turned.odb
@@ -120,6 +122,16 @@ fail-missing-database:
 fail-slvt-share: $(BAD_DIR)/slvt_heavy.odb
 	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
 	    $(CHECK_RUN) --expect-fail '^check: slvt_share_pct [0-9.]+ 25 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
+
+fail-straps-doubled: $(BAD_DIR)/straps_doubled.odb
+	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
+	    $(CHECK_RUN) --expect-fail '^check: M7_strap_tracks_pct [0-9.]+ 25 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
+
+fail-square-die: $(BAD_DIR)/square_die.odb
+	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
+	    $(CHECK_RUN) --expect-fail '^check: die_aspect [0-9.]+ 1.5\+-0.5% FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
 
 fail-no-clock-tree: $(PLACED_DB)
