@@ -1045,11 +1045,11 @@ The workload run keeps AGE_TICK at 0, so it makes no age write-back.
 
 An age write-back takes its bucket bank for one cycle. A LOOKUP hit whose
 stored age differs from the epoch therefore costs one issue cycle whenever the
-next request goes to the same bucket bank, about one time in four. In an
-early simulation of the core alone, 5,000 lookups on a full table with stale
-ages lost about 220 cycles, and about 510 with AGE_TICK at 50. The full rate is reached only while
-stored ages are at the current epoch, which holds with AGE_TICK at 0 or with
-epochs much longer than the time in which the hot sessions are looked up.
+next request goes to the same bucket bank, about one time in four. The
+testbench does not measure this loss, because its workload keeps AGE_TICK at 0.
+The full rate is reached only while stored ages are at the current epoch,
+which holds with AGE_TICK at 0 or with epochs much longer than the time in
+which the hot sessions are looked up.
 Moving the write-back out of the read slots would remove this loss, and is an
 open design question.
 
