@@ -20,7 +20,12 @@ routing markers that a further route does not clear.
   SIGNOFF FAIL azulite_hle (not signed off): 27 passed; failed: ir
 
 The IR drop row was added to signoff/pending after this run had read the list, so the run printed FAIL.
-With the row, the same results give SIGNOFF OPEN.
+``signoff run signoff/azulite_hle.toml`` then ran again on the same build with the row in place and the
+recorded figures, and ended::
+
+  PASS  record       18 of 18 items passed
+  SIGNOFF OPEN azulite_hle (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+  rebuilt, levels, faults
 
 ==========================  =================================  =================================
 Figure                      First whole sign-off               This run
