@@ -64,6 +64,8 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # Estimated macro power for the drop analysis
+# Sign-off adds each figure to the power that the memory's timing view states, so the analysis draws more
+# than the estimate alone.
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
@@ -73,3 +75,9 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_lookup_mlps"
 min = 850.0
+
+# Outline fixed at RTL freeze: 3:2 at 48% starting utilization, 290.79 x 193.86 um
+[[goal]]
+figure = "die_area_um2"
+min = 56372.0
+max = 56373.0
