@@ -148,18 +148,16 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/readme_picture.log 2>&1
 	@echo "picture: $@"
 
-# Hand-off views: the abstract and netlist come with the final stage, a timing view per corner in a session of its own
-VIEW_CORNERS := slow typical fast
-VIEW_DIR := $(BUILD_DIR)/views
-VIEW_SDC := $(foreach mode,common func shift,$(VIEW_DIR)/$(DESIGN).$(mode).sdc)
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_SDC)
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb flow/views.tcl constraints/azulite_hle.common.sdc
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* $(call LAYOUT_RUN,flow/views.tcl,$(VIEW_DIR)/views_$*.log) > /dev/null
-	@grep -E "^views:" $(VIEW_DIR)/views_$*.log
-$(VIEW_DIR)/$(DESIGN).%.sdc: constraints/azulite_hle.%.sdc
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+# Small picture of the routed layout with the memories filled and named, committed with this rule as its generator
+.PHONY: memory-picture
+memory-picture: doc/memories.png
+doc/memories.png: $(FINAL_DEF) scripts/memory_picture.py flow/settings.tcl $(KIT_DIR)/kit.done
+	python3 scripts/memory_picture.py --def $(FINAL_DEF) --settings flow/settings.tcl --out $@ \
+	    --lef $(KIT_DIR)/asap7_tech_m7.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Hand-off views
+include flow/handoff.mk
 
 # Everything to GDS and views
 flow: final views $(BUILD_DIR)/route/congestion.png

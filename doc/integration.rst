@@ -1,236 +1,467 @@
-===============================
+=============================
 Azulite-HLE Integration Guide
-===============================
+=============================
 
-Azulite-HLE is a hard block, ``azulite_hle``, with 20 SRAM macros and about
-52,000 standard cells, built on ASAP7 with M1 to M7 only. The chip places
-eight of them, one per 400G pipeline. Each connects to its pipeline's parser
-and rewrite stage on the west edge, and takes its core clock, reset and scan
-signals on the south edge. The behaviour at the ports is specified in the
-Azulite-HLE Interface.
+Azulite-HLE is the session lookup slice of the NAT pipeline, delivered as the
+hard block ``azulite_hle``. It is 290.79 x 193.86 um, holds 20 SRAM macros and
+about 61,000 standard cells, and uses ASAP7 metal M1 to M7 only. The chip
+places eight of them, one per 400G pipeline. Each takes requests from its
+pipeline's parser and sends responses to the rewrite stage on the west edge,
+and takes its core clock, core reset and scan signals on the south edge. The
+behaviour at the ports is specified in the Azulite-HLE Interface, and the
+architecture in the Azulite-HLE Design Specification.
 
-The block has been taken through the whole flow to GDS and through the whole
-sign-off. The figures in this guide come from the runs "First whole sign-off"
-and "Grid and ports" in runs/, and a limit given without a measured figure
-comes from the Azulite-HLE Design Specification.
+The pin positions, chain lengths and timing figures in this guide come from
+the build of commit 12bba01, whose views ``make check-views`` compared in the
+run record "Hand-off views". Other figures name the run that made them.
+
+Hand-off views
+==============
+
+``make handoff``, which ``make flow`` also runs, writes every view into
+build/azulite_hle/views. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - azulite_hle.gds
+     - Routed layout with the cells' own layouts, streamed through the
+       seven-layer layer map. It has no shape on M8, M9, V7 or V8. The
+       memories are empty cells named fakeram_256x128, fakeram_256x64 and
+       fakeregfile_64x64, which you replace with their layouts.
+   * - azulite_hle.lef
+     - Abstract with every signal pin on its edge and layer, supply pins at
+       the feed points, and obstructions over the whole block on M1 to M7.
+   * - azulite_hle_slow.lib, azulite_hle_typical.lib, azulite_hle_fast.lib
+     - Timing model of the functional mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C). The libraries are named
+       azulite_hle_slow, azulite_hle_typical and azulite_hle_fast, and each
+       holds the cell azulite_hle.
+   * - azulite_hle.slow.spef, .typical.spef, .fast.spef
+     - Parasitics of the routed block for each corner.
+   * - azulite_hle.v, azulite_hle.pg.v
+     - Routed netlist with the scan chains, without taps and fill, and the
+       same with supply connections.
+   * - azulite_hle.func.sdc, azulite_hle.shift.sdc, azulite_hle.common.sdc
+     - The block's constraints of the functional and shift modes, which both
+       read the common part.
+
+The seven-layer kit files come from ``make kit`` (see `Seven-layer kit`_).
+``make check-views`` times the abstract and each model in an empty top and
+compares them with the block's netlist and parasitics (see `Timing models and
+parasitics`_).
 
 Pins
 ====
 
+Every signal pin is a 24 x 84 nm shape on the block edge. Pins on the west
+edge are on M4 and pins on the south edge on M5. The positions below are pin
+centres in block coordinates, and the abstract gives each pin exactly.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 12 44
+   :widths: 24 8 10 10 8 40
 
    * - Pins
      - Width
+     - Direction
      - Side
-     - Use
-   * - req_valid, req_data, req_ready
-     - 1, 160, 1
+     - Layer
+     - Position (um)
+   * - req_data
+     - 160
+     - in
      - west
-     - From the parser, on clk_pkt
-   * - resp_valid, resp_data, resp_ready
-     - 1, 64, 1
+     - M4
+     - y from 60.88 to 111.66
+   * - resp_data
+     - 64
+     - out
      - west
-     - To the rewrite stage, on clk_pkt
+     - M4
+     - y from 89.68 to 156.97
+   * - req_valid, req_ready
+     - 1, 1
+     - in, out
+     - west
+     - M4
+     - y 96.20 and 96.11
+   * - resp_valid, resp_ready
+     - 1, 1
+     - out, in
+     - west
+     - M4
+     - y 96.01 and 95.92
    * - clk_pkt, rst_pkt_n
      - 1, 1
+     - in
      - west
-     - Packet clock and reset
+     - M4
+     - y 89.48 and 93.71
    * - clk_core, rst_core_n
      - 1, 1
-     - south, middle
-     - Core clock and reset
+     - in
+     - south
+     - M5
+     - x 145.40 and 147.37
    * - scan_en, test_mode
      - 1, 1
+     - in
      - south
-     - Held at 0 in functional operation
-   * - scan_in, scan_out
-     - 16, 16
+     - M5
+     - x 74.99 and 26.51
+   * - scan_in
+     - 16
+     - in
      - south
-     - One pin of each per scan chain
+     - M5
+     - x from 5.10 to 6.16 (chains 0 to 5 and 10 to 15), 285.32 to 285.61
+       (chains 6 to 9)
+   * - scan_out
+     - 16
+     - out
+     - south
+     - M5
+     - x from 196.24 to 200.84
+   * - VDD, VSS
+     -
+     - supply
+     - top
+     - M7
+     - the feed points of section `Power`_
 
-The block has 266 pins, placed on M4 and M5. clk_core sits at the middle of
-the south edge with rst_core_n 2 um east of it. Every port of the stream
-interfaces is registered inside the block on clk_pkt, and every port has a
-buffer of its own between the pin and the logic. req_ready and resp_valid
-each come from a flop through one gate, with which the packet reset
-synchronizer drops them as soon as rst_pkt_n falls.
-
-The die is 290.79 x 193.86 um, a 3:2 rectangle wider than tall, fixed at RTL
-freeze.
+Every port of the stream interfaces is registered inside the block on
+clk_pkt and has a buffer of its own between the pin and the logic.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 18 18 34
+   :widths: 14 16 16 16 38
 
    * - Clock
      - Period
      - Setup uncertainty
      - Hold uncertainty
-     - Insertion delay
+     - Insertion delay at SS
    * - clk_core
      - 1176 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 323 ps measured at SS
+     - at most 350 ps, 332.4 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 135 ps measured at SS
+     - at most 350 ps, 140.2 ps measured
 
-The two clocks are asynchronous to each other, and you may deliver them with
-any phase. In shift mode both run at 100 MHz. The insertion delay limit
-matches the trees of the neighbouring pipelines, so that the port budgets
-below hold against the chip's clock. The macro clock pins sit about 60 ps
-ahead of the block's registers by design. Port budgets are referenced to the
-mean clock arrival at the port registers.
+The measured insertion delays come from the project's own check in the run
+"Grid and ports". The two clocks are asynchronous to each other, and you may
+deliver them with any phase. In shift mode both run at 100 MHz. Inside the
+block the memory clock pins are driven about 60 ps ahead of the registers, to
+keep hold at the memory inputs.
+
+On average clk_pkt reaches the block's registers this long after its pin.
+The port budgets count from this arrival.
+
+======  ========
+Corner  clk_pkt
+======  ========
+SS      118.8 ps
+TT      91.7 ps
+FF      77.2 ps
+======  ========
 
 Resets
 ======
 
 rst_core_n and rst_pkt_n are active low and asynchronous. Each is
 synchronized inside the block, so you can assert and release them at any
-phase. At power-up you hold both low for at least 10 cycles of each clock
-with both clocks running. After release the block clears its table in about
-260 core cycles before req_ready opens.
+phase and in any order.
 
-You may reset either domain alone at any time, also in mid-traffic. A core
-reset answers the outstanding requests with ABORT, and a packet reset drops
-them without a response. When you reset the packet domain, reset the parser
-and the rewrite stage with it, because a transfer in a cycle in which
-rst_pkt_n is low does not count on either side. The Azulite-HLE Interface
-gives the full sequence for each case.
+At power-up you run both clocks and hold both resets low for at least 10
+cycles of each clock. After the release the core clears its table, about 258
+core cycles, and req_ready rises about 310 clk_pkt cycles after both resets
+are released. The first request then sees an empty table and the reset
+values of every register. No port completes a transfer while the logic
+behind it is in reset or clearing the table.
+
+You may reset one domain alone at any time, also in mid-traffic.
+
+* A core reset alone clears the table, the counters and the configuration.
+  Within 4 clk_pkt cycles req_ready falls. A response already offered stays
+  offered until it is taken, and every other outstanding request is answered
+  with ABORT, in order and with its tag. req_ready opens again after the
+  release, the table clear and the last ABORT.
+* A packet reset alone drops req_ready and resp_valid at once, and the
+  outstanding requests get no response. The table, the configuration and the
+  counters are kept. req_ready opens again after the release, once the core
+  has finished the requests it had taken, about 13 clk_pkt cycles after the
+  release when the core is idle.
+
+A transfer at an edge at which rst_pkt_n is low counts on neither side, so
+reset the parser and the rewrite stage together with rst_pkt_n. The cycle
+counts come from RTL simulation and vary by a cycle with the phase of the
+clocks. The Azulite-HLE Interface gives each sequence in full.
 
 Port budgets
 ============
 
+The block's constraints give each stream port an external delay on clk_pkt,
+counted from the mean clock arrival at the block's registers (section
+`Clocks`_).
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 18 14 30
+   :widths: 24 10 12 10 44
 
    * - Port
      - Direction
-     - External delay, max
+     - Max
      - Min
-     - Left inside the block
+     - What it asks of the neighbour
    * - req_valid, req_data
      - in
      - 450 ps
      - 0 ps
-     - 520 ps to the input register
+     - The parser's register and wire bring the request to the pin within
+       450 ps of the clock edge, and never before the edge.
    * - req_ready
      - out
      - 450 ps
      - 0 ps
-     - 520 ps from its flop
+     - The parser takes req_ready from the pin to its register, setup
+       included, in 450 ps.
    * - resp_valid, resp_data
      - out
      - 500 ps
      - 0 ps
-     - 470 ps from the output register
+     - The rewrite stage takes the response from the pin to its register,
+       setup included, in 500 ps.
    * - resp_ready
      - in
      - 500 ps
      - 0 ps
-     - 470 ps to its first flop
-   * - scan_in, scan_out, scan_en, test_mode
-     - both
-     - 20% of the period
-     - 0 ps
-     - 2 ns each side at 10 ns
+     - The rewrite stage brings resp_ready to the pin within 500 ps of the
+       clock edge, and never before the edge.
 
-The figure left inside the block is the clk_pkt period less the external
-delay and the 30 ps setup uncertainty. In shift mode every port gets 20% of
-the period on each side. Every input is driven by BUFx4_ASAP7_75t_L, and
-every output drives 10 fF. The chip must meet the external delays with its
-own wiring from the parser and to the rewrite stage.
+The budgets assume that the parser's and the rewrite stage's registers see
+clk_pkt when the block's registers do. The insertion limit of 350 ps matches
+the trees of the neighbouring pipelines for this reason. The budgets also
+assume that each input is
+driven as by BUFx4_ASAP7_75t_L and that each output drives 10 fF. The block
+keeps the rest of the 1000 ps cycle, less the 30 ps setup uncertainty, which
+is 520 ps on the request ports and 470 ps on the response ports. The
+response budget is the larger because the rewrite stage sits farther away.
+In shift mode every port gets 20% of the 10 ns period on each side.
 
-Layers
-======
+Timing models and parasitics
+============================
 
-The block uses M1 to M7 only and has no geometry on M8, M9, V7 or V8. The
-set-up script of the flow removes those layers and vias from copies of the
-kit's technology LEF, layer list and RC tables, and adds nothing, so the
-kit's DRC and LVS decks apply unchanged.
+Time the block at the chip level with one model a corner: the slow model for
+setup at SS, the fast one for hold at FF and the typical one at TT. Read the
+seven-layer technology LEF and azulite_hle.lef, then the kit's cells of the
+corner and the model. Each model was written in a session with only its own
+corner loaded, so its clock-to-output arcs belong to that corner alone.
+
+The models count every arc from the block's clock pins. The clock tree inside
+the block stands in them as the minimum and maximum clock tree path of
+clk_core and clk_pkt, so your tree can balance against it. The models count
+no driver on any pin, so your own drivers of the clock and data pins add
+their delay at the chip level.
+Apply your on-chip variation derates to the block as to any cell. The setup
+and hold arcs already hold the block's own 5% derates (10% on the memories),
+and the clock-to-output and clock tree arcs are nominal and take your derates.
+
+For flat timing, read azulite_hle.v in place of the model, and the SPEF of the
+corner for that instance (``read_spef -path``). The kit has one set of
+extraction rules, so the three SPEF files are the same extraction, and the
+corners differ in their cell libraries only.
+
+``make check-views`` builds an empty top around one instance of the block
+from the abstract and each model, applies the block's functional constraints
+with the clocks counted at the block's pins, and compares the slack of every
+stream port with the block's own netlist and parasitics, one corner to a
+session. A model fails when it is more than 5 ps from the block. On this
+build every figure agreed within 1.3 ps, and the model was never more than
+0.7 ps optimistic. The block's figures were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - +264.5 ps (resp_ready)
+     - -61.7 ps (req_data)
+     - +150.2 ps (resp_valid)
+     - +209.1 ps (resp_data)
+   * - TT
+     - +335.6 ps (resp_ready)
+     - -58.2 ps (req_data)
+     - +232.8 ps (resp_valid)
+     - +152.2 ps (resp_data)
+   * - FF
+     - +374.1 ps (resp_ready)
+     - -57.5 ps (req_data)
+     - +280.0 ps (resp_valid)
+     - +119.7 ps (resp_data)
+
+Each figure is the worst slack against the budgets above, with the external
+clock edge at the block's clock pin rather than at the mean register arrival.
+When the neighbours' registers are clocked at that arrival, as the budgets
+assume, the input hold slack and the output setup slack rise by it, and the
+input setup slack and the output hold slack fall by it. The hold margin that
+the boundary keeps is therefore smallest at FF, about 20 ps at the inputs
+(-57.5 + 77.2) and about 42 ps at the outputs (119.7 - 77.2). The sign-off of
+the run "Grid and ports", on the same layout, read +48.0 ps of output hold at
+FF (resp_data[30]) and +7.3 ps as the worst hold of the whole block.
+
+The model leaves out the bounds on clock-to-clock crossings, which are
+exceptions with ``-to``. No port path crosses between the clocks, and the
+crossings are signed off inside the block. Scan shift has no model: time it
+with the block's shift constraints.
+
+The common constraints source the sign-off command's port budget script
+(/opt/signoff/sdc.tcl), which places each budget at the mean clock arrival.
+Without that script they can't be read.
 
 Power
 =====
 
-The block's grid ends in M7 vertical straps, and you feed it at M7 points on
-the chip grid's 40 um pitch. The grid uses M1 and M2 followpins, M5 vertical,
-M6 horizontal and M7 vertical straps. M6 and M7 straps take 21.3% and 20.2%
-of their tracks over the standard cells, within the 25% allowed. Static IR
-drop inside the block must stay within 3% per rail, which is 21 mV at the
-0.7 V of the typical corner. The analysis assumes 3.0 mW for each of the eight
-256x128 macros, 2.0 mW for each of the eight 256x64 macros and 1.0 mW for each
-of the four 64x64 macros. With these estimates the project's own drop check
-reads 1.6% on VDD and 1.7% on VSS, fed at 35 points of each rail. The sign-off
-analysis adds the estimates to the power that the kit's macro views state, and
-reads 4.2%, so the drop is not signed off. The block's drop adds to the
-chip's own.
+The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
+and M7 vertical straps, with M6 and M7 straps of 0.544 um in VDD and VSS
+pairs every 6.4 um and 7.04 um. In the run "Grid and ports" the straps took
+21.0% of the M6 tracks and 19.8% of the M7 tracks over the standard cells,
+within the 25% allowed.
+
+You feed each rail at 35 points on M7. They lie on the chip grid of 40 um
+pitch, starting 20 um inside the block's south-west corner, and each lands on
+the M7 strap of its rail nearest to the grid point. Place the block with its
+origin 20 um off the chip grid in x and in y (20 um plus a multiple of 40),
+in R0, so that the grid meets these straps. The abstract's supply pins are
+0.544 um squares on the straps at these points, and the sign-off's drop
+analysis is fed at the same points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Grid x (um)
+     - VDD strap x (um)
+     - VSS strap x (um)
+   * - 20
+     - 17.976
+     - 17.240
+   * - 60
+     - 60.216
+     - 59.480
+   * - 100
+     - 102.456
+     - 101.720
+   * - 140
+     - 137.656
+     - 136.920
+   * - 180
+     - 179.896
+     - 179.160
+   * - 220
+     - 222.136
+     - 221.400
+   * - 260
+     - 257.336
+     - 256.600
+
+Every column has points at y = 20, 60, 100, 140 and 180 um.
+
+The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
+the typical corner. The chip's drop to the feed points adds to it, so the
+chip's budget must leave the block this share.
+
+.. TODO figure from the closing run
 
 Scan
 ====
 
-The block has 16 scan chains, each from a scan_in pin to the scan_out pin of
-the same index. For shift you set scan_en and test_mode to 1 and run both
-clocks at 100 MHz. test_mode makes the block's internal resets follow
-rst_core_n and rst_pkt_n directly. In functional operation you tie scan_en
-and test_mode to 0. The RTL drives scan_out to 0, and the chains exist only
-in the placed netlist. The 14 clk_core chains (index 0 to 13) hold 786 to
-788 flops each, and the two clk_pkt chains (index 14 and 15) hold 915 and
-914. The 62 synchronizer and reset-synchronizer flops are not scanned. Each
-scan flop passes its inverted output to the next, so the data is inverted at
-every stage. The project's shift simulation loads and unloads every chain of
-the routed netlist and checks its length and order.
+The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0
+to 13 are on clk_core and chains 14 and 15 on clk_pkt, and no chain crosses a
+clock domain. Traced from the routed layout, chains 0 to 12 hold 788 flops,
+chain 13 holds 786, chain 14 holds 915 and chain 15 holds 914. The 62
+synchronizer and reset synchronizer flops are not scanned.
 
-Hand-off views
-==============
+Each chain takes the flops of one vertical stripe of its clock domain and
+snakes through it in bands of 20 rows, starting at the south edge.
+``make scan-sim`` writes the traced order, in shift order with each flop's
+polarity against scan_in, to build/checks/scan/chains.txt, and shifts every
+chain of the routed netlist end to end. The scan flops pass their inverted
+output on, so the data is inverted at every stage.
 
-``make flow`` builds every view from a clean checkout into build/azulite_hle.
-The project commits none of them.
+For shift you set scan_en and test_mode to 1 and run both clocks at 100 MHz.
+A load of the longest chain takes 915 cycles, about 9.2 us. With test_mode
+at 1 the reset pins drive the registers directly, so you must hold rst_core_n
+and rst_pkt_n high during shift, or a reset clears the chains. In functional
+operation you tie scan_en and test_mode to 0. The RTL ties scan_out to 0,
+and the chains exist only in the netlist.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 50 28
+Seven-layer kit
+===============
 
-   * - View
-     - Content
-     - Place
-   * - GDS
-     - Routed block with the cells' layouts, no shape on M8, M9, V7 or V8;
-       the memories have no layout in the kit and stay empty cells
-     - final/azulite_hle.gds
-   * - LEF
-     - Abstract with pins, obstructions on M1 to M7 and power pins on M7
-     - final/azulite_hle.lef
-   * - Liberty
-     - Timing model of the ports at SS, TT and FF, each written in a session
-       of its own from constraints without the input driving cells
-     - views/azulite_hle_slow.lib, _typical.lib, _fast.lib
-   * - netlist
-     - Routed Verilog netlist with scan chains, without taps and fill, and a
-       copy with supply pins
-     - final/azulite_hle.v, final/azulite_hle.pg.v
-   * - SPEF
-     - Extracted parasitics of the routed block, one set of rules for every
-       corner
-     - final/azulite_hle.slow.spef and the same for typical and fast
-   * - SDC
-     - Constraints of the func and shift modes and their common part; the
-       common part reads the port budget helper of the sign-off command,
-       which counts each budget from the mean clock arrival at the port
-       registers
-     - views/azulite_hle.func.sdc, .shift.sdc, .common.sdc
-   * - seven-layer set-up script
-     - Writes the reduced technology LEF, layer list and RC tables from the
-       installed kit
-     - flow/setup_kit.tcl, run by ``make kit``
+The chip drops M8 and M9. The set-up script flow/setup_kit.tcl writes the
+seven-layer kit from the installed ASAP7 platform of OpenROAD-flow-scripts,
+which it finds through ``$FLOW_HOME``. Run it with ``make kit``, which writes
+build/kit, or with ``tclsh flow/setup_kit.tcl FOLDER``.
 
-The timing views rest on the memories' typical-only views, derated by 10%,
-so every path through a memory is an estimate.
+It deletes the layers M8, M9 and Pad and the cuts V7, V8 and V9, with every
+definition and line that names them, and adds nothing, so the kit's DRC and
+LVS decks apply unchanged. V9 and Pad go too, because without M9 they would
+sit right on M7. The script fails if a removed layer is still named in any
+file it wrote.
+
+=====================  ====================================================
+File                   Content
+=====================  ====================================================
+asap7_tech_m7.lef      technology LEF
+make_tracks.tcl        routing tracks
+setRC.tcl              wire and via resistance and capacitance
+rcx_patterns.rules     extraction rules, cut to seven metal levels
+asap7_m7.lyt           KLayout technology, pointing at the trimmed LEF
+=====================  ====================================================
+
+Estimates and open checks
+=========================
+
+The block is judged by the sign-off command, ``signoff run
+signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
+rebuild. The README gives the state of the sign-off, and the README in tools/
+names the tools that run each step.
+
+These figures rest on estimates:
+
+* The memories have typical timing views only. The sign-off derates them by
+  10% and uses the same view at every corner, so every path through a memory
+  is an estimate. No port path of the models passes through a memory.
+* The drop analysis takes the memories' power as 3.0 mW for each 256x128, 2.0
+  mW for each 256x64 and 1.0 mW for each 64x64 macro. The sign-off adds these
+  to the 57.6 mW that the kit's memory views state, and the project's own
+  drop check takes the estimates alone.
+
+These were not checked:
+
+* The sign-off's DRC ran on 120 of the die's 600 windows in the run "Grid
+  and ports".
+* The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
+  pins and extracted no devices.
+* The memories have no layout in the GDS, so neither DRC nor LVS saw them.
+* The views were read by the project's layout tool and timer only. The GDS in
+  the views folder is streamed by the same script from the same layout as the
+  one that the sign-off reads, but with the memories written as empty cells
+  rather than as bare references, and the sign-off has not yet read such a
+  GDS.

@@ -27,9 +27,6 @@ write_verilog -remove_cells $handoff_cells [file join $stage_dir $design.v]
 write_verilog -include_pwr_gnd -remove_cells $handoff_cells [file join $stage_dir $design.pg.v]
 puts "final: wrote [file join $stage_dir $design.def] and the netlists"
 
-# Write the abstract for the chip
-write_abstract_lef -bloat_occupied_layers [file join $stage_dir $design.lef]
-
 # Extract and write parasitics for each corner
 # The kit has one set of extraction rules, so every corner gets the same resistance and capacitance.
 puts "final: extracting parasitics"

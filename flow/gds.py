@@ -34,6 +34,13 @@ if missing:
     print("gds: ERROR cells without layout: %s" % " ".join(missing))
     sys.exit(1)
 
+# Write the memories as empty cells of their own names
+# The reader keeps them as ghost cells, which the stream would only reference, so the chip's merge would
+# find no cell to replace.
+for name in empty:
+    layout.cell(name).ghost_cell = False
+print("gds: %s written as empty cells" % " ".join(sorted(empty)))
+
 # Fail on any shape above M7
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
