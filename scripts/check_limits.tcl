@@ -108,13 +108,13 @@ foreach layer_name {M6 M7} {
     report ${layer_name}_strap_tracks_pct [format %.2f $share] 25 [expr {$share <= 25.0}]
 }
 
-# Measure the outline and the utilization as the floorplan sized it
+# Measure the outline, and the utilization of the day against it
 if {[catch {outline_figures $block $synth_netlist} figures]} { give_up $figures }
 lassign $figures aspect utilization
 report die_aspect [format %.4f $aspect] 1.5+-0.5% [expr {abs($aspect / 1.5 - 1.0) <= 0.005}]
 report floorplan_utilization_pct [format %.2f $utilization] 48+-1 [expr {abs($utilization - 48.0) <= 1.0}]
 
-# Measure insertion delay of both clocks at SS and FF
+# Measure insertion delay of both clocks at SS, TT and FF
 # A clock port that drives registers directly has no tree, whatever the stage says.
 set clock_sinks {}
 foreach clock_port {clk_core clk_pkt} {
@@ -128,19 +128,20 @@ foreach clock_port {clk_core clk_pkt} {
     lappend clock_sinks $clock_port $direct
 }
 set has_tree [expr {$stage ne "placed" && [lindex $clock_sinks 1] < 64 && [lindex $clock_sinks 3] < 64}]
+set insertion_corners {SS TT FF}
 if {!$has_tree} {
     puts "limits: clock port sinks [join $clock_sinks { }]"
     foreach clock_port {clk_core clk_pkt} {
-        foreach corner {SS FF} {
+        foreach corner $insertion_corners {
             report insertion_delay_${clock_port}_${corner}_ps "no_clock_tree" 350 0
         }
     }
     puts "limits: no clock tree in the $stage database"
 } else {
-    # Read both corners, then the constraints with propagated clocks
-    define_corners SS FF
+    # Read the three corners, then the constraints with propagated clocks
+    define_corners {*}$insertion_corners
     set lib_dir [file join $platform_dir lib NLDM]
-    foreach corner {SS FF} {
+    foreach corner $insertion_corners {
         foreach vt {LVT SLVT} {
             foreach part [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                               OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
@@ -158,6 +159,7 @@ if {!$has_tree} {
     set_propagated_clock [all_clocks]
 
     # Take routed parasitics where the database is routed
+    # The kit has one set of extraction rules, so the one SPEF, read without a corner, annotates all three.
     if {$stage eq "routed"} {
         set spef_file [file join [file dirname $::env(LIMITS_LOG)] $design.spef]
         extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
@@ -167,7 +169,8 @@ if {!$has_tree} {
         estimate_parasitics -placement
     }
 
-    foreach corner {SS FF} {
+    foreach corner $insertion_corners {
+        puts "limits: clock latency at $corner"
         utl::teeStringBegin
         report_clock_latency -corner $corner -digits 1
         set latency_report [utl::teeStringEnd]
