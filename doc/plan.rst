@@ -1279,22 +1279,52 @@ The design has full scan with 16 chains, and no chain crosses a clock
 domain. After the floorplan, 12,859 flops are swapped for their scan twins,
 keeping the inverted output, so the chains invert. The 62 synchronizer and
 reset-synchronizer flops are not scanned, and no chain ends on a
-synchronizer. Chains are stitched by location after the first global
-placement, in vertical stripes of equal count from the south edge.
+synchronizer. Chain i always runs from scan_in[i] to scan_out[i], both on the
+south edge.
+
+The chains are first stitched by location after the first global placement,
+in vertical stripes of equal count from the south edge, and CI checks them on
+the placed design. The clock tree does not exist yet at that point, so
+neighbours in a chain often hang on different leaf buffers, and each such link
+would need hold delay cells.
+
+The clock tree stage therefore stitches the chains again once the tree is
+built and the memories hang on it, before timing repair. Each domain is cut
+into stripes of equal flop count that take whole leaf clock nets in the order
+of their mean x, and a leaf at the edge of two stripes is split between the
+two chains. A net below a clock gate counts as a leaf. Within a chain the
+leaves follow each other depth first through the tree, so that neighbouring
+leaves share as much of the tree as the stripe allows, and the flops of one
+leaf follow a nearest-neighbour walk from the previous flop.
+
+A link between two leaves whose hold slack before repair is under 10 ps gets a
+lock-up latch (DLLx1_ASAP7_75t_L, named scan_lockup_N). The 10 ps are the
+flow's 5 ps hold margin plus about 5 ps that global routing of the tree takes
+from one such link in ten. The latch is placed beside the launching flop,
+clocked from that flop's leaf net, and transparent while the clock is low. It
+holds the launched bit through the high phase, so a capture flop whose clock
+arrives later still takes the old bit. The latch adds no bit to the chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 28 28 28
 
    * - Clock
      - Chains
-     - Flops per chain, at stitching
+     - Flops per chain, after the tree
+     - Lock-up latches
    * - clk_core
      - 14, index 0 to 13
-     - 786 to 788
+     - 787 to 788
+     - 81
    * - clk_pkt
      - 2, index 14 and 15
-     - 915 and 914
+     - 914 and 915
+     - 8
 
-A load of the longest chain takes about 9.2 us at the 100 MHz shift clock.
-No result of a shift simulation through every chain is recorded yet.
+The figures are from the run "Scan chains on the clock tree", in which 754
+links ran between leaves. After the clock tree stage its database held 899
+hold cells, 5 of them on scan links, where the same placement without the
+second stitch held 4,884, with 3,960 on scan links. A load of the longest
+chain takes about 9.2 us at the 100 MHz shift clock. The shift simulation of
+that run passed through all 16 chains of its clock tree and routed databases.

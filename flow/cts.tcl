@@ -200,6 +200,9 @@ proc report_memory_lead {report_file} {
 report_memory_lead [file join $stage_dir memory_lead.rpt]
 puts "cts: memory clock leads in [file join $stage_dir memory_lead.rpt]"
 
+# Stitch the scan chains again by leaf clock net, now that the tree is built
+source flow/restitch.tcl
+
 # Repair setup and then hold at both corners
 puts "cts: repairing setup"
 repair_timing -setup

@@ -77,6 +77,29 @@ switch $bad_case {
         $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
         puts "bad_layouts: die made square"
     }
+    lockup_misclocked {
+        # Put a lock-up latch after the first flop of chain 0, clocked from a net other than that flop's
+        set flops [lindex [trace_chain $block 0] 0]
+        set launch [lindex $flops 0]
+        set capture [lindex $flops 1]
+        set launch_clock [[$launch findITerm CLK] getNet]
+        set other NULL
+        foreach inst [$block getInsts] {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [$clock_pin getNet] ne $launch_clock} {
+                set other [$clock_pin getNet]
+                break
+            }
+        }
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] bad_lockup]
+        set latch_net [odb::dbNet_create $block bad_lockup_net]
+        [$latch findITerm CLK] connect $other
+        [$latch findITerm D] connect [[$launch findITerm QN] getNet]
+        [$latch findITerm Q] connect $latch_net
+        [$capture findITerm SI] disconnect
+        [$capture findITerm SI] connect $latch_net
+        puts "bad_layouts: chain 0 has a lock-up latch clocked from [$other getName]"
+    }
     default {
         error "bad_layouts: unknown case $bad_case"
     }

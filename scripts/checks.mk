@@ -20,7 +20,7 @@ NEWEST_DB = db=$(PLACED_DB); stage=placed; \
 .PHONY: check-targets checks scan-sim xcheck checks-fail
 .PHONY: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database
 .PHONY: fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held
-.PHONY: fail-straps-doubled fail-square-die
+.PHONY: fail-straps-doubled fail-square-die fail-lockup-clock
 
 # Cell models for gate-level simulation, made from the kit's RVT models
 $(CELL_MODELS): scripts/cell_models.py
@@ -96,7 +96,7 @@ $(BAD_DIR)/held_ready.v: $(SYNTH_NETLIST) scripts/bad_inputs.py
 # Each check must fail on its bad input with the expected message
 checks-fail: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database \
     fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held \
-    fail-straps-doubled fail-square-die
+    fail-straps-doubled fail-square-die fail-lockup-clock
 	@echo "checks-fail: every check fails on its bad input"
 
 fail-memory-turned: $(BAD_DIR)/memory_turned.odb
@@ -138,6 +138,12 @@ fail-no-clock-tree: $(PLACED_DB)
 	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
 	    $(CHECK_RUN) --expect-fail '^check: insertion_delay_clk_core_SS_ps no_clock_tree 350 FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
+
+fail-lockup-clock: $(BAD_DIR)/lockup_misclocked.odb
+	@mkdir -p $(BAD_DIR)/lockup
+	@SCAN_DB=$< SCAN_ORDER=$(BAD_DIR)/lockup/chains.txt SCAN_NETLIST=$(BAD_DIR)/lockup/netlist.v \
+	    $(CHECK_RUN) --expect-fail '^scan_order: ERROR chain 0 lock-up latch .* is not clocked' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/scan_order.tcl,$(BAD_DIR)/$@.log)
 
 fail-scan-joined: $(BAD_DIR)/joined.v $(CELL_MODELS)
 	@$(CHECK_RUN) --expect-fail '^check: scan_chain_1_length [0-9]+ [0-9]+ FAIL' $@ $(BAD_DIR)/$@.log \

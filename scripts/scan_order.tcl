@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 file mkdir [file dirname $order_file]
 set order [open $order_file w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lassign [trace_chain $block $chain] flops parities end_port problem out_parity
+    lassign [trace_chain $block $chain] flops parities end_port problem out_parity latches
     if {$problem ne ""} {
         puts "scan_order: ERROR chain $chain $problem"
         exit 2
@@ -24,7 +24,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach flop $flops parity $parities {
         puts $order "flop $chain $parity [instance_name $flop]"
     }
-    puts "scan_order: chain $chain, [llength $flops] flops to $end_port"
+    puts "scan_order: chain $chain, [llength $flops] flops and $latches lock-up latches to $end_port"
 }
 close $order
 puts "scan_order: wrote $order_file"

@@ -9,12 +9,18 @@ proc is_inverter {inst} {
     return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
+# Tell the lock-up latches that scan stitching puts between clock leaves
+proc is_lockup {inst} {
+    return [regexp {^DLL} [[$inst getMaster] getName]]
+}
+
 proc instance_name {inst} {
     return [string map {\\ {}} [$inst getName]]
 }
 
-# Find the SI pins and output ports that a net reaches through repeaters
-# Returns a list of {kind object parity}, with kind SI or PORT and parity the count of inversions mod 2.
+# Find the SI pins, output ports and lock-up latches that a net reaches through repeaters and those latches
+# Returns a list of {kind object parity}, with kind SI, PORT or LOCKUP and parity the count of inversions mod 2.
+# A lock-up latch passes its D on within the same shift cycle, so it adds no bit to the chain.
 proc scan_sinks {net} {
     set found {}
     set pending [list [list $net 0]]
@@ -33,7 +39,8 @@ proc scan_sinks {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found [list SI $iterm $parity]
-            } elseif {[is_repeater $inst]} {
+            } elseif {[is_repeater $inst] || ([is_lockup $inst] && $pin eq "D")} {
+                if {[is_lockup $inst]} { lappend found [list LOCKUP $inst $parity] }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend pending [list [$output getNet] [expr {$parity ^ [is_inverter $inst]}]]
@@ -46,9 +53,9 @@ proc scan_sinks {net} {
 }
 
 # Follow one chain from its scan_in port
-# Returns {flops parities end_port problem out_parity}: flops in shift order, each with the inversion count
-# mod 2 from scan_in to its QN, the port it ends on, a message when the chain is broken, and the inversion
-# count mod 2 from scan_in to scan_out.
+# Returns {flops parities end_port problem out_parity latches}: flops in shift order, each with the inversion
+# count mod 2 from scan_in to its QN, the port it ends on, a message when the chain is broken, the inversion
+# count mod 2 from scan_in to scan_out, and the number of lock-up latches.
 proc trace_chain {block chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {$scan_in eq "NULL"} { return [list {} {} {} "no port scan_in\[$chain\]"] }
@@ -58,8 +65,23 @@ proc trace_chain {block chain} {
     set parity 0
     set out_parity 0
     set visited {}
+    set latches 0
     while 1 {
         set sinks [scan_sinks $net]
+
+        # Check that each lock-up latch is clocked from the leaf of the flop that launches into it
+        foreach sink [lsearch -all -inline -index 0 $sinks LOCKUP] {
+            set latch [lindex $sink 1]
+            if {![llength $flops]} {
+                return [list $flops $parities {} "lock-up latch [instance_name $latch] has no launching flop"]
+            }
+            set launch [lindex $flops end]
+            if {[[$latch findITerm CLK] getNet] ne [[$launch findITerm CLK] getNet]} {
+                return [list $flops $parities {} "lock-up latch [instance_name $latch] is not clocked from the leaf of [instance_name $launch]"]
+            }
+            incr latches
+        }
+
         set scan_pins [lsearch -all -inline -index 0 $sinks SI]
         set ports {}
         foreach sink [lsearch -all -inline -index 0 $sinks PORT] {
@@ -78,7 +100,7 @@ proc trace_chain {block chain} {
             if {[llength $ports] != 1} {
                 return [list $flops $parities {} "ends after [llength $flops] flops on [llength $ports] scan outputs"]
             }
-            return [list $flops $parities [lindex $ports 0] {} $out_parity]
+            return [list $flops $parities [lindex $ports 0] {} $out_parity $latches]
         }
         lassign [lindex $scan_pins 0] kind iterm hop_parity
         set flop [$iterm getInst]

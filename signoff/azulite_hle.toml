@@ -59,7 +59,13 @@ rcx = "build/kit/rcx_patterns.rules"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement, and the RTL ties scan_out low"
+reason = "the scan chains are stitched in layout, by location after global placement and again by clock leaf after the clock tree, and the RTL ties scan_out low"
+
+# Lock-up latches on the scan links between clock leaves
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latches, each clocked from its launching flop's leaf and open while that clock is low, put in by the clock tree stage on links between leaves"
 
 # Supply feeds
 # Each rail is fed at the chip grid's 40 um pitch, at the M7 strap of that rail nearest to each point.
