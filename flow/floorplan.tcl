@@ -41,22 +41,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells of %.0f um2 with scan flops, memories %.0f um2" $cell_count $cell_area $macro_area]
 
-# Size a 3:2 die whose core holds cells and memories at the target utilization
-# The die height is a whole number of row pairs, so that both the die and the core stay on the site grid.
-# Solve (aspect * height - 2 * margin) * (height - 2 * margin) = core area for the die height
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set aspect $die_aspect
-set margin $core_margin
-set b [expr {2 * $margin * ($aspect + 1)}]
-set c [expr {4 * $margin * $margin - $core_target}]
-set height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set row_pair 0.54
-set height [expr {round($height / $row_pair) * $row_pair}]
-set width [expr {$aspect * $height}]
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$width - $margin}]
-set core_y1 [expr {$height - $margin}]
+# Take the outline fixed at RTL freeze
+# The die and core are set figures from here on, so the utilization of the day is only reported.
+set width $die_width
+set height $die_height
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$width - $core_margin}]
+set core_y1 [expr {$height - $core_margin}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" $width $height \
           [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]

@@ -11,8 +11,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set flow_sdc constraints/azulite_hle.common.sdc
 
 # Floorplan: outline
-set target_utilization 0.48
-set die_aspect 1.5
+# The 3:2 outline was sized at RTL freeze for 48% utilization, and is fixed since.
+set die_width 290.79
+set die_height 193.86
 set core_margin 2.16
 
 # Floorplan: memories

@@ -16,7 +16,7 @@ proc give_up {message} {
     exit 2
 }
 
-# Measure the die aspect and the utilization that the floorplan sized the core for
+# Measure the die aspect and the utilization of the day against the fixed outline
 # Cells are those of the synthesized netlist, each flop at its scan twin's area, with the memories.
 # Returns {aspect utilization_pct cell_count cell_area macro_area core_area}.
 proc outline_figures {block synth_netlist} {

@@ -23,11 +23,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 if {[$die dx] == 0 || [$core dx] == 0} { give_up "the database has no die or core area" }
 
-# Check the outline settings
-report settings_target_utilization $target_utilization 0.48 [expr {$target_utilization == 0.48}]
-report settings_die_aspect $die_aspect 1.5 [expr {$die_aspect == 1.5}]
+# Check the outline settings against the outline fixed at RTL freeze
+report settings_die_um ${die_width}x$die_height 290.79x193.86 [expr {$die_width == 290.79 && $die_height == 193.86}]
+report settings_core_margin_um $core_margin 2.16 [expr {$core_margin == 2.16}]
 
-# Measure the outline and the utilization as the floorplan sized it
+# Measure the outline, and the utilization of the day against it
 puts "targets: measuring the synthesized cells in $synth_netlist"
 if {[catch {outline_figures $block $synth_netlist} figures]} { give_up $figures }
 lassign $figures aspect utilization cell_count cell_area macro_area core_area
