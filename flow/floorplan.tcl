@@ -115,11 +115,16 @@ foreach pair $bank_pairs {
         set key_bottom [expr {[[$key_macro($bank) getBBox] yMin] / double($dbu)}]
         puts [format "floorplan: bank %s at x %.2f, %s, key macro from y %.2f" $bank $x $orient $key_bottom]
 
-        # Put the free list under the back half of its node bank, pins toward the channel
+        # Centre the free list on its feed point, pins toward the middle of its pair's channel
         if {[info exists free_macro($bank)]} {
-            set free_x [expr {$orient eq "MY" ? $x : $x + $column_width - $free_width}]
-            place_macro -macro_name [$free_macro($bank) getName] -location [list $free_x [expr {$key_bottom - $free_height - $clearance}]] -orientation $orient
-            puts [format "floorplan: free list %s at x %.2f, %s" $bank $free_x $orient]
+            lassign [dict get $free_list_feeds $bank] feed_x feed_y
+            set free_x [expr {$feed_x - $free_width / 2}]
+            set free_y [expr {$feed_y - $free_height / 2}]
+            set free_y [expr {min($free_y, $key_bottom - $free_height - $clearance)}]
+            set channel_middle [expr {$pair_x + $column_width + $channel_width / 2}]
+            set free_orient [expr {$feed_x < $channel_middle ? "MY" : "R0"}]
+            place_macro -macro_name [$free_macro($bank) getName] -location [list $free_x $free_y] -orientation $free_orient
+            puts [format "floorplan: free list %s at x %.2f y %.2f, %s" $bank $free_x $free_y $free_orient]
 
             # Keep cells away from its pin edge
             # Its 210 pins stand on every other M4 track of one edge, and with cells right in front the
@@ -127,7 +132,7 @@ foreach pair $bank_pairs {
             set free_box [$free_macro($bank) getBBox]
             set free_y0 [expr {[$free_box yMin] / double($dbu)}]
             set free_y1 [expr {[$free_box yMax] / double($dbu)}]
-            if {$orient eq "MY"} {
+            if {$free_orient eq "MY"} {
                 set room_x0 [expr {[$free_box xMax] / double($dbu)}]
                 set room_x1 [expr {$room_x0 + $free_pin_room}]
             } else {

@@ -36,13 +36,15 @@ global_route -allow_congestion -congestion_iterations 100 -congestion_report_fil
 set overflow [route_overflow [utl::teeStringEnd]]
 puts "route: global route overflow $overflow"
 
-# Repair timing on the global routes at both corners, then route the changes
-puts "route: repairing timing on global routes"
+# Repair setup on the global routes at both corners, then route the changes
+# Hold waits for the extracted wires of the ECO stage. On global routes the clock nets read up to
+# 65 ps later at the leaves than once routed, and hold repair here buffered thousands of paths
+# that pass on the routed design.
+puts "route: repairing setup on global routes"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_repaired.rpt]

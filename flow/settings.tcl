@@ -38,6 +38,10 @@ set bank_pairs {{B0 B1} {B2 B3} {N0 N1} {N2 N3}}
 set channel_width 22.0
 set macro_halo 2.0
 set free_pin_room 5.0
+# Each free list stands on a feed point of the chip grid, where its drop is least: at the top of the
+# band where the point lies under its own bank, else centred on the point at y 20 um. Two free lists
+# share the column at x 220 um, because no point lies under N2 or N3.
+set free_list_feeds {N0 {180 60} N1 {220 60} N2 {220 20} N3 {260 20}}
 
 # Floorplan: pins and taps
 set pin_layer_horizontal M4
@@ -45,20 +49,35 @@ set pin_layer_vertical M5
 set tap_distance 25
 
 # Power grid
+# The chip feeds the block at M7 points on its 40 um grid, 20 um in from the south-west corner. The M6
+# and M7 strap pairs repeat every 8 um, so one pair of each crosses at every feed point, with its two
+# straps either side of the point.
+set feed_pitch 40.0
+set feed_offset 20.0
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
-set m6_width 0.544
+set m6_width 0.800
 set m6_spacing 0.096
-set m6_pitch 6.4
-set m7_width 0.544
+set m6_pitch 8.0
+set m6_offset 0.5
+set m7_width 0.736
 set m7_spacing 0.192
-set m7_pitch 7.04
+set m7_pitch 8.0
+set m7_offset 1.376
 set strap_track_limit 0.25
-set macro_strap_width 0.216
-set macro_strap_pitch 2.4
+
+# Power grid: memories
+# Dense M5 straps cross every M4 supply stripe of a memory near its middle, where the drop analysis
+# draws the memory's current.
+set memory_strap_width 0.408
+set memory_strap_spacing 0.144
+set memory_strap_pitch 1.536
+set free_list_strap_width 0.600
+set free_list_strap_spacing 0.168
+set free_list_strap_pitch 1.536
 
 # Scan
 # Synchronizer flops keep their plain cells and stay out of the chains.

@@ -68,21 +68,22 @@ names = ["scan_lockup_*"]
 reason = "scan lock-up latches, each clocked from its launching flop's leaf and open while that clock is low, put in by the clock tree stage on links between leaves"
 
 # Supply feeds
-# Each rail is fed at the chip grid's 40 um pitch, at the M7 strap of that rail nearest to each point.
+# Each rail is fed at the chip grid's 40 um pitch from 20 um inside the south-west corner, at the M7
+# strap of that rail beside each point: VDD 0.464 um east of it, VSS 0.464 um west.
 [power]
 sources.VDD = [
-  ["M7", 17.976, 20.0], ["M7", 60.216, 20.0], ["M7", 102.456, 20.0], ["M7", 137.656, 20.0], ["M7", 179.896, 20.0], ["M7", 222.136, 20.0], ["M7", 257.336, 20.0],
-  ["M7", 17.976, 60.0], ["M7", 60.216, 60.0], ["M7", 102.456, 60.0], ["M7", 137.656, 60.0], ["M7", 179.896, 60.0], ["M7", 222.136, 60.0], ["M7", 257.336, 60.0],
-  ["M7", 17.976, 100.0], ["M7", 60.216, 100.0], ["M7", 102.456, 100.0], ["M7", 137.656, 100.0], ["M7", 179.896, 100.0], ["M7", 222.136, 100.0], ["M7", 257.336, 100.0],
-  ["M7", 17.976, 140.0], ["M7", 60.216, 140.0], ["M7", 102.456, 140.0], ["M7", 137.656, 140.0], ["M7", 179.896, 140.0], ["M7", 222.136, 140.0], ["M7", 257.336, 140.0],
-  ["M7", 17.976, 180.0], ["M7", 60.216, 180.0], ["M7", 102.456, 180.0], ["M7", 137.656, 180.0], ["M7", 179.896, 180.0], ["M7", 222.136, 180.0], ["M7", 257.336, 180.0],
+  ["M7", 20.464, 20.0], ["M7", 60.464, 20.0], ["M7", 100.464, 20.0], ["M7", 140.464, 20.0], ["M7", 180.464, 20.0], ["M7", 220.464, 20.0], ["M7", 260.464, 20.0],
+  ["M7", 20.464, 60.0], ["M7", 60.464, 60.0], ["M7", 100.464, 60.0], ["M7", 140.464, 60.0], ["M7", 180.464, 60.0], ["M7", 220.464, 60.0], ["M7", 260.464, 60.0],
+  ["M7", 20.464, 100.0], ["M7", 60.464, 100.0], ["M7", 100.464, 100.0], ["M7", 140.464, 100.0], ["M7", 180.464, 100.0], ["M7", 220.464, 100.0], ["M7", 260.464, 100.0],
+  ["M7", 20.464, 140.0], ["M7", 60.464, 140.0], ["M7", 100.464, 140.0], ["M7", 140.464, 140.0], ["M7", 180.464, 140.0], ["M7", 220.464, 140.0], ["M7", 260.464, 140.0],
+  ["M7", 20.464, 180.0], ["M7", 60.464, 180.0], ["M7", 100.464, 180.0], ["M7", 140.464, 180.0], ["M7", 180.464, 180.0], ["M7", 220.464, 180.0], ["M7", 260.464, 180.0],
 ]
 sources.VSS = [
-  ["M7", 17.240, 20.0], ["M7", 59.480, 20.0], ["M7", 101.720, 20.0], ["M7", 136.920, 20.0], ["M7", 179.160, 20.0], ["M7", 221.400, 20.0], ["M7", 256.600, 20.0],
-  ["M7", 17.240, 60.0], ["M7", 59.480, 60.0], ["M7", 101.720, 60.0], ["M7", 136.920, 60.0], ["M7", 179.160, 60.0], ["M7", 221.400, 60.0], ["M7", 256.600, 60.0],
-  ["M7", 17.240, 100.0], ["M7", 59.480, 100.0], ["M7", 101.720, 100.0], ["M7", 136.920, 100.0], ["M7", 179.160, 100.0], ["M7", 221.400, 100.0], ["M7", 256.600, 100.0],
-  ["M7", 17.240, 140.0], ["M7", 59.480, 140.0], ["M7", 101.720, 140.0], ["M7", 136.920, 140.0], ["M7", 179.160, 140.0], ["M7", 221.400, 140.0], ["M7", 256.600, 140.0],
-  ["M7", 17.240, 180.0], ["M7", 59.480, 180.0], ["M7", 101.720, 180.0], ["M7", 136.920, 180.0], ["M7", 179.160, 180.0], ["M7", 221.400, 180.0], ["M7", 256.600, 180.0],
+  ["M7", 19.536, 20.0], ["M7", 59.536, 20.0], ["M7", 99.536, 20.0], ["M7", 139.536, 20.0], ["M7", 179.536, 20.0], ["M7", 219.536, 20.0], ["M7", 259.536, 20.0],
+  ["M7", 19.536, 60.0], ["M7", 59.536, 60.0], ["M7", 99.536, 60.0], ["M7", 139.536, 60.0], ["M7", 179.536, 60.0], ["M7", 219.536, 60.0], ["M7", 259.536, 60.0],
+  ["M7", 19.536, 100.0], ["M7", 59.536, 100.0], ["M7", 99.536, 100.0], ["M7", 139.536, 100.0], ["M7", 179.536, 100.0], ["M7", 219.536, 100.0], ["M7", 259.536, 100.0],
+  ["M7", 19.536, 140.0], ["M7", 59.536, 140.0], ["M7", 99.536, 140.0], ["M7", 139.536, 140.0], ["M7", 179.536, 140.0], ["M7", 219.536, 140.0], ["M7", 259.536, 140.0],
+  ["M7", 19.536, 180.0], ["M7", 59.536, 180.0], ["M7", 99.536, 180.0], ["M7", 139.536, 180.0], ["M7", 179.536, 180.0], ["M7", 219.536, 180.0], ["M7", 259.536, 180.0],
 ]
 
 # Clock domain crossings
