@@ -15,9 +15,15 @@ module fakeregfile_64x64 (
   reg [63:0] memory [0:63];
 
   // Read a word
+  // A read of the word that the write port writes at the same edge returns the old word inverted.
+  // The macro leaves that data undefined, and a plausible old word would hide a design that uses it.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= ~memory[raddr_in];
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
     end
   end
 

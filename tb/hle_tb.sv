@@ -1057,11 +1057,118 @@ module hle_tb;
                      spacing));
   endfunction
 
+  // Pick the key whose DELETE frees a node: 0 the chain head, 1 the second node, 2 the bucket entry
+  function automatic bit [103:0] freeing_key(bit [103:0] entry, bit [103:0] older, bit [103:0] newer, int kind);
+    bit [103:0] key = kind == 0 ? newer : (kind == 1 ? older : entry);
+    int depth = kind == 0 ? 1 : (kind == 1 ? 2 : 0);
+    if (planner.key_depth(key) != depth) fail($sformatf("bench: key %h at depth %0d, planned %0d", key, planner.key_depth(key), depth));
+    return key;
+  endfunction
+
+  // Free nodes of one node bank in close succession, then return every node before the fill
+  // The update bus finishes at most one unlink or promote per cycle, so two frees are always at least a cycle apart.
+  task automatic free_in_pairs();
+    localparam int PAIRS = 72;
+    localparam int CHAINS = 2 * PAIRS;
+    bit [63:0] saved_prng = prng;
+    bit [63:0] saved_xlat_prng = xlat_prng;
+    bit [103:0] entry_key [CHAINS];
+    bit [103:0] older_key [CHAINS];
+    bit [103:0] newer_key [CHAINS];
+    int chain_bucket [CHAINS];
+    bit taken [BUCKETS];
+
+    build_pool(POOL_MAX);
+    foreach (taken[b]) taken[b] = 0;
+
+    // Pick a bucket per chain, the partner of every other pair in the same bucket bank
+    // Chains c and c + 4 of each block of 8 form a pair.
+    for (int c = 0; c < CHAINS; c++) begin
+      int pair = (c / 8) * 4 + c % 4;
+      int partner_bank = c % 8 < 4 ? -1 : chain_bucket[c - 4] / 256;
+      int start = rand_below(BUCKETS);
+      chain_bucket[c] = -1;
+      for (int i = 0; i < BUCKETS && chain_bucket[c] < 0; i++) begin
+        int bucket = (start + i * 97) % BUCKETS;
+        bit bank_fits = partner_bank < 0 || ((bucket / 256 == partner_bank) == (pair % 2 == 0));
+        if (!taken[bucket] && pool_count[bucket] >= 3 && bank_fits) chain_bucket[c] = bucket;
+      end
+      if (chain_bucket[c] < 0) fail($sformatf("bench found no bucket for chain %0d", c));
+      taken[chain_bucket[c]] = 1;
+    end
+
+    // Insert the bucket entries at full rate
+    for (int c = 0; c < CHAINS; c++) begin
+      entry_key[c] = pool_take(chain_bucket[c]);
+      void'(send(OP_INSERT, entry_key[c], rand_xlat()));
+    end
+    wait_quiet();
+
+    // Insert the nodes one at a time
+    // Allocation rotates over the four node banks, so chains c and c + 4 get their nodes from one bank.
+    for (int c = 0; c < CHAINS; c++) begin
+      older_key[c] = pool_take(chain_bucket[c]);
+      void'(send(OP_INSERT, older_key[c], rand_xlat()));
+      wait_quiet();
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      newer_key[c] = pool_take(chain_bucket[c]);
+      void'(send(OP_INSERT, newer_key[c], rand_xlat()));
+      wait_quiet();
+    end
+    progress($sformatf("%0d chains of 2 nodes built, %0d nodes free", CHAINS, planner.free_nodes()));
+
+    // Delete one node of each chain of a pair, over every pair of kinds and gaps of 0 to 3 cycles
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      int first = (pair / 4) * 8 + pair % 4;
+      int second = first + 4;
+      int gap = (pair / 2) % 4;
+      int kinds = pair / 8;
+      void'(send(OP_DELETE, freeing_key(entry_key[first], older_key[first], newer_key[first], kinds / 3)));
+      void'(send(OP_DELETE, freeing_key(entry_key[second], older_key[second], newer_key[second], kinds % 3), '0, gap));
+      wait_quiet();
+    end
+    progress($sformatf("%0d pairs of DELETEs freed nodes of one node bank, %0d nodes free", PAIRS, planner.free_nodes()));
+
+    // Free the last node of 8 chains back to back, two in each node bank
+    for (int block = 0; block < CHAINS / 8; block++) begin
+      for (int j = 0; j < 8; j++) begin
+        int c = block * 8 + j;
+        int gap = block % 2 == 0 ? 0 : rand_below(3);
+        bit [103:0] keys [3] = '{entry_key[c], older_key[c], newer_key[c]};
+        int want = rand_below(2);
+        foreach (keys[k]) begin
+          if (planner.key_depth(keys[k]) == want) begin
+            void'(send(OP_DELETE, keys[k], '0, gap));
+            break;
+          end
+        end
+      end
+      wait_quiet();
+    end
+    progress($sformatf("%0d bursts of 8 DELETEs freed nodes on all node banks, %0d nodes free", CHAINS / 8,
+                       planner.free_nodes()));
+
+    // Look up what is left, then empty the table
+    foreach (live[i]) void'(send(OP_LOOKUP, live[i]));
+    while (live.size() > 0) void'(send(OP_DELETE, live[0]));
+    wait_quiet();
+    if (planner.sessions() != 0 || planner.free_nodes() != NODES)
+      fail($sformatf("bench: %0d sessions and %0d free nodes after emptying the table", planner.sessions(), planner.free_nodes()));
+    progress("table emptied, every node freed");
+
+    // Restore the random streams, so that the fill below draws the same keys as without this phase
+    prng = saved_prng;
+    xlat_prng = saved_xlat_prng;
+  endtask
+
   // fill_full
   task automatic run_fill_full();
     int sent = 0;
     int after_full = 0;
     int planned_full = -1;
+
+    free_in_pairs();
 
     // Random inserts up to the first FULL
     while (after_full < 24 && sent < 4000) begin
