@@ -130,11 +130,7 @@ $(FINAL_DEF): $(FINAL_DIR)/$(DESIGN).odb
 # Stream the layout with the cells' own GDS and the seven-layer map
 # The memories have no GDS in the kit and stay empty. GDS layers 75 to 95 are V7, M8, V8, M9 and V9.
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(KIT_DIR)/kit.done
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_out=$@ -rd tech_file=$(KIT_DIR)/asap7_m7.lyt \
-	    -rd lef_files="$(abspath $(KIT_DIR)/asap7_tech_m7.lef) $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	    -rd cell_gds="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	    -rd allow_empty='fake.*' -rd top_layers="75 80 85 90 95" > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	$(call GDS_STREAM,$@,$(FINAL_DIR)/gds.log)
 	@grep "^gds:" $(FINAL_DIR)/gds.log
 
 $(FINAL_DIR)/final.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
@@ -169,7 +165,8 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) flow
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks scan-sim xcheck ir-check fail-ir-one-source || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
+	    $(MAKE) -k checks scan-sim xcheck check-views fail-views-corner hold-classes || status=1; exit $$status
 
 # Remove this flow's build folders
 clean-flow:

@@ -51,30 +51,19 @@ scan-sim: $(PLACED_DB) $(CELL_MODELS)
 	    --netlist $(CHECKS_DIR)/scan/netlist.v --models $(CELL_MODELS) $(MEMORY_MODELS) --simulator "$(SIM_NETLIST_RUN)" \
 	    --work $(CHECKS_DIR)/scan
 
+# Hold buffers of the newest database, by the class of pin that each one serves
+.PHONY: hold-classes
+hold-classes: $(PLACED_DB)
+	@mkdir -p $(CHECKS_DIR)/hold
+	@$(NEWEST_DB); HOLD_DB=$$db $(call LAYOUT_RUN,scripts/hold_classes.tcl,$(CHECKS_DIR)/hold/classes.log) > /dev/null
+	@grep "^hold_classes:" $(CHECKS_DIR)/hold/classes.log
+
 # Reset from unknown state, on the RTL and the synthesized netlist
 XCHECK = python3 scripts/xcheck.py --bench scripts/xcheck_tb.sv --models $(MEMORY_MODELS)
 xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
 	@$(CHECK_RUN) xcheck $(CHECKS_DIR)/xcheck/xcheck.log $(XCHECK) --work $(CHECKS_DIR)/xcheck \
 	    --rtl models/cells_sim.v $(RTL_FILES) --rtl-simulator "$(SIM_RUN)" \
 	    --netlist $(SYNTH_NETLIST) --cells $(CELL_MODELS) --netlist-simulator "$(SIM_NETLIST_RUN)"
-
-# Static IR drop with the specification's memory power, after a whole sign-off run
-# Sign-off adds the estimates to the power that the kit's memory views state, so this check stands in.
-SIGNOFF_POWERS := build/signoff/$(DESIGN)/power/instances.tsv
-IR_INPUTS = python3 scripts/ir_inputs.py --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
-    --powers $(SIGNOFF_POWERS)
-IR_CHECK = env IR_DB=$(FINAL_DIR)/$(DESIGN).odb $(call LAYOUT_RUN,scripts/check_ir.tcl,$(CHECKS_DIR)/$(1)/check.log)
-.PHONY: ir-check fail-ir-one-source
-ir-check:
-	@mkdir -p $(CHECKS_DIR)/ir
-	@$(CHECK_RUN) ir-inputs $(CHECKS_DIR)/ir/inputs.log $(IR_INPUTS) --out $(CHECKS_DIR)/ir/inputs.tcl
-	@IR_INPUTS=$(CHECKS_DIR)/ir/inputs.tcl IR_DIR=$(CHECKS_DIR)/ir $(CHECK_RUN) ir-check $(CHECKS_DIR)/ir/check.log $(call IR_CHECK,ir)
-
-fail-ir-one-source:
-	@mkdir -p $(BAD_DIR)/ir
-	@$(CHECK_RUN) ir-inputs $(BAD_DIR)/ir/inputs.log $(IR_INPUTS) --sources-kept 1 --out $(BAD_DIR)/ir/inputs.tcl
-	@IR_INPUTS=$(BAD_DIR)/ir/inputs.tcl IR_DIR=$(BAD_DIR)/ir $(CHECK_RUN) --expect-fail '^check: ir_drop_VDD_pct [0-9.]+ 3.0 FAIL' \
-	    $@ $(BAD_DIR)/ir/check.log $(call IR_CHECK,bad/ir)
 
 # Bad inputs, made from the good ones
 $(BAD_DIR)/%.odb: $(PLACED_DB) scripts/bad_layouts.tcl scripts/scan_trace.tcl
