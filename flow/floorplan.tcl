@@ -167,23 +167,56 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 puts "floorplan: [llength [$block getRows]] row pieces"
 
-# Take the taps out of the room in front of the free lists
+# Move the taps out of the room in front of the free lists
 # The tap command ignores placement blockages, and a fixed cell under one fails the placement check.
-# Every row piece there keeps taps 25 um apart beyond the room, so no cell is left too far from one.
+# Each tap moves to the far side of the room in its row, because the row piece beyond may be too short
+# to hold a tap of its own. A tap that would leave its row piece or meet another tap there goes.
+set placed_taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} { lappend placed_taps $inst }
+}
+proc tap_in_way {taps self x0 y0 x1 y1} {
+    foreach inst $taps {
+        if {$inst eq $self} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+set moved 0
 set removed 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
     set room [$blockage getBBox]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $tap_cell} continue
+    foreach inst $placed_taps {
         set box [$inst getBBox]
-        if {[$box xMin] < [$room xMax] && [$room xMin] < [$box xMax] && [$box yMin] < [$room yMax] && [$room yMin] < [$box yMax]} {
+        if {[$box xMin] >= [$room xMax] || [$room xMin] >= [$box xMax] || [$box yMin] >= [$room yMax] || [$room yMin] >= [$box yMax]} continue
+        set target {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] != [$box yMin] || [$row_box xMax] <= [$room xMin] || [$row_box xMin] >= [$room xMax]} continue
+            set site [[$row getSite] getWidth]
+            set origin [lindex [$row getOrigin] 0]
+            if {[$row_box xMax] > [$room xMax]} {
+                set x [expr {$origin + int(ceil(double([$room xMax] - $origin) / $site)) * $site}]
+            } else {
+                set x [expr {$origin + int(floor(double([$room xMin] - [$box dx] - $origin) / $site)) * $site}]
+            }
+            if {$x >= [$row_box xMin] && $x + [$box dx] <= [$row_box xMax]} { set target $x }
+        }
+        if {$target ne {} && ![tap_in_way $placed_taps $inst $target [$box yMin] [expr {$target + [$box dx]}] [$box yMax]]} {
+            $inst setPlacementStatus PLACED
+            $inst setLocation $target [$box yMin]
+            $inst setPlacementStatus FIRM
+            incr moved
+        } else {
+            set placed_taps [lsearch -all -inline -not -exact $placed_taps $inst]
             odb::dbInst_destroy $inst
             incr removed
         }
     }
 }
-puts "floorplan: removed $removed taps from the room in front of the free lists"
+puts "floorplan: moved $moved taps out of the room in front of the free lists, removed $removed"
 
 # Fix the core clock and reset at the middle of the south edge
 set middle [expr {$width / 2}]
