@@ -50,8 +50,9 @@ set tap_distance 25
 
 # Power grid
 # The chip feeds the block at M7 points on its 40 um grid, 20 um in from the south-west corner. The M6
-# and M7 strap pairs repeat every 8 um, so one pair of each crosses at every feed point, with its two
-# straps either side of the point.
+# strap pairs repeat seven times in 40 um and the M7 pairs six times, so one pair of each crosses at
+# every feed point, with its two straps either side of the point. The deck allows M6 and M7 straps of
+# at most 0.64 um, and M7 at 40/7 um would take more than 25% of its tracks.
 set feed_pitch 40.0
 set feed_offset 20.0
 set rail_width 0.018
@@ -59,14 +60,14 @@ set rail_pitch 0.54
 set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
-set m6_width 0.800
+set m6_width 0.544
 set m6_spacing 0.096
-set m6_pitch 8.0
-set m6_offset 0.5
-set m7_width 0.736
+set m6_pitch 5.714
+set m6_offset 0.38
+set m7_width 0.544
 set m7_spacing 0.192
-set m7_pitch 8.0
-set m7_offset 1.376
+set m7_pitch 6.667
+set m7_offset 4.138
 set strap_track_limit 0.25
 
 # Power grid: memories

@@ -69,21 +69,21 @@ reason = "scan lock-up latches, each clocked from its launching flop's leaf and 
 
 # Supply feeds
 # Each rail is fed at the chip grid's 40 um pitch from 20 um inside the south-west corner, at the M7
-# strap of that rail beside each point: VDD 0.464 um east of it, VSS 0.464 um west.
+# strap of that rail beside each point: VDD about 0.37 um east of it, VSS about 0.36 um west.
 [power]
 sources.VDD = [
-  ["M7", 20.464, 20.0], ["M7", 60.464, 20.0], ["M7", 100.464, 20.0], ["M7", 140.464, 20.0], ["M7", 180.464, 20.0], ["M7", 220.464, 20.0], ["M7", 260.464, 20.0],
-  ["M7", 20.464, 60.0], ["M7", 60.464, 60.0], ["M7", 100.464, 60.0], ["M7", 140.464, 60.0], ["M7", 180.464, 60.0], ["M7", 220.464, 60.0], ["M7", 260.464, 60.0],
-  ["M7", 20.464, 100.0], ["M7", 60.464, 100.0], ["M7", 100.464, 100.0], ["M7", 140.464, 100.0], ["M7", 180.464, 100.0], ["M7", 220.464, 100.0], ["M7", 260.464, 100.0],
-  ["M7", 20.464, 140.0], ["M7", 60.464, 140.0], ["M7", 100.464, 140.0], ["M7", 140.464, 140.0], ["M7", 180.464, 140.0], ["M7", 220.464, 140.0], ["M7", 260.464, 140.0],
-  ["M7", 20.464, 180.0], ["M7", 60.464, 180.0], ["M7", 100.464, 180.0], ["M7", 140.464, 180.0], ["M7", 180.464, 180.0], ["M7", 220.464, 180.0], ["M7", 260.464, 180.0],
+  ["M7", 20.368, 20.0], ["M7", 60.370, 20.0], ["M7", 100.372, 20.0], ["M7", 140.374, 20.0], ["M7", 180.376, 20.0], ["M7", 220.378, 20.0], ["M7", 260.380, 20.0],
+  ["M7", 20.368, 60.0], ["M7", 60.370, 60.0], ["M7", 100.372, 60.0], ["M7", 140.374, 60.0], ["M7", 180.376, 60.0], ["M7", 220.378, 60.0], ["M7", 260.380, 60.0],
+  ["M7", 20.368, 100.0], ["M7", 60.370, 100.0], ["M7", 100.372, 100.0], ["M7", 140.374, 100.0], ["M7", 180.376, 100.0], ["M7", 220.378, 100.0], ["M7", 260.380, 100.0],
+  ["M7", 20.368, 140.0], ["M7", 60.370, 140.0], ["M7", 100.372, 140.0], ["M7", 140.374, 140.0], ["M7", 180.376, 140.0], ["M7", 220.378, 140.0], ["M7", 260.380, 140.0],
+  ["M7", 20.368, 180.0], ["M7", 60.370, 180.0], ["M7", 100.372, 180.0], ["M7", 140.374, 180.0], ["M7", 180.376, 180.0], ["M7", 220.378, 180.0], ["M7", 260.380, 180.0],
 ]
 sources.VSS = [
-  ["M7", 19.536, 20.0], ["M7", 59.536, 20.0], ["M7", 99.536, 20.0], ["M7", 139.536, 20.0], ["M7", 179.536, 20.0], ["M7", 219.536, 20.0], ["M7", 259.536, 20.0],
-  ["M7", 19.536, 60.0], ["M7", 59.536, 60.0], ["M7", 99.536, 60.0], ["M7", 139.536, 60.0], ["M7", 179.536, 60.0], ["M7", 219.536, 60.0], ["M7", 259.536, 60.0],
-  ["M7", 19.536, 100.0], ["M7", 59.536, 100.0], ["M7", 99.536, 100.0], ["M7", 139.536, 100.0], ["M7", 179.536, 100.0], ["M7", 219.536, 100.0], ["M7", 259.536, 100.0],
-  ["M7", 19.536, 140.0], ["M7", 59.536, 140.0], ["M7", 99.536, 140.0], ["M7", 139.536, 140.0], ["M7", 179.536, 140.0], ["M7", 219.536, 140.0], ["M7", 259.536, 140.0],
-  ["M7", 19.536, 180.0], ["M7", 59.536, 180.0], ["M7", 99.536, 180.0], ["M7", 139.536, 180.0], ["M7", 179.536, 180.0], ["M7", 219.536, 180.0], ["M7", 259.536, 180.0],
+  ["M7", 19.632, 20.0], ["M7", 59.634, 20.0], ["M7", 99.636, 20.0], ["M7", 139.638, 20.0], ["M7", 179.640, 20.0], ["M7", 219.642, 20.0], ["M7", 259.644, 20.0],
+  ["M7", 19.632, 60.0], ["M7", 59.634, 60.0], ["M7", 99.636, 60.0], ["M7", 139.638, 60.0], ["M7", 179.640, 60.0], ["M7", 219.642, 60.0], ["M7", 259.644, 60.0],
+  ["M7", 19.632, 100.0], ["M7", 59.634, 100.0], ["M7", 99.636, 100.0], ["M7", 139.638, 100.0], ["M7", 179.640, 100.0], ["M7", 219.642, 100.0], ["M7", 259.644, 100.0],
+  ["M7", 19.632, 140.0], ["M7", 59.634, 140.0], ["M7", 99.636, 140.0], ["M7", 139.638, 140.0], ["M7", 179.640, 140.0], ["M7", 219.642, 140.0], ["M7", 259.644, 140.0],
+  ["M7", 19.632, 180.0], ["M7", 59.634, 180.0], ["M7", 99.636, 180.0], ["M7", 139.638, 180.0], ["M7", 179.640, 180.0], ["M7", 219.642, 180.0], ["M7", 259.644, 180.0],
 ]
 
 # Clock domain crossings
