@@ -41,6 +41,16 @@ source flow/stitch.tcl
 puts "place: buffering the ports"
 buffer_ports
 
+# Buffer the reset inputs too, and keep their buffers
+# buffer_ports leaves out inputs that a mode holds by case analysis, as shift mode holds both resets,
+# and timing repair later took out a buffer that slew repair had put behind rst_pkt_n.
+foreach port_name {rst_core_n rst_pkt_n} {
+    set net [[$block findBTerm $port_name] getNet]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${port_name}_buffer]
+    set_dont_touch [get_name $buffer]
+    puts "place: buffered $port_name with [get_name $buffer]"
+}
+
 # Buffer long and high-fanout nets, scan_en among them
 puts "place: repairing slew, capacitance and fanout"
 estimate_parasitics -placement
