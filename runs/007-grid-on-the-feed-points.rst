@@ -59,7 +59,21 @@ Layout checks of trial 3
 
 The change went into the flow (settings ``feed_pitch``, ``m6_*``, ``m7_*``, ``memory_strap_*``,
 ``free_list_strap_*`` and ``free_list_feeds``). The power-grid stage prints the M7 strap of each rail at
-every feed point, and the sign-off configuration lists the same points, VDD 0.464 um east and VSS 0.464
-um west of each grid point. Placement timing improved (clk_core WNS +77.7 ps against +30.4 ps), and the
-clock tree's insertion delay stayed where it was. The closing run's record gives the drop that sign-off
-measured on the routed layout.
+every feed point, and the sign-off configuration lists the same points. Placement timing improved
+(clk_core WNS +77.7 ps against +30.4 ps), and the clock tree's insertion delay stayed where it was. On the
+routed layout of that flow, with 4 threads, sign-off's drop read 1.87% on VDD and 2.17% on VSS, both at
+the result memory of N3.
+
+The first closing run then failed the DRC deck on the wide straps: M6.W.2 (48 markers) and M7.W.2 (65)
+allow M6 and M7 straps of at most 0.64 um. The straps went back to 0.544 um, with M6 pairs seven times and
+M7 pairs six times in 40 um, so that a pair of each still crosses at every feed point (trial 4, below).
+M7 pairs seven times in 40 um took 25.3% of the M7 tracks.
+
+=====  ==================================================  =====================  ============  ===========
+Trial  Grid                                                Worst VDD drop         M6 / M7       Where
+=====  ==================================================  =====================  ============  ===========
+4      as 3 with M6 and M7 straps of 0.544 um, M6 at       15.3 mV, 2.18%         24.0 / 21.5%  result
+       5.714 um (40/7), M7 at 6.667 um (40/6)                                                   memory N3
+=====  ==================================================  =====================  ============  ===========
+
+The closing run's record gives the drop that sign-off measured on the routed layout of trial 4.
