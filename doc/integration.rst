@@ -4,7 +4,7 @@ Azulite-HLE Integration Guide
 
 Azulite-HLE is the session lookup slice of the NAT pipeline, delivered as the
 hard block ``azulite_hle``. It is 290.79 x 193.86 um, holds 20 SRAM macros and
-about 61,000 standard cells, and uses ASAP7 metal M1 to M7 only. The chip
+about 53,000 standard cells, and uses ASAP7 metal M1 to M7 only. The chip
 places eight of them, one per 400G pipeline. Each takes requests from its
 pipeline's parser and sends responses to the rewrite stage on the west edge,
 and takes its core clock, core reset and scan signals on the south edge. The
@@ -12,8 +12,9 @@ behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
 The pin positions, chain lengths and timing figures in this guide come from
-the build of commit 12bba01, whose views ``make check-views`` compared in the
-run record "Hand-off views". Other figures name the run that made them.
+the closing build of release 1.0 (commit c34210d, run record "Closing"),
+whose views ``make check-views`` compared with the block in the same run.
+Other figures name the run that made them.
 
 Hand-off views
 ==============
@@ -76,31 +77,31 @@ centres in block coordinates, and the abstract gives each pin exactly.
      - in
      - west
      - M4
-     - y from 60.88 to 111.66
+     - y from 51.56 to 86.51
    * - resp_data
      - 64
      - out
      - west
      - M4
-     - y from 89.68 to 156.97
+     - y from 77.29 to 146.03
    * - req_valid, req_ready
      - 1, 1
      - in, out
      - west
      - M4
-     - y 96.20 and 96.11
+     - y 79.60 and 79.50
    * - resp_valid, resp_ready
      - 1, 1
      - out, in
      - west
      - M4
-     - y 96.01 and 95.92
+     - y 79.31 and 79.40
    * - clk_pkt, rst_pkt_n
      - 1, 1
      - in
      - west
      - M4
-     - y 89.48 and 93.71
+     - y 73.74 and 76.14
    * - clk_core, rst_core_n
      - 1, 1
      - in
@@ -112,7 +113,7 @@ centres in block coordinates, and the abstract gives each pin exactly.
      - in
      - south
      - M5
-     - x 74.99 and 26.51
+     - x 66.64 and 22.57
    * - scan_in
      - 16
      - in
@@ -125,7 +126,7 @@ centres in block coordinates, and the abstract gives each pin exactly.
      - out
      - south
      - M5
-     - x from 196.24 to 200.84
+     - x from 193.36 to 198.35
    * - VDD, VSS
      -
      - supply
@@ -134,7 +135,9 @@ centres in block coordinates, and the abstract gives each pin exactly.
      - the feed points of section `Power`_
 
 Every port of the stream interfaces is registered inside the block on
-clk_pkt and has a buffer of its own between the pin and the logic.
+clk_pkt and has a buffer of its own between the pin and the logic. The flow
+places the pins from each placement, so these positions can move in a later
+release; take them from the abstract of the release that you integrate.
 
 Clocks
 ======
@@ -152,15 +155,16 @@ Clocks
      - 1176 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 332.4 ps measured
+     - at most 350 ps, 348.5 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 140.2 ps measured
+     - at most 350 ps, 132.1 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Grid and ports". The two clocks are asynchronous to each other, and you may
+"Closing", as the latest register on either clock edge. At TT they are 268.5
+and 100.2 ps, and at FF 226.0 and 84.6 ps. The two clocks are asynchronous to each other, and you may
 deliver them with any phase. In shift mode both run at 100 MHz. Inside the
 block the memory clock pins are driven about 60 ps ahead of the registers, to
 keep hold at the memory inputs.
@@ -171,9 +175,9 @@ The port budgets count from this arrival.
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      118.8 ps
-TT      91.7 ps
-FF      77.2 ps
+SS      111.6 ps
+TT      86.5 ps
+FF      73.2 ps
 ======  ========
 
 Resets
@@ -287,8 +291,8 @@ from the abstract and each model, applies the block's functional constraints
 with the clocks counted at the block's pins, and compares the slack of every
 stream port with the block's own netlist and parasitics, one corner to a
 session. A model fails when it is more than 5 ps from the block. On this
-build every figure agreed within 1.3 ps, and the model was never more than
-0.7 ps optimistic. The block's figures were these.
+build every figure agreed within 0.5 ps, and the model was never more than
+0.2 ps optimistic. The block's figures were these.
 
 .. list-table::
    :header-rows: 1
@@ -300,30 +304,30 @@ build every figure agreed within 1.3 ps, and the model was never more than
      - Output setup
      - Output hold
    * - SS
-     - +264.5 ps (resp_ready)
-     - -61.7 ps (req_data)
-     - +150.2 ps (resp_valid)
-     - +209.1 ps (resp_data)
+     - +273.3 ps (resp_ready)
+     - -63.2 ps (req_data)
+     - +176.8 ps (resp_valid)
+     - +199.1 ps (resp_data)
    * - TT
-     - +335.6 ps (resp_ready)
-     - -58.2 ps (req_data)
-     - +232.8 ps (resp_valid)
-     - +152.2 ps (resp_data)
+     - +341.9 ps (resp_ready)
+     - -58.7 ps (req_data)
+     - +255.3 ps (resp_valid)
+     - +145.2 ps (resp_data)
    * - FF
-     - +374.1 ps (resp_ready)
-     - -57.5 ps (req_data)
-     - +280.0 ps (resp_valid)
-     - +119.7 ps (resp_data)
+     - +378.5 ps (resp_ready)
+     - -57.9 ps (req_data)
+     - +296.9 ps (resp_valid)
+     - +115.0 ps (resp_data)
 
 Each figure is the worst slack against the budgets above, with the external
 clock edge at the block's clock pin rather than at the mean register arrival.
 When the neighbours' registers are clocked at that arrival, as the budgets
 assume, the input hold slack and the output setup slack rise by it, and the
 input setup slack and the output hold slack fall by it. The hold margin that
-the boundary keeps is therefore smallest at FF, about 20 ps at the inputs
-(-57.5 + 77.2) and about 42 ps at the outputs (119.7 - 77.2). The sign-off of
-the run "Grid and ports", on the same layout, read +48.0 ps of output hold at
-FF (resp_data[30]) and +7.3 ps as the worst hold of the whole block.
+the boundary keeps is therefore smallest at FF, about 15 ps at the inputs
+(-57.9 + 73.2) and about 42 ps at the outputs (115.0 - 73.2). The sign-off of
+the run "Closing", on the same layout, read +47.9 ps of output hold at FF
+(resp_data[61]) and +7.6 ps as the worst hold of the whole block.
 
 The model leaves out the bounds on clock-to-clock crossings, which are
 exceptions with ``-to``. No port path crosses between the clocks, and the
@@ -338,67 +342,50 @@ Power
 =====
 
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
-and M7 vertical straps, with M6 and M7 straps of 0.544 um in VDD and VSS
-pairs every 6.4 um and 7.04 um. In the run "Grid and ports" the straps took
-21.0% of the M6 tracks and 19.8% of the M7 tracks over the standard cells,
+and M7 vertical straps. The M6 and M7 straps are 0.544 um wide, in VDD and VSS
+pairs seven times in 40 um on M6 and six times on M7, so that a pair of each
+layer crosses at every feed point. In the run "Closing" the straps took
+23.68% of the M6 tracks and 21.86% of the M7 tracks over the standard cells,
 within the 25% allowed.
 
 You feed each rail at 35 points on M7. They lie on the chip grid of 40 um
-pitch, starting 20 um inside the block's south-west corner, and each lands on
-the M7 strap of its rail nearest to the grid point. Place the block with its
-origin 20 um off the chip grid in x and in y (20 um plus a multiple of 40),
-in R0, so that the grid meets these straps. The abstract's supply pins are
+pitch, starting 20 um inside the block's south-west corner. Place the block
+with its origin 20 um off the chip grid in x and in y (20 um plus a multiple
+of 40), in R0, so that the grid meets its straps. At each grid point the VDD
+strap's centre lies 0.37 um east of the point and the VSS strap's 0.36 um
+west (the exact centres, which drift by 2 nm per column, are the abstract's
+supply pins and the [power] sources of signoff/azulite_hle.toml). The points
+are at y = 20, 60, 100, 140 and 180 um. The abstract's supply pins are
 0.544 um squares on the straps at these points, and the sign-off's drop
 analysis is fed at the same points.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Grid x (um)
-     - VDD strap x (um)
-     - VSS strap x (um)
-   * - 20
-     - 17.976
-     - 17.240
-   * - 60
-     - 60.216
-     - 59.480
-   * - 100
-     - 102.456
-     - 101.720
-   * - 140
-     - 137.656
-     - 136.920
-   * - 180
-     - 179.896
-     - 179.160
-   * - 220
-     - 222.136
-     - 221.400
-   * - 260
-     - 257.336
-     - 256.600
-
-Every column has points at y = 20, 60, 100, 140 and 180 um.
 
 The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
 the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
-.. TODO figure from the closing run
+In the run "Closing" the sign-off's static analysis, fed at these points,
+read 15.0 mV (2.14%) on VDD and 15.9 mV (2.26%) on VSS, both at the result
+memory of bank N3 near the east edge, with 115.2 mW drawn at TT on the
+workload run. The block's own drop is therefore about 16 mV of its 21 mV,
+and the chip's drop to the feed points comes on top of it.
 
 Scan
 ====
 
 The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0
 to 13 are on clk_core and chains 14 and 15 on clk_pkt, and no chain crosses a
-clock domain. Traced from the routed layout, chains 0 to 12 hold 788 flops,
-chain 13 holds 786, chain 14 holds 915 and chain 15 holds 914. The 62
-synchronizer and reset synchronizer flops are not scanned.
+clock domain. Traced from the routed layout of the run "Closing", chains 0
+and 7 hold 787 flops, chains 1 to 6 and 8 to 13 hold 788, chain 14 holds 914
+and chain 15 holds 915.
+The 62 synchronizer and reset synchronizer flops are not scanned.
 
-Each chain takes the flops of one vertical stripe of its clock domain and
-snakes through it in bands of 20 rows, starting at the south edge.
+The chains are stitched in the layout after the clock tree is built. Each
+chain takes whole leaves of the clock tree in one vertical stripe of its
+clock domain, and follows the tree from leaf to leaf, so that neighbours in a
+chain share a leaf wherever the stripe allows. Where a link between two leaves
+has less than 10 ps of hold slack, a lock-up latch (DLLx1_ASAP7_75t_L, named
+scan_lockup_N, open while its clock is low) clocked from the launching leaf
+sits between the two flops. The latches add no bit to the chains.
 ``make scan-sim`` writes the traced order, in shift order with each flop's
 polarity against scan_in, to build/checks/scan/chains.txt, and shifts every
 chain of the routed netlist end to end. The scan flops pass their inverted
@@ -449,14 +436,15 @@ These figures rest on estimates:
   10% and uses the same view at every corner, so every path through a memory
   is an estimate. No port path of the models passes through a memory.
 * The drop analysis takes the memories' power as 3.0 mW for each 256x128, 2.0
-  mW for each 256x64 and 1.0 mW for each 64x64 macro. The sign-off adds these
-  to the 57.6 mW that the kit's memory views state, and the project's own
-  drop check takes the estimates alone.
+  mW for each 256x64 and 1.0 mW for each 64x64 macro, added to the 57.6 mW
+  that the kit's memory views state, 101.7 mW in all. The standard cells'
+  power comes from a simulation of the workload without cell delays, so
+  glitch power is left out.
 
 These were not checked:
 
-* The sign-off's DRC ran on 120 of the die's 600 windows in the run "Grid
-  and ports".
+* The sign-off's DRC ran on 120 of the die's 600 windows in the run
+  "Closing".
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.
 * The memories have no layout in the GDS, so neither DRC nor LVS saw them.

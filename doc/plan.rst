@@ -1096,11 +1096,16 @@ FF than at SS, so hold at FF decides whether this holds.
 The clock tree stage takes the memory clock pins off the tree, builds the
 register tree, and gives each memory a buffer of its own beside its clock pin,
 fed from the register tree at the deepest point that leads the memory's bank
-registers by 60 ps. In the run "First whole sign-off" the memory clocks
-arrived at 220.3 ps on average at SS against 274.8 ps for the registers, and
-at 194.4 ps against 237.0 ps at FF. Hold passed at FF with 7.0 ps to spare,
-and 619 hold buffers sat on memory pins, against the 1,696 that a balanced
-tree would have needed at the bank macros alone.
+registers by 60 ps at SS. A larger lead would save more delay cells, but it
+hangs the memories' buffers higher in the tree, where their wires load the
+nets that every register shares: a 90 ps lead took 61 ps of insertion delay
+over the 350 ps limit (run record "Hold at its cause"). In the run "Closing"
+the memory clocks arrived at 225.4 ps on average at SS against 285.8 ps for
+the registers, a lead of 60.4 ps, and hold at the memory pins passed at FF.
+96 hold buffers sat on memory pins, against the 1,696 that a balanced tree
+would have needed at the bank memories alone. The flow's reports give no
+mean arrival at FF: their lines for the fast corner repeat the slow corner's
+early arrivals (run record "Closing").
 
 Core area and outline
 ---------------------
@@ -1128,8 +1133,9 @@ Core area and outline
      -
      - 290.79 x 193.86 um
 
-The die height is a whole number of row pairs. The outline is fixed at RTL
-freeze from the measured cell area at that time.
+The die height is a whole number of row pairs. The outline was sized at RTL
+freeze from the measured cell area at that time, and the floorplan has taken
+the die and core above as set figures since.
 
 Timing at placement
 -------------------
@@ -1186,9 +1192,14 @@ no taps.
 
 The band of about 63 um south of the columns holds dispatch and the bucket
 pipeline under the bucket pairs, and the walker pool, node crossbar and update
-bus under the node pairs, where every channel opens. The free lists sit beside
-the node banks in that band. The floorplan can change after the first
-placement, with the congestion map and the worst paths as the reason.
+bus under the node pairs, where every channel opens. Each free list stands in
+that band centred on a feed point of the chip's supply grid, because its
+current is the densest in the block (section Power grid). The free lists of
+N0 and N1 stand at the top of the band under their own banks, on the feed
+columns at x 180 and 220 um. No feed column lies under N2 or N3, so their free
+lists stand lower in the band, centred on the points (220, 20) and (260, 20),
+clear of the channel mouths. Each free list faces its pins toward the middle
+of its pair's channel, with 5 um kept free of cells in front of them.
 
 Clocking
 ========
@@ -1199,72 +1210,85 @@ tree one level early. Clock gates are placed behind the wrapper
 hle_clock_gate on context, reorder entry, FIFO word and bank request
 registers, with scan_en on the test enable.
 
-The trees are built of SLVT buffers and routed on M4 to M7. In the run "First
-whole sign-off" the latest register of clk_core saw its clock 311.6 ps after
-the pin at SS and the mean register 274.8 ps, and clk_pkt's 128.4 ps and
-125.7 ps. Skew between registers was 53 ps.
+The trees are built of SLVT buffers and routed on M4 to M7. In the run
+"Closing" the latest register of clk_core saw its clock 348.5 ps after the pin
+at SS (on the falling edge, 338.0 ps on the rising one), 1.5 ps under the
+350 ps limit, and the mean register 285.8 ps. clk_pkt's latest register saw
+it 132.1 ps after the pin and the mean register 121.8 ps. clk_core's
+registers spread from 254.9 to 338.0 ps at SS. The tree builder's own model
+puts the spread of the register tree at about 18 ps, and no setting of the
+builder narrowed the timer's figure (run record "Hold at its cause"), so the
+data-pin hold buffers pay for it.
 
 Power grid
 ==========
 
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
-and M7 vertical straps. Macro power pins are M4 stripes reached from M5. The
-block is fed at M7 points on the chip grid's 40 um pitch, which gives about
-35 feed points per rail over the core.
+and M7 vertical straps. Memory power pins are M4 stripes reached from M5. The
+chip feeds the block at M7 points of its 40 um grid, starting 20 um inside
+the south-west corner of the die, which gives 35 feed points per rail.
+
+The M6 straps come in VDD and VSS pairs seven times in 40 um and the M7 straps
+six times, so that one pair of each layer crosses at every feed point, with
+its two straps either side of the point. A feed's current then spreads into
+both layers at once. On a pitch that did not divide 40 um, the nearest M6
+crossing of a feed's rail could lie 6 um away, and that one M7 segment took
+about 10 mV (run record "Grid on the feed points").
 
 M6 and M7 straps may take at most 25% of their layer's tracks over the
 standard cells. Both layers have a 64 nm track pitch, and a least-width wire
 must keep 72 nm from a wide strap, so a strap of width w closes about
 (w + 0.176 um) / 0.064 um tracks. A VDD and VSS pair repeated every P um then
-takes about 2 (w + 0.176) / P of the tracks. The kit allows M6 and M7 straps
-of at most 0.544 um, and M5 straps only in steps of 0.096 um.
+takes about 2 (w + 0.176) / P of the tracks. The deck allows M6 and M7 straps
+of at most 0.64 um, which leaves 0.544 um on the kit's width steps, and M5
+straps come in steps of 0.096 um. M7 pairs seven times in 40 um would take
+more than 25% of the M7 tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 16 24 24
+   :widths: 14 26 16 44
 
    * - Layer
      - Strap width, spacing
      - Pair pitch
-     - Share, first grid
-     - Share, present grid
+     - Share of the tracks over the standard cells
    * - M5
      - 0.216, 0.072 um
      - 5.4 um
      -
-     -
    * - M6
      - 0.544, 0.096 um
-     - 6.4 um
-     - 15.8% (0.288 um at 5.4 um)
-     - 21.3% (630 of 2,962)
+     - 5.714 um (40/7)
+     - 23.68%
    * - M7
      - 0.544, 0.192 um
-     - 7.04 um
-     - 13.8% (at 10.24 um)
-     - 20.2% (902 of 4,476)
+     - 6.667 um (40/6)
+     - 21.86%
 
-Over the macros a grid of its own places M5 straps (0.216 um at 2.4 um) on
-the macros' M4 supply stripes. The grid script prints the measured share, and
-the project's target check measures it again on the routed layout.
+Over each memory a grid of its own places dense M5 straps across the M4 supply
+stripes: 0.408 um at 1.536 um over the key and result memories, and 0.600 um
+at 1.536 um over the free lists. The core's M6 runs on over the memories, so
+these grids stop at M5. The grid script prints the share and the M7 strap of
+each rail at every feed point, and the project's check measures the share
+again on the routed layout.
 
 The static drop must stay within 3% on each rail, which is 21 mV at the
-0.7 V of the typical corner at which the power is analysed. The macros draw an
-estimated 44 mW (3.0 mW for each key macro, 2.0 mW for each result macro and
-1.0 mW for each free-list macro) before the standard cells, whose power comes
-from the workload run's activity. The block is flat, so it owns the whole 3%
-that the specification allows. Each rail is fed from the M7 strap of that rail
-nearest to each point of a 40 um grid that starts 20 um inside the south-west
-corner of the die, 35 points for each rail.
+0.7 V of the typical corner at which the power is analysed. The block is flat,
+so it owns the whole 3% that the specification allows. The sign-off analysis
+draws each memory's timing-view power plus the specification's estimate
+(3.0 mW for each key memory, 2.0 mW for each result memory and 1.0 mW for each
+free list), 101.7 mW in the memories in all, and the standard cells' power from
+the workload run's activity. A free list then draws 5.7 mW from 234 um2,
+the densest current in the block, and the analysis takes a memory's current
+at the middle of each of its M4 supply stripes. For that reason each free list
+stands on a feed point (section Floorplan).
 
-The first grid read 6.1% in the sign-off's analysis, and the present one 4.2%,
-at the free-list macro of bank N3 in the south-east corner, which lies farther
-from a feed point than any other macro. The sign-off analysis adds the
-estimates above to the 57.6 mW that the kit's macro views already state, so
-its macros draw 101.7 mW, and a free list 5.7 mW instead of 1.0 mW. The
-project's own drop check solves the same grid with each macro at its estimate
-alone. The runs "First whole sign-off" and "Grid and ports" record the
-figures.
+In the run "Closing" the sign-off's static analysis read 15.0 mV (2.14%) on
+VDD and 15.9 mV (2.26%) on VSS, both at the result memory of bank N3 at the
+east edge of the block, 20 um east of the last feed column. The free lists,
+which set the worst drop before they stood on feed points, are no longer the
+worst. The run records "Grid on the feed points" and "Closing" give the
+steps and the figures.
 
 Threshold voltage
 =================
@@ -1316,15 +1340,15 @@ arrives later still takes the old bit. The latch adds no bit to the chain.
    * - clk_core
      - 14, index 0 to 13
      - 787 to 788
-     - 81
+     - 104
    * - clk_pkt
      - 2, index 14 and 15
      - 914 and 915
-     - 8
+     - 7
 
-The figures are from the run "Scan chains on the clock tree", in which 754
-links ran between leaves. After the clock tree stage its database held 899
-hold cells, 5 of them on scan links, where the same placement without the
-second stitch held 4,884, with 3,960 on scan links. A load of the longest
+The figures are from the run "Closing", in which 850 links ran between leaves
+and 111 of them got a lock-up latch. Its routed database held 1,028 hold
+buffers, 52 of them on scan links, where the run "Grid and ports", stitched at
+placement only, held 9,580 with 6,681 on scan links. A load of the longest
 chain takes about 9.2 us at the 100 MHz shift clock. The shift simulation of
-that run passed through all 16 chains of its clock tree and routed databases.
+that run passed through all 16 chains of its routed database.
