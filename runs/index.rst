@@ -68,6 +68,46 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 0
      - 61,455
      - 27,420 (9,629 cells, 17,790 macros)
+   * - :doc:`006-handoff-views`
+     - 12bba01
+     - hand-off views of the "Grid and ports" layout, compared with the block
+     - not timed again
+     - not timed again
+     - not timed again
+     - not run
+     - not run
+     - as "Grid and ports"
+     - as "Grid and ports"
+   * - :doc:`007-grid-on-the-feed-points`
+     - 76c1a64, and trials on the placement of "Grid and ports"
+     - power grid trials; one routed layout with the sign-off's drop analysis
+     - +77.7 clk_core at placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - :doc:`008-hold-at-its-cause`
+     - 2805428 to 76c1a64, 4 threads
+     - routed layout, the sign-off's slack check
+     - +145.2 (worst of both clocks)
+     - 0
+     - +4.6
+     - not recorded
+     - not run
+     - 52,770
+     - not recorded
+   * - :doc:`009-closing`
+     - c34210d
+     - GDS, views and the whole sign-off: SIGNOFF PASS
+     - +148.3 / +153.6; shift +740.6
+     - 0
+     - +7.6 at FF
+     - 0
+     - 0
+     - 53,318
+     - 26,879 (9,089 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Grid and ports", written by
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing", written by
 ``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
