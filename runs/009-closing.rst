@@ -89,27 +89,27 @@ Worst paths
 From the sign-off's timing reports, per path group (the SDC's clocks, and the bounded crossings as "path
 delay"). Slack in ps.
 
-=====  ======  ========  ======  ======================================================================
-Mode   Corner  Check     Slack   Path
-=====  ======  ========  ======  ======================================================================
-func   SS      setup     +148.3  clk_core: u_core.u_counters.count[432] to count[479] (statistics counter
-                                 carry)
-func   SS      setup     +153.6  clk_pkt: resp_ready to u_pkt_if.tag_read_index[6]
-func   SS      hold      +27.3   clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
-func   SS      hold      +27.4   clk_pkt: u_reset_ctrl.u_core_state_sync stage 1 to stage 3
-func   FF      setup     +468.6  clk_core: scan_lockup_36 to bank B3 rsp_age[11]
-func   FF      setup     +300.0  clk_pkt: resp_ready to u_pkt_if.tag_read_index[6]
-func   FF      hold      +7.6    clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
-func   FF      hold      +8.7    clk_pkt: req_data[52] to u_pkt_if.input_word_q[52]
-shift  SS      setup     +4839.5 clk_core: scan_lockup_36 to bank B3 rsp_age[11]
-shift  SS      setup     +4882.9 clk_pkt: scan_lockup_109 to u_pkt_if.output_word_q[56]
-shift  SS      hold      +27.3   clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
-shift  SS      hold      +27.4   clk_pkt: u_reset_ctrl.u_core_state_sync stage 1 to stage 3
-shift  FF      setup     +4880.6 clk_core: scan_lockup_36 to bank B3 rsp_age[11]
-shift  FF      setup     +4924.9 clk_pkt: scan_lockup_109 to u_pkt_if.output_word_q[56]
-shift  FF      hold      +7.6    clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
-shift  FF      hold      +8.7    clk_pkt: req_data[52] to u_pkt_if.input_word_q[52]
-=====  ======  ========  ======  ======================================================================
+=====  ======  ========  =======  ======================================================================
+Mode   Corner  Check     Slack    Path
+=====  ======  ========  =======  ======================================================================
+func   SS      setup     +148.3   clk_core: u_core.u_counters.count[432] to count[479] (statistics counter
+                                  carry)
+func   SS      setup     +153.6   clk_pkt: resp_ready to u_pkt_if.tag_read_index[6]
+func   SS      hold      +27.3    clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
+func   SS      hold      +27.4    clk_pkt: u_reset_ctrl.u_core_state_sync stage 1 to stage 3
+func   FF      setup     +468.6   clk_core: scan_lockup_36 to bank B3 rsp_age[11]
+func   FF      setup     +300.0   clk_pkt: resp_ready to u_pkt_if.tag_read_index[6]
+func   FF      hold      +7.6     clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
+func   FF      hold      +8.7     clk_pkt: req_data[52] to u_pkt_if.input_word_q[52]
+shift  SS      setup     +4839.5  clk_core: scan_lockup_36 to bank B3 rsp_age[11]
+shift  SS      setup     +4882.9  clk_pkt: scan_lockup_109 to u_pkt_if.output_word_q[56]
+shift  SS      hold      +27.3    clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
+shift  SS      hold      +27.4    clk_pkt: u_reset_ctrl.u_core_state_sync stage 1 to stage 3
+shift  FF      setup     +4880.6  clk_core: scan_lockup_36 to bank B3 rsp_age[11]
+shift  FF      setup     +4924.9  clk_pkt: scan_lockup_109 to u_pkt_if.output_word_q[56]
+shift  FF      hold      +7.6     clk_core: reorder buffer entry 31 op[2] to entry 29 op[2] scan input
+shift  FF      hold      +8.7     clk_pkt: req_data[52] to u_pkt_if.input_word_q[52]
+=====  ======  ========  =======  ======================================================================
 
 At TT the worst setup is +441.0 ps on clk_core and +249.3 ps on clk_pkt, and the worst hold +14.2 ps and
 +16.5 ps. The bounded crossings keep at least +740.6 ps at SS. The sign-off's worst setup over all modes
@@ -123,10 +123,10 @@ Hold buffers and cells
 ==========================  =======================  =============
 Figure                      "Grid and ports"         This run
 ==========================  =======================  =============
-hold buffers on scan inputs 6,681                    52
-on flop data inputs         1,399                    819
-on memory pins              926                      96
-on other logic              574                      61
+hold buffers, scan inputs   6,681                    52
+hold buffers, flop data     1,399                    819
+hold buffers, memory pins   926                      96
+hold buffers, other logic   574                      61
 hold buffers in all         9,580                    1,028
 standard cells, sign-off    61,455                   53,318
 ==========================  =======================  =============
