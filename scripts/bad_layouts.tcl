@@ -43,10 +43,12 @@ switch $bad_case {
     }
     slvt_heavy {
         # Swap every third standard cell that has an SLVT twin to it
+        # Kept cells, such as the reset port buffers, refuse a new master and are passed over.
         set db [ord::get_db]
         set swapped 0
         set index 0
         foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch]} continue
             set name [[$inst getMaster] getName]
             if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin_name]} continue
             if {[incr index] % 3} continue
