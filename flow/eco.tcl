@@ -53,7 +53,7 @@ proc route_changed_nets {block pins_before drc_file} {
     }
     puts "eco: $changed nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $drc_file -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     filler_placement $::filler_cells
     global_connect
 }
@@ -150,7 +150,7 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
     if {!$markers} break
     if {$round == 1} {
         puts "eco: routing again over $markers routing violations, round $round"
-        detailed_route -output_drc [file join $stage_dir drc_reroute_round$round.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+        detailed_route -output_drc [file join $stage_dir drc_reroute_round$round.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
         continue
     }
     puts "eco: moving cells at $markers routing violations, round $round"

@@ -84,7 +84,7 @@ if {$antennas > 0} {
 
 # Route in detail
 puts "route: detailed routing"
-detailed_route -output_drc [file join $stage_dir drc.rpt] -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc [file join $stage_dir drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
 puts "route: $antennas antenna violations after detailed routing"
 
