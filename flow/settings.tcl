@@ -96,8 +96,10 @@ set clock_layers M4-M7
 set cts_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The tree is built of SLVT buffers, which keep the insertion delay about 35 ps further under the
-# specification's limit than LVT ones, for about 950 cells of the SLVT share.
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# specification's limit than LVT ones, for about 950 cells of the SLVT share. With BUFx4 and BUFx8
+# allowed, the tree put BUFx8 on branch nets of 34 fF, each 40 ps at SS, and the latest register saw
+# clk_core 350.9 ps after the pin; with BUFx12 and BUFx16f alone it saw it 318.5 ps after.
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_max_skew 40
 set memory_clock_buffer BUFx4_ASAP7_75t_SL
