@@ -12,7 +12,7 @@ behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
 The pin positions, chain lengths and timing figures in this guide come from
-the closing build of release 1.0 (commit c34210d, run record "Closing"),
+the closing build of release 1.0 (commit 3f9056c, run record "Closing"),
 whose views ``make check-views`` compared with the block in the same run.
 Other figures name the run that made them.
 
@@ -155,16 +155,16 @@ Clocks
      - 1176 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 348.5 ps measured
+     - at most 350 ps, 318.5 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 132.1 ps measured
+     - at most 350 ps, 132.0 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Closing", as the latest register on either clock edge. At TT they are 268.5
-and 100.2 ps, and at FF 226.0 and 84.6 ps. The two clocks are asynchronous to each other, and you may
+"Closing", as the latest register on either clock edge. At TT they are 257.5
+and 100.8 ps, and at FF 224.1 and 84.8 ps. The two clocks are asynchronous to each other, and you may
 deliver them with any phase. In shift mode both run at 100 MHz. Inside the
 block the memory clock pins are driven about 60 ps ahead of the registers, to
 keep hold at the memory inputs.
@@ -175,9 +175,9 @@ The port budgets count from this arrival.
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      111.6 ps
-TT      86.5 ps
-FF      73.2 ps
+SS      111.0 ps
+TT      86.3 ps
+FF      73.3 ps
 ======  ========
 
 Resets
@@ -291,7 +291,7 @@ from the abstract and each model, applies the block's functional constraints
 with the clocks counted at the block's pins, and compares the slack of every
 stream port with the block's own netlist and parasitics, one corner to a
 session. A model fails when it is more than 5 ps from the block. On this
-build every figure agreed within 0.5 ps, and the model was never more than
+build every figure agreed within 0.6 ps, and the model was never more than
 0.2 ps optimistic. The block's figures were these.
 
 .. list-table::
@@ -304,30 +304,30 @@ build every figure agreed within 0.5 ps, and the model was never more than
      - Output setup
      - Output hold
    * - SS
-     - +273.3 ps (resp_ready)
-     - -63.2 ps (req_data)
-     - +176.8 ps (resp_valid)
-     - +199.1 ps (resp_data)
+     - +272.1 ps (resp_ready)
+     - -56.4 ps (req_data)
+     - +182.0 ps (resp_data)
+     - +200.7 ps (resp_data)
    * - TT
-     - +341.9 ps (resp_ready)
-     - -58.7 ps (req_data)
-     - +255.3 ps (resp_valid)
-     - +145.2 ps (resp_data)
+     - +341.0 ps (resp_ready)
+     - -52.5 ps (req_data)
+     - +254.8 ps (resp_valid)
+     - +146.4 ps (resp_data)
    * - FF
-     - +378.5 ps (resp_ready)
-     - -57.9 ps (req_data)
-     - +296.9 ps (resp_valid)
-     - +115.0 ps (resp_data)
+     - +378.0 ps (resp_ready)
+     - -52.0 ps (req_data)
+     - +295.4 ps (resp_valid)
+     - +116.0 ps (resp_data)
 
 Each figure is the worst slack against the budgets above, with the external
 clock edge at the block's clock pin rather than at the mean register arrival.
 When the neighbours' registers are clocked at that arrival, as the budgets
 assume, the input hold slack and the output setup slack rise by it, and the
 input setup slack and the output hold slack fall by it. The hold margin that
-the boundary keeps is therefore smallest at FF, about 15 ps at the inputs
-(-57.9 + 73.2) and about 42 ps at the outputs (115.0 - 73.2). The sign-off of
-the run "Closing", on the same layout, read +47.9 ps of output hold at FF
-(resp_data[61]) and +7.6 ps as the worst hold of the whole block.
+the boundary keeps is therefore smallest at FF, about 21 ps at the inputs
+(-52.0 + 73.3) and about 43 ps at the outputs (116.0 - 73.3). The sign-off of
+the run "Closing", on the same layout, read +48.8 ps of output hold at FF
+(resp_data[61]) and +8.5 ps as the worst hold of the whole block.
 
 The model leaves out the bounds on clock-to-clock crossings, which are
 exceptions with ``-to``. No port path crosses between the clocks, and the
@@ -364,8 +364,8 @@ the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
 In the run "Closing" the sign-off's static analysis, fed at these points,
-read 15.0 mV (2.14%) on VDD and 15.9 mV (2.26%) on VSS, both at the result
-memory of bank N3 near the east edge, with 115.2 mW drawn at TT on the
+read 15.0 mV (2.14%) on VDD and 15.9 mV (2.27%) on VSS, both at the result
+memory of bank N3 near the east edge, with 115.5 mW drawn at TT on the
 workload run. The block's own drop is therefore about 16 mV of its 21 mV,
 and the chip's drop to the feed points comes on top of it.
 
@@ -444,7 +444,8 @@ These figures rest on estimates:
 These were not checked:
 
 * The sign-off's DRC ran on 120 of the die's 600 windows in the run
-  "Closing".
+  "Closing", and four further draws of 120 windows passed on the same
+  build. The windows overlap, so part of the die has not been checked.
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.
 * The memories have no layout in the GDS, so neither DRC nor LVS saw them.

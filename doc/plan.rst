@@ -1100,9 +1100,9 @@ registers by 60 ps at SS. A larger lead would save more delay cells, but it
 hangs the memories' buffers higher in the tree, where their wires load the
 nets that every register shares: a 90 ps lead took 61 ps of insertion delay
 over the 350 ps limit (run record "Hold at its cause"). In the run "Closing"
-the memory clocks arrived at 225.4 ps on average at SS against 285.8 ps for
-the registers, a lead of 60.4 ps, and hold at the memory pins passed at FF.
-96 hold buffers sat on memory pins, against the 1,696 that a balanced tree
+the memory clocks arrived at 208.2 ps on average at SS against 274.2 ps for
+the registers, a lead of 66.0 ps, and hold at the memory pins passed at FF.
+526 hold buffers sat on memory pins, against the 1,696 that a balanced tree
 would have needed at the bank memories alone. The flow's reports give no
 mean arrival at FF: their lines for the fast corner repeat the slow corner's
 early arrivals (run record "Closing").
@@ -1210,12 +1210,14 @@ tree one level early. Clock gates are placed behind the wrapper
 hle_clock_gate on context, reorder entry, FIFO word and bank request
 registers, with scan_en on the test enable.
 
-The trees are built of SLVT buffers and routed on M4 to M7. In the run
-"Closing" the latest register of clk_core saw its clock 348.5 ps after the pin
-at SS (on the falling edge, 338.0 ps on the rising one), 1.5 ps under the
-350 ps limit, and the mean register 285.8 ps. clk_pkt's latest register saw
-it 132.1 ps after the pin and the mean register 121.8 ps. clk_core's
-registers spread from 254.9 to 338.0 ps at SS. The tree builder's own model
+The trees are built of SLVT BUFx12 and BUFx16f buffers and routed on M4 to
+M7. With BUFx8 allowed too, the tree put it on branch nets of about 34 fF,
+each 40 ps at SS, and the latest register came 0.9 ps over the 350 ps limit
+(run record "Closing"). In the run "Closing" the latest register of clk_core
+saw its clock 318.5 ps after the pin at SS (on the falling edge, 303.0 ps on
+the rising one) and the mean register 274.2 ps. clk_pkt's latest register saw
+it 132.0 ps after the pin and the mean register 121.2 ps. clk_core's
+registers spread from 250.3 to 303.0 ps at SS. The tree builder's own model
 puts the spread of the register tree at about 18 ps, and no setting of the
 builder narrowed the timer's figure (run record "Hold at its cause"), so the
 data-pin hold buffers pay for it.
@@ -1284,7 +1286,7 @@ at the middle of each of its M4 supply stripes. For that reason each free list
 stands on a feed point (section Floorplan).
 
 In the run "Closing" the sign-off's static analysis read 15.0 mV (2.14%) on
-VDD and 15.9 mV (2.26%) on VSS, both at the result memory of bank N3 at the
+VDD and 15.9 mV (2.27%) on VSS, both at the result memory of bank N3 at the
 east edge of the block, 20 um east of the last feed column. The free lists,
 which set the worst drop before they stood on feed points, are no longer the
 worst. The run records "Grid on the feed points" and "Closing" give the
@@ -1340,15 +1342,15 @@ arrives later still takes the old bit. The latch adds no bit to the chain.
    * - clk_core
      - 14, index 0 to 13
      - 787 to 788
-     - 104
+     - 112
    * - clk_pkt
      - 2, index 14 and 15
      - 914 and 915
-     - 7
+     - 8
 
-The figures are from the run "Closing", in which 850 links ran between leaves
-and 111 of them got a lock-up latch. Its routed database held 1,028 hold
-buffers, 52 of them on scan links, where the run "Grid and ports", stitched at
+The figures are from the run "Closing", in which 748 links ran between leaves
+and 120 of them got a lock-up latch. Its routed database held 1,409 hold
+buffers, 71 of them on scan links, where the run "Grid and ports", stitched at
 placement only, held 9,580 with 6,681 on scan links. A load of the longest
 chain takes about 9.2 us at the 100 MHz shift clock. The shift simulation of
 that run passed through all 16 chains of its routed database.

@@ -98,16 +98,26 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - not run
      - 52,770
      - not recorded
-   * - :doc:`009-closing`
+   * - :doc:`009-closing-on-c34210d`
      - c34210d
      - GDS, views and the whole sign-off: SIGNOFF PASS
      - +148.3 / +153.6; shift +740.6
      - 0
      - +7.6 at FF
      - 0
-     - 0
+     - 0 in its windows; 1 marker in a further draw
      - 53,318
      - 26,879 (9,089 cells, 17,790 macros)
+   * - :doc:`010-closing`
+     - 3f9056c
+     - GDS, views and the whole sign-off: SIGNOFF PASS
+     - +177.4 / +153.2; shift +731.1
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 53,664
+     - 26,944 (9,154 cells, 17,790 macros)
 
 runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing", written by
 ``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.

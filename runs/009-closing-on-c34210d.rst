@@ -1,5 +1,5 @@
-Closing
-=======
+Closing on c34210d
+==================
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` rebuilt commit c34210d from a clean checkout and ran the
 whole sign-off in both modes at SS, TT and FF, then the project's own checks. Commit c34210d holds the same
@@ -283,3 +283,14 @@ What was not run, and weaknesses
 * The insertion delay of clk_core at SS keeps 1.5 ps under its limit.
 * The pins are placed by the flow from each placement, so their positions can move between builds. The
   integration guide gives the positions of this build.
+
+After this run
+--------------
+
+Four more draws of the DRC windows on this build (``signoff run signoff/azulite_hle.toml --only drc
+--seed N`` for N of 1 to 4, 120 windows each) passed for seeds 2, 3 and 4. Seed 1 failed on one marker of
+a judged rule, V0.M1.AUX.3 at (98.25, 90.86): the detailed router, allowed down to M1, had joined two M1
+pin vias of an XOR2x2 with an M1 wire and two 8 nm M1 patches beside the cell's V0. The layout of this run
+is therefore not clean outside the windows that its sign-off drew, and release 1.0 was not taken from it.
+Routing from M2 removed every such wire, and a clock tree of BUFx12 and BUFx16f alone brought the
+insertion delay back under its limit; the run record "Closing" gives the run that followed.
