@@ -859,8 +859,14 @@ The node allocator grants at most one node per cycle, choosing the context
 and the list round robin over the lists that can pop, so allocations spread
 over the four node banks. When all four lists are empty and no push is on its
 way, the grant carries a no-node flag and the context answers FULL. Freed
-nodes pass one round-robin arbiter, one push per cycle for all lists. The
-total free count is registered. It drops in the cycle after an allocation and
+nodes pass one round-robin arbiter, one push per cycle for all lists. A
+context asks for a free only after the update bus has acknowledged its unlink
+or promote, and the bus issues one update per cycle, so no more than one
+context is expected to ask in a cycle and the arbiter's order is never used.
+This rests on every bank finishing an update a fixed number of cycles after
+it takes it, and it is not proved. The assertion one_free_at_a_time beside the
+arbiter checks it in every simulation of the RTL. The total free count is
+registered. It drops in the cycle after an allocation and
 rises two cycles after a free is accepted, so it never shows more nodes than
 exist, which keeps the exhaustion rule of dispatch safe.
 

@@ -94,6 +94,11 @@ module hle_node_alloc
 
   assign free_ack = release_grant;
 
+  // Check that frees never meet
+  // A walker asks for a free only after the update bus has acknowledged its unlink or promote, so at
+  // most one context is expected to ask in a cycle, and the arbiter's priority then orders nothing.
+  one_free_at_a_time: assert property (@(posedge clk) disable iff (rst) $onehot0(free_req));
+
   always_comb begin
     release_ptr = '0;
     for (int c = 0; c < WALKERS; c++) begin
