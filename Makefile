@@ -43,7 +43,7 @@ synth-units: $(UNIT_COUNTS)
 # Layout stages, each from the database of the one before
 floorplan: $(BUILD_DIR)/floorplan/$(DESIGN).odb
 $(BUILD_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(KIT_DIR)/kit.done FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(KIT_FILES) flow/floorplan.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(KIT_FILES) flow/floorplan.tcl flow/pins.tcl flow/pin_plan.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call LAYOUT_RUN,flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log) > /dev/null
 	@grep "^floorplan:" $(BUILD_DIR)/floorplan/floorplan.log

@@ -218,23 +218,10 @@ foreach blockage [$block getBlockages] {
 }
 puts "floorplan: moved $moved taps out of the room in front of the free lists, removed $removed"
 
-# Fix the core clock and reset at the middle of the south edge
-set middle [expr {$width / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$middle + 2.0}] 0] -force_to_die_boundary
-
-# Place the packet ports on the west edge and the test ports on the south edge
-set west_pins {clk_pkt rst_pkt_n req_valid req_ready resp_valid resp_ready}
-foreach bus {req_data resp_data} {
-    foreach port [get_ports $bus*] { lappend west_pins [get_name $port] }
-}
-set south_pins {scan_en test_mode}
-foreach bus {scan_in scan_out} {
-    foreach port [get_ports $bus*] { lappend south_pins [get_name $port] }
-}
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+# Place the pins by the plan
+# The packet ports stand on the west edge in front of their registers, and the core clock, the test
+# controls and the scan chains on the south edge.
+source flow/pins.tcl
 
 # Check that every memory lies in the core, upright or mirrored, and clear of the others
 set macros {}

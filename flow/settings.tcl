@@ -43,10 +43,34 @@ set free_pin_room 5.0
 # share the column at x 220 um, because no point lies under N2 or N3.
 set free_list_feeds {N0 {180 60} N1 {220 60} N2 {220 20} N3 {260 20}}
 
-# Floorplan: pins and taps
+# Floorplan: taps
+set tap_distance 25
+
+# Floorplan: pins
+# West edge pins are horizontal on M4 and south edge pins vertical on M5.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set tap_distance 25
+
+# Each group gives its edge, layer, the centre of its first pin along the edge in um, the pitch in um and
+# its pins in order, where a bus name stands for its bits in index order. Every centre snaps to a track
+# of its layer. The request band runs south from req_valid and the response band north from resp_valid,
+# so both handshakes lie beside clk_pkt between the bands.
+set pin_groups {
+    request west M4 89.580 -0.288 {req_valid req_ready req_data}
+    packet_clock west M4 91.500 0.576 {clk_pkt rst_pkt_n}
+    response west M4 128.124 0.288 {resp_valid resp_ready resp_data}
+    packet_test south M5 2.988 4.320 {test_mode scan_in[14] scan_out[14] scan_in[15] scan_out[15]}
+    core_scan_west south M5 24.012 7.200 {
+        scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+        scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6]
+    }
+    core_clock south M5 143.388 2.016 {scan_en clk_core rst_core_n}
+    core_scan_east south M5 149.964 9.120 {
+        scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10]
+        scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13]
+    }
+}
+set pin_min_spacing 0.096
 
 # Power grid
 # The chip feeds the block at M7 points on its 40 um grid, 20 um in from the south-west corner. The M6
