@@ -81,6 +81,24 @@ proc restitch_walk {flops x y} {
     return $order
 }
 
+# Find the leaf with the flop nearest a point, passing over one leaf
+proc restitch_nearest_leaf {groups x y skip} {
+    set nearest {}
+    set best_distance inf
+    dict for {leaf_name flops} $groups {
+        if {$leaf_name eq $skip} continue
+        foreach flop $flops {
+            lassign [$flop getLocation] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $best_distance} {
+                set nearest $leaf_name
+                set best_distance $distance
+            }
+        }
+    }
+    return $nearest
+}
+
 # Hand a pin over to another net
 proc restitch_reconnect {iterm net} {
     $iterm disconnect
@@ -147,17 +165,48 @@ dict for {domain leaves} $domain_leaves {
 
 # Order each chain's leaves depth first through the tree, and each leaf's flops by a short walk
 # Leaves that follow each other then share as much of the tree as the stripe allows, which keeps the
-# clock path that only one of them sees, and the hold pessimism on it, short.
+# clock path that only one of them sees, and the hold pessimism on it, short. The chain starts on the
+# leaf nearest scan_in, climbs through the western half of its other leaves, southern branches first,
+# comes back through the eastern half, northern branches first, and ends on the leaf nearest scan_out.
 set chain_order [dict create]
 dict for {chain groups} $chain_groups {
-    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
+    set in_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set out_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set first_leaf [restitch_nearest_leaf $groups [$in_box xMin] [$in_box yMin] {}]
+    set last_leaf [restitch_nearest_leaf $groups [$out_box xMin] [$out_box yMin] $first_leaf]
+
+    # Split the other leaves at the chain's middle in x, by flop count
+    set by_x {}
+    set inner_count 0
+    dict for {leaf_name flops} $groups {
+        if {$leaf_name in [list $first_leaf $last_leaf]} continue
+        set total 0
+        foreach flop $flops { incr total [lindex [$flop getLocation] 0] }
+        lappend by_x [list $leaf_name [expr {$total / [llength $flops]}] [llength $flops]]
+        incr inner_count [llength $flops]
+    }
+    set west {}
+    set east {}
+    set count 0
+    foreach entry [lsort -integer -index 1 $by_x] {
+        lassign $entry leaf_name x size
+        if {2 * $count < $inner_count} { lappend west $leaf_name } else { lappend east $leaf_name }
+        incr count $size
+    }
+    set leaves [concat [list $first_leaf] [lsort -command restitch_compare_leaves $west] \
+                    [lsort -decreasing -command restitch_compare_leaves $east]]
+
+    # Walk the leaves from scan_in, and the last one back from scan_out so that the chain ends beside it
+    set x [$in_box xMin]
+    set y [$in_box yMin]
     set order {}
-    foreach leaf_name [lsort -command restitch_compare_leaves [dict keys $groups]] {
+    foreach leaf_name $leaves {
         set walk [restitch_walk [dict get $groups $leaf_name] $x $y]
         lassign [[lindex $walk end] getLocation] x y
         lappend order {*}$walk
+    }
+    if {$last_leaf ne {}} {
+        lappend order {*}[lreverse [restitch_walk [dict get $groups $last_leaf] [$out_box xMin] [$out_box yMin]]]
     }
     dict set chain_order $chain $order
 }

@@ -44,7 +44,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set domain_chains [dict create clk_core $core_chains clk_pkt $pkt_scan_chains]
 
 # Cut each domain into vertical stripes of equal flop count, one chain a stripe
-# Each chain snakes through its stripe in bands of 20 rows, from the south edge where its ports are.
+# Each chain snakes north through the west half of its stripe and back south through the east half, in
+# bands of 20 rows, so that it starts near scan_in and ends near scan_out on the south edge.
 set band [expr {20 * 0.27 * $dbu}]
 dict for {domain flops} $domain_flops {
     set chains [dict get $domain_chains $domain]
@@ -52,12 +53,16 @@ dict for {domain flops} $domain_flops {
     set per_chain [expr {int(ceil(double([llength $by_x]) / [llength $chains]))}]
     foreach chain $chains {
         set stripe [lrange $by_x [expr {[lsearch $chains $chain] * $per_chain}] [expr {([lsearch $chains $chain] + 1) * $per_chain - 1}]]
-        set keyed [lmap entry $stripe {
-            lassign $entry inst x y
-            set row [expr {int($y / $band)}]
-            list $inst $row [expr {$row % 2 ? -$x : $x}]
-        }]
-        set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+        set half [expr {[llength $stripe] / 2}]
+        set ordered {}
+        foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] way {-increasing -decreasing} {
+            set keyed [lmap entry $part {
+                lassign $entry inst x y
+                set row [expr {int($y / $band)}]
+                list $inst $row [expr {$row % 2 ? -$x : $x}]
+            }]
+            lappend ordered {*}[lsort $way -integer -index 1 [lsort -integer -index 2 $keyed]]
+        }
 
         # Link scan_in, each flop's QN to the next SI, and the last QN to the scan_out buffer
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
