@@ -31,6 +31,23 @@ switch $bad_case {
         place_pin -pin_name req_valid -layer M5 -location [list $middle $top] -force_to_die_boundary
         puts "bad_layouts: req_valid moved to the north edge"
     }
+    pin_moved {
+        # Swap req_data[7] and req_data[8] along the west edge
+        # place_pin takes the nearest free track, and req_data[8] still holds its own when req_data[7] moves,
+        # so req_data[7] lands one track short of it, which still puts it past req_data[8].
+        set dbu [$block getDbUnitsPerMicron]
+        set centres {}
+        foreach port {req_data[7] req_data[8]} {
+            set box [[$block findBTerm $port] getBBox]
+            lappend centres [list [expr {[$box xMin] / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+        place_pin -pin_name req_data\[7\] -layer M4 -location [lindex $centres 1] -force_to_die_boundary
+        place_pin -pin_name req_data\[8\] -layer M4 -location [lindex $centres 0] -force_to_die_boundary
+        foreach port {req_data[7] req_data[8]} {
+            set box [[$block findBTerm $port] getBBox]
+            puts [format "bad_layouts: %s now at y %.3f um" $port [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+    }
     chains_joined {
         # Feed chain 1 from the end of chain 0 instead of from scan_in[1]
         set first_chain [lindex [trace_chain $block 0] 0]

@@ -115,6 +115,102 @@ foreach bterm [$block getBTerms] {
 puts "targets: $pin_count ports with pin shapes"
 report ports_off_their_side $off_side 0 [expr {$off_side == 0}]
 
+# Hold every pin to the pin plan: edge, layer, order along its group and centre
+# A centre may lie up to one track (48 nm on M4 and M5) from the plan, where a pin went to the next free
+# track. Pins of a group must step along the edge in the plan's order, with no other pin between them.
+source flow/pin_plan.tcl
+if {[catch {pin_plan $block} plan]} { give_up "pin plan: $plan" }
+set pin_tolerance 0.048
+set unplanned 0
+set off_edge 0
+set off_layer 0
+set worst_offset 0.0
+set off_position 0
+set planned [dict create]
+set group_pins [dict create]
+set edge_pins [dict create]
+foreach entry $plan {
+    lassign $entry group port edge layer_name x y
+    dict set planned $port 1
+    set bterm [$block findBTerm $port]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { lappend boxes $box }
+    }
+    if {[llength $boxes] != 1} {
+        puts "targets: port $port has [llength $boxes] pin shapes, not one"
+        incr unplanned
+        continue
+    }
+    set box [lindex $boxes 0]
+    set on_edge [switch $edge {
+        west { expr {[$box xMin] == [$die xMin]} }
+        east { expr {[$box xMax] == [$die xMax]} }
+        south { expr {[$box yMin] == [$die yMin]} }
+        north { expr {[$box yMax] == [$die yMax]} }
+    }]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ne $layer_name} {
+        puts "targets: port $port is on $layer, not $layer_name"
+        incr off_layer
+    }
+    if {!$on_edge} {
+        puts "targets: port $port is off the $edge edge"
+        incr off_edge
+        continue
+    }
+    set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2.0 / $dbu : ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set planned_along [expr {$edge in {west east} ? $y : $x}]
+    set offset [expr {abs($along - $planned_along)}]
+    set worst_offset [expr {max($worst_offset, $offset)}]
+    if {$offset > $pin_tolerance + 1e-6} {
+        if {$off_position < 10} { puts [format "targets: port %s is at %.3f um, planned at %.3f um" $port $along $planned_along] }
+        incr off_position
+    }
+    dict lappend group_pins $group [list $port $along]
+    dict lappend edge_pins $edge [list $port $along $group]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $planned [$bterm getName]]} {
+        puts "targets: port [$bterm getName] is not in the pin plan"
+        incr unplanned
+    }
+}
+
+# Count pins out of their group's order, and pins of other groups inside a group's span
+# Pins off their edge are counted above and left out here.
+set out_of_order 0
+set intruders 0
+foreach {group edge layer_name first pitch order} $pin_groups {
+    if {![dict exists $group_pins $group]} continue
+    set pins [dict get $group_pins $group]
+    set sign [expr {$pitch < 0 ? -1 : 1}]
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        lassign [lindex $pins [expr {$index - 1}]] before_port before
+        lassign [lindex $pins $index] port along
+        if {$sign * ($along - $before) <= 0} {
+            puts [format "targets: port %s at %.3f um does not follow %s at %.3f um" $port $along $before_port $before]
+            incr out_of_order
+        }
+    }
+    set span [lsort -real [lmap pin $pins { lindex $pin 1 }]]
+    foreach pin [dict get $edge_pins $edge] {
+        lassign $pin port along other
+        if {$other ne $group && $along > [lindex $span 0] && $along < [lindex $span end]} {
+            puts [format "targets: port %s at %.3f um lies inside pin group %s" $port $along $group]
+            incr intruders
+        }
+    }
+}
+puts [format "targets: %d pins in %d groups of the plan, worst offset %.3f um" [llength $plan] [dict size $group_pins] $worst_offset]
+report ports_not_in_pin_plan $unplanned 0 [expr {$unplanned == 0}]
+report pins_off_plan_edge $off_edge 0 [expr {$off_edge == 0}]
+report pins_off_plan_layer $off_layer 0 [expr {$off_layer == 0}]
+report pins_out_of_plan_order $out_of_order 0 [expr {$out_of_order == 0}]
+report pins_inside_another_group $intruders 0 [expr {$intruders == 0}]
+report pin_offset_from_plan_um [format %.3f $worst_offset] $pin_tolerance [expr {$off_position == 0}]
+
 # Trace every chain from its scan input
 puts "targets: tracing $scan_chains scan chains"
 set chained [dict create]

@@ -18,7 +18,7 @@ NEWEST_DB = db=$(PLACED_DB); stage=placed; \
     done
 
 .PHONY: check-targets checks scan-sim xcheck checks-fail
-.PHONY: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database
+.PHONY: fail-memory-turned fail-pin-north fail-pin-moved fail-chains-joined fail-top-layer fail-missing-database
 .PHONY: fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held
 .PHONY: fail-straps-doubled fail-square-die fail-lockup-clock
 
@@ -83,7 +83,7 @@ $(BAD_DIR)/held_ready.v: $(SYNTH_NETLIST) scripts/bad_inputs.py
 	python3 scripts/bad_inputs.py held-ready $< $@
 
 # Each check must fail on its bad input with the expected message
-checks-fail: fail-memory-turned fail-pin-north fail-chains-joined fail-top-layer fail-missing-database \
+checks-fail: fail-memory-turned fail-pin-north fail-pin-moved fail-chains-joined fail-top-layer fail-missing-database \
     fail-slvt-share fail-no-clock-tree fail-scan-joined fail-scan-order-cut fail-reset-held \
     fail-straps-doubled fail-square-die fail-lockup-clock
 	@echo "checks-fail: every check fails on its bad input"
@@ -94,6 +94,10 @@ fail-memory-turned: $(BAD_DIR)/memory_turned.odb
 
 fail-pin-north: $(BAD_DIR)/pin_north.odb
 	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: ports_off_their_side [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-pin-moved: $(BAD_DIR)/pin_moved.odb
+	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: pins_out_of_plan_order [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
 
 fail-chains-joined: $(BAD_DIR)/chains_joined.odb
