@@ -11,10 +11,10 @@ and takes its core clock, core reset and scan signals on the south edge. The
 behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
-The pin positions, chain lengths and timing figures in this guide come from
-the closing build of release 1.0 (commit 3f9056c, run record "Closing"),
-whose views ``make check-views`` compared with the block in the same run.
-Other figures name the run that made them.
+The chain lengths and timing figures in this guide come from the closing
+build of release 1.0 (commit 3f9056c, run record "Closing"), whose views
+``make check-views`` compared with the block in the same run. Other figures
+name the run that made them, and the pin positions are those of the pin plan.
 
 Hand-off views
 ==============
@@ -58,86 +58,111 @@ parasitics`_).
 Pins
 ====
 
-Every signal pin is a 24 x 84 nm shape on the block edge. Pins on the west
-edge are on M4 and pins on the south edge on M5. The positions below are pin
-centres in block coordinates, and the abstract gives each pin exactly.
+Every signal pin is a 24 x 84 nm shape on the block edge, horizontal on M4
+on the west edge and vertical on M5 on the south edge. The pins stand in
+groups, each at a fixed pitch and in a fixed order, and a bus runs in bit
+order. Positions are pin centres in block coordinates, y on the west edge and
+x on the south edge, so pin n of a group lies at the first position plus n
+times the pitch. They hold from release to release, and the placement check
+of every build fails when a pin leaves its edge, layer, order or position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 10 10 8 40
+   :widths: 14 38 8 8 11 11 10
 
-   * - Pins
-     - Width
-     - Direction
-     - Side
+   * - Group
+     - Order
+     - Edge
      - Layer
-     - Position (um)
-   * - req_data
-     - 160
-     - in
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+   * - request
+     - req_valid, req_ready, req_data[0] to req_data[159]
      - west
      - M4
-     - y from 51.56 to 86.51
-   * - resp_data
-     - 64
-     - out
+     - 89.580
+     - 43.212
+     - -0.288
+   * - packet clock
+     - clk_pkt, rst_pkt_n
      - west
      - M4
-     - y from 77.29 to 146.03
-   * - req_valid, req_ready
-     - 1, 1
-     - in, out
+     - 91.500
+     - 92.076
+     - 0.576
+   * - response
+     - resp_valid, resp_ready, resp_data[0] to resp_data[63]
      - west
      - M4
-     - y 79.60 and 79.50
-   * - resp_valid, resp_ready
-     - 1, 1
-     - out, in
-     - west
-     - M4
-     - y 79.31 and 79.40
-   * - clk_pkt, rst_pkt_n
-     - 1, 1
-     - in
-     - west
-     - M4
-     - y 73.74 and 76.14
-   * - clk_core, rst_core_n
-     - 1, 1
-     - in
+     - 128.124
+     - 146.844
+     - 0.288
+   * - packet test
+     - test_mode, scan_in[14], scan_out[14], scan_in[15], scan_out[15]
      - south
      - M5
-     - x 145.40 and 147.37
-   * - scan_en, test_mode
-     - 1, 1
-     - in
+     - 2.988
+     - 20.268
+     - 4.320
+   * - core scan west
+     - scan_in[0], scan_out[0], scan_in[1], and so on to scan_out[6]
      - south
      - M5
-     - x 66.64 and 22.57
-   * - scan_in
-     - 16
-     - in
+     - 24.012
+     - 117.612
+     - 7.200
+   * - core clock
+     - scan_en, clk_core, rst_core_n
      - south
      - M5
-     - x from 5.10 to 6.16 (chains 0 to 5 and 10 to 15), 285.32 to 285.61
-       (chains 6 to 9)
-   * - scan_out
-     - 16
-     - out
+     - 143.388
+     - 147.420
+     - 2.016
+   * - core scan east
+     - scan_in[7], scan_out[7], scan_in[8], and so on to scan_out[13]
      - south
      - M5
-     - x from 193.36 to 198.35
+     - 149.964
+     - 268.524
+     - 9.120
    * - VDD, VSS
-     -
-     - supply
+     - supply pins at the feed points of section `Power`_
      - top
      - M7
-     - the feed points of section `Power`_
+     -
+     -
+     -
 
+For example, req_data[0] lies at y 89.004 um and req_data[159] at y 43.212
+um, and scan_out[3] lies at x 24.012 + 7 x 7.200 = 74.412 um. The data pins
+stand six tracks apart, so you can bring each bit down onto M4 beside its
+neighbours' vias and keep free tracks between bits for spacing or shields.
 Every port of the stream interfaces is registered inside the block on
-clk_pkt and has a buffer of its own between the pin and the logic. The flow
-places the pins from each placement, so these positions can move in a later
-release; take them from the abstract of the release that you integrate.
+clk_pkt and has a buffer of its own between the pin and the logic.
+
+What changed for you since release 1.0
+--------------------------------------
+
+In release 1.0 the pin placer chose the positions from each build's trial
+placement, so they could move between builds and followed no bit order.
+req_data spread over y 51.56 to 86.51 um, interleaved with resp_data over
+y 77.29 to 146.03 um, the scan_in pins sat at both south corners and the
+scan_out pins together at x 193 to 198 um. From this release the positions
+are those of the table above, and you must route the buses to the new
+bands.
+
+* req_data and resp_data now lie in two separate bands in bit order, with
+  the handshake pins at the inner end of each band.
+* clk_pkt moved from y 73.74 to 91.500 um and rst_pkt_n from 76.14 to
+  92.076 um, between the bands.
+* clk_core stays at x 145.40 um, and rst_core_n moved from 147.37 to
+  147.420 um. scan_en moved from 66.64 to 143.388 um, beside the clock, and
+  test_mode from 22.57 to 2.988 um.
+* Each chain's scan_in and scan_out now stand together under the chain's
+  flops, scan_in to the west.
+
+The pin shapes, layers and edges are unchanged.
 
 Clocks
 ======

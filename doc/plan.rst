@@ -1207,6 +1207,222 @@ lists stand lower in the band, centred on the points (220, 20) and (260, 20),
 clear of the channel mouths. Each free list faces its pins toward the middle
 of its pair's channel, with 5 um kept free of cells in front of them.
 
+Pins
+====
+
+The 266 signal pins stand where a fixed plan puts them, so that the chip can
+route eight slices to the same places in every release. The plan gives each
+group of ports an edge, a layer, the centre of its first pin, a pitch and an
+order, and every bus runs in bit order. Centres snap to the tracks of their
+layer (48 nm on M4 and M5). The Integration Guide lists every group with its
+first and last position.
+
+Packet side
+-----------
+
+A request enters the input register behind its pin, waits in the request FIFO
+and leaves it eastward into the front end. A response leaves the reorder
+buffer, crosses the response FIFO and reaches the output register behind its
+pin. The reorder buffer fills the north half of the west strip, so the
+request path lies south of the response path. In the release 1.0 build, the
+request FIFO and the input registers lay at y 50 to 89 um, centred at
+66.4 um, and the output registers and the response FIFO at y 121 to 155 um,
+centred at 137.5 um (tenth to ninetieth percentile of the placed cells).
+The request band is centred on the first figure and the response band on the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Group
+     - Order
+     - Position on the west edge (M4)
+   * - request
+     - req_valid, req_ready, req_data[0] to req_data[159]
+     - y 89.580 down to 43.212 um, 0.288 um pitch
+   * - packet clock
+     - clk_pkt, rst_pkt_n
+     - y 91.500 and 92.076 um
+   * - response
+     - resp_valid, resp_ready, resp_data[0] to resp_data[63]
+     - y 128.124 up to 146.844 um, 0.288 um pitch
+
+Each band starts with its handshake pins at the end that faces the other
+band. The ready register, the input clock gate, the tag FIFO and the output
+valid register sit between the two data paths, and the handshakes have the
+longest paths behind their pins, because req_valid enables the input clock
+gate and resp_ready advances the tag FIFO. clk_pkt and rst_pkt_n stand
+between the bands. In the release 1.0 build the packet clock's registers
+were centred at y 70 um, inside the request band, and the north end of that
+band is the nearest place outside both bands.
+
+The data pitch is six M4 tracks (0.288 um) for these reasons:
+
+* It is a whole number of tracks, so every pin of a band sits on a track
+  when the first one does.
+* It is just over the 0.27 um row height, so each bit's port buffer and
+  register can stand in a row of their own behind the pin. The request band
+  is then 46.4 um long, about as tall as the request FIFO behind it.
+* The block is covered by obstructions on M1 to M7, so the chip routes the
+  eight slices' buses around the blocks and turns each bit onto its pin. With
+  five free tracks between two pins, a bit can come down from M5 or M6 next
+  to its neighbours' vias, and the chip can space or shield the long response
+  buses to the rewrite stage. The two bands still take only 65 um of the
+  193.86 um edge.
+
+Horizontal pins use M4 and vertical pins M5, as in release 1.0. They lie
+above the M2 and M3 wiring that the cell pins crowd, and below M6 and M7,
+which the signals share with the power straps.
+
+South edge
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Group
+     - Order
+     - Position on the south edge (M5)
+   * - packet test
+     - test_mode, scan_in[14], scan_out[14], scan_in[15], scan_out[15]
+     - x 2.988 to 20.268 um, 4.320 um pitch
+   * - core scan west
+     - scan_in[0], scan_out[0] to scan_in[6], scan_out[6]
+     - x 24.012 to 117.612 um, 7.200 um pitch
+   * - core clock
+     - scan_en, clk_core, rst_core_n
+     - x 143.388 to 147.420 um, 2.016 um pitch
+   * - core scan east
+     - scan_in[7], scan_out[7] to scan_in[13], scan_out[13]
+     - x 149.964 to 268.524 um, 9.120 um pitch
+
+clk_core stays at the middle of the south edge, as in release 1.0, below the
+root buffer of the core tree. In release 1.0 that tree had 31.5 ps of room
+under the insertion limit, and its latest register lay in the east half.
+scan_en drives the test enable of every scan flop through a buffer tree, so
+it stands beside the clock. test_mode stands at the west end, because its
+heaviest path runs through the packet reset bypass to the port gates of
+req_ready and resp_valid on the west edge. In the first build of the plan,
+with test_mode beside scan_en, that path missed the output budget of
+resp_valid by 72 ps at placement.
+
+Each chain's scan_in and scan_out stand under its stripe of flops (section
+Scan), scan_in to the west. The stripes hold equal flop counts, and the west
+strip is dense with the FIFOs and the reorder buffer, so the stripes of
+chains 0 to 6 are narrower than those of chains 7 to 13 and their pins
+stand closer together. Chains 14 and 15 belong to the packet side and stand
+at the west end.
+
+Distances in the layout
+-----------------------
+
+The distances below are between pin and cell centres, along plus across the
+edge, on the routed database of the build of commit 32a3aad and on release
+1.0 rebuilt from commit 6ed4aa0, whose flow gave the figures of the run
+"Closing" again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - From, to
+     - Release 1.0
+     - Pin plan
+   * - req_data pin to its input register, mean and most
+     - 8.7 and 20.8 um
+     - 7.5 and 17.2 um
+   * - output register to its resp_data pin, mean and most
+     - 12.8 and 22.3 um
+     - 14.3 and 39.1 um
+   * - req_valid to the input clock gate
+     - 16.6 um
+     - 26.8 um
+   * - output valid register to resp_valid
+     - 20.1 um
+     - 52.1 um
+   * - clk_pkt to the root buffer of its tree
+     - 7.3 um
+     - 29.6 um
+   * - clk_core to the root buffer of its tree
+     - 87.8 um
+     - 60.3 um
+   * - scan_in to the first flop, chains 7 to 13
+     - 121 to 295 um
+     - 9 to 16 um
+   * - last flop to scan_out, chains 7 to 13
+     - 74 to 224 um
+     - 9 to 41 um
+   * - scan pins to the chain ends, chains 0 to 6, 14 and 15
+     - 59 to 334 um
+     - 33 to 84 um
+
+The bands hold each bus in bit order at about the distance that the pin
+placer reached without order. The handshake registers sit between the bands,
+so resp_valid and req_valid are further from their registers than before.
+The west strip holds no scan flops south of about y 38 um, so chains 0 to 6,
+14 and 15 cannot start or end closer to the south edge than that.
+
+Timing with the plan
+--------------------
+
+The port paths keep their budgets with room to spare. The flow's timer gave
+these worst slacks in functional mode, on the final parasitics of both builds
+named above, setup at SS and hold at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port
+     - Setup, release 1.0
+     - Setup, pin plan
+     - Hold, release 1.0
+     - Hold, pin plan
+   * - req_valid
+     - +213.6
+     - +206.5
+     - +15.9
+     - +21.9
+   * - req_data
+     - +363.1
+     - +345.5
+     - +14.7
+     - +15.8
+   * - req_ready
+     - +320.1
+     - +301.1
+     - +49.0
+     - +58.1
+   * - resp_valid
+     - +287.8
+     - +263.7
+     - +55.3
+     - +69.7
+   * - resp_data
+     - +287.6
+     - +274.3
+     - +39.4
+     - +41.2
+   * - resp_ready
+     - +150.4
+     - +157.8
+     - +18.1
+     - +16.2
+
+The sign-off's slack, clocks and electrical checks passed on the build of
+commit 32a3aad (``signoff run signoff/azulite_hle.toml --only
+slack,clocks,electrical``). Its worst setup at SS was +106.9 ps on clk_core
+and +158.2 ps on clk_pkt (resp_ready to the tag FIFO's read index), against
++177.4 and +153.2 ps in the run "Closing", and its worst hold at FF was
++9.4 ps against +8.5 ps. The project's check measured the insertion delay at
+SS as 328.4 ps on clk_core and 139.6 ps on clk_pkt, against 318.5 and
+132.0 ps in the run "Closing" and the limit of 350 ps. The clk_core loss is
+not on a port path. The worst path is now a carry chain of the counters,
+whose capture register hangs on a leaf of the tree that the flow's report
+puts about 36 ps earlier than the launch register's.
+
 Clocking
 ========
 
@@ -1315,8 +1531,10 @@ synchronizer. Chain i always runs from scan_in[i] to scan_out[i], both on the
 south edge.
 
 The chains are first stitched by location after the first global placement,
-in vertical stripes of equal count from the south edge, and CI checks them on
-the placed design. The clock tree does not exist yet at that point, so
+in vertical stripes of equal count, and CI checks them on the placed design.
+Each chain runs north through the west half of its stripe and back south
+through the east half, so that it starts and ends near its own pins (section
+Pins). The clock tree does not exist yet at that point, so
 neighbours in a chain often hang on different leaf buffers, and each such link
 would need hold delay cells.
 
@@ -1327,7 +1545,11 @@ of their mean x, and a leaf at the edge of two stripes is split between the
 two chains. A net below a clock gate counts as a leaf. Within a chain the
 leaves follow each other depth first through the tree, so that neighbouring
 leaves share as much of the tree as the stripe allows, and the flops of one
-leaf follow a nearest-neighbour walk from the previous flop.
+leaf follow a nearest-neighbour walk from the previous flop. The chain starts
+on the leaf nearest its scan_in and ends on the leaf nearest its scan_out,
+whose flops are walked back from that pin. Between them it takes the west
+half of its leaves, southern branches first, and then the east half,
+northern branches first.
 
 A link between two leaves whose hold slack before repair is under 10 ps gets a
 lock-up latch (DLLx1_ASAP7_75t_L, named scan_lockup_N). The 10 ps are the
