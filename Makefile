@@ -64,7 +64,7 @@ $(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/scan/inputs.sha256
 
 place: $(BUILD_DIR)/place/$(DESIGN).odb $(BUILD_DIR)/place/placed.png
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/scan/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/scan/$(DESIGN).odb flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) constraints/azulite_hle.common.sdc
+	@$(STAMP) $@ $(BUILD_DIR)/scan/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/spares.tcl $(FLOW_COMMON) constraints/azulite_hle.common.sdc
 $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call LAYOUT_RUN,flow/place.tcl,$(BUILD_DIR)/place/place.log) > /dev/null
 	@grep -E "^(place|stitch):" $(BUILD_DIR)/place/place.log

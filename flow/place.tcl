@@ -56,6 +56,10 @@ puts "place: repairing slew, capacitance and fanout"
 estimate_parasitics -placement
 repair_design
 
+# Add the spare cells
+puts "place: adding spare cells"
+source flow/spares.tcl
+
 # Remove the channel blockages and legalize
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
@@ -64,6 +68,21 @@ puts "place: detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Fix the spare cells where legalization put them, so later legalizations leave them there
+# The list of their cells, places and nets is what the checks hold later databases to.
+set spare_list [open [file join $stage_dir spares.txt] w]
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    puts $spare_list [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
+close $spare_list
 
 # Report the worst setup paths of each clock at the slow corner
 estimate_parasitics -placement

@@ -106,11 +106,11 @@ proc restitch_reconnect {iterm net} {
 }
 
 # Group the scan flops by domain and by leaf clock net
-# A net below a clock gate is a leaf like any other.
+# A net below a clock gate is a leaf like any other. Spare flops have their clock tied off and stay out.
 set leaf_flops [dict create]
 set domain_leaves [dict create clk_core {} clk_pkt {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_name_pattern [$inst getName]]} continue
     set leaf_name [[[$inst findITerm CLK] getNet] getName]
     if {![dict exists $leaf_flops $leaf_name]} {
         set domain [restitch_clock_port [$inst findITerm CLK]]

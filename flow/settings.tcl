@@ -115,6 +115,29 @@ set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Placement: spare cells
+# Each group holds one kind a line: name, LVT cell, count and the tie cell that holds its inputs.
+# The AO22 and one inverter make the 2:1 multiplexer that the kit lacks.
+set spare_kinds {
+    nand2 NAND2x1_ASAP7_75t_L 1 low
+    nor2  NOR2x1_ASAP7_75t_L  1 high
+    inv   INVx1_ASAP7_75t_L   2 low
+    aoi21 AOI21x1_ASAP7_75t_L 1 low
+    aoi22 AOI22x1_ASAP7_75t_L 1 low
+    oai21 OAI21x1_ASAP7_75t_L 1 high
+    oai22 OAI22x1_ASAP7_75t_L 1 high
+    ao22  AO22x1_ASAP7_75t_L  1 low
+    flop  SDFHx1_ASAP7_75t_L  1 low
+}
+set spare_ties {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
+set spare_name_pattern spare_*
+# Columns stand every half pair pitch, on the middle of each channel and halfway between, and five
+# rows share the core height. A group that meets a memory, its halo or a free list's pin room moves
+# along its row by up to half a column pitch, or is left out.
+set spare_pitch_x 27.82
+set spare_pitch_y 37.908
+set spare_shift_limit 13.91
+
 # Clock tree
 # SLVT is freed for timing repair from here on, and the hold buffers HB*xp67 with it.
 set cts_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
