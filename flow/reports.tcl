@@ -71,17 +71,19 @@ proc report_slack_groups {prefix report_file min_max} {
     close $report
 }
 
-# Report the cell count and the share of SLVT instances, taps and fill aside
+# Report the cell count, the spare cells among them and the share of SLVT instances, taps and fill aside
 proc report_cells {prefix report_file} {
     set cells 0
+    set spares 0
     set slvt 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr cells
+        if {[string match $::spare_name_pattern [$inst getName]]} { incr spares }
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }
-    set line [format "%d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+    set line [format "%d cells, of which %d are spare, %d SLVT (%.1f%%)" $cells $spares $slvt [expr {100.0 * $slvt / $cells}]]
     puts "$prefix: $line"
     set report [open $report_file a]
     puts $report $line

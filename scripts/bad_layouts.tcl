@@ -119,6 +119,28 @@ switch $bad_case {
         [$capture findITerm SI] connect $latch_net
         puts "bad_layouts: chain 0 has a lock-up latch clocked from [$other getName]"
     }
+    spare_chained {
+        # Put the first spare flop into chain 0, after its first flop
+        set flops [lindex [trace_chain $block 0] 0]
+        foreach spare [$block getInsts] {
+            if {[string match $spare_name_pattern [$spare getName]] && [string match SDFH* [[$spare getMaster] getName]]} break
+        }
+        set spare_net [odb::dbNet_create $block bad_spare_net]
+        [[$spare findITerm SI] getNet] setDoNotTouch 0
+        [$spare findITerm SI] disconnect
+        [$spare findITerm SI] connect [[[lindex $flops 0] findITerm QN] getNet]
+        [$spare findITerm QN] connect $spare_net
+        [[lindex $flops 1] findITerm SI] disconnect
+        [[lindex $flops 1] findITerm SI] connect $spare_net
+        puts "bad_layouts: spare flop [$spare getName] is in chain 0"
+    }
+    spare_resized {
+        # Give the first spare NAND2 a stronger cell
+        set spare [$block findInst spare_00_nand2_0]
+        $spare setDoNotTouch 0
+        $spare swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+        puts "bad_layouts: [$spare getName] is now [[$spare getMaster] getName]"
+    }
     default {
         error "bad_layouts: unknown case $bad_case"
     }

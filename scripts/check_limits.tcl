@@ -18,19 +18,54 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Count SLVT instances among the standard cells
+# Count SLVT instances among the standard cells, spare cells included
 set cell_count 0
+set spare_count 0
 set slvt_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}} continue
     incr cell_count
+    if {[string match $spare_name_pattern [$inst getName]]} { incr spare_count }
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_count }
 }
 if {$cell_count == 0} { give_up "no standard cells in the database" }
-puts "limits: $slvt_count SLVT of $cell_count standard cells"
+puts "limits: $slvt_count SLVT of $cell_count standard cells, of which $spare_count are spare"
 set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
 report slvt_share_pct [format %.2f $slvt_share] 25 [expr {$slvt_share <= 25.0}]
+
+# Check that every spare cell keeps the cell, place and nets that placement gave it
+set spare_file [file join $build_dir place spares.txt]
+if {![file readable $spare_file]} { give_up "$spare_file is missing" }
+set stream [open $spare_file]
+set spare_lines [split [string trim [read $stream]] \n]
+close $stream
+if {![llength $spare_lines]} { give_up "$spare_file lists no spare cell" }
+set spares_changed 0
+foreach line $spare_lines {
+    lassign $line name master_name x y orient pins
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set change "removed"
+    } elseif {[[$inst getMaster] getName] ne $master_name} {
+        set change "now [[$inst getMaster] getName]"
+    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        set change "moved"
+    } else {
+        set change ""
+        foreach {pin net_name} $pins {
+            set net [[$inst findITerm $pin] getNet]
+            set now [expr {$net eq "NULL" ? "-" : [$net getName]}]
+            if {$now ne $net_name} { set change "$pin on $now, not $net_name" }
+        }
+    }
+    if {$change ne ""} {
+        if {$spares_changed < 10} { puts "limits: spare cell $name $change" }
+        incr spares_changed
+    }
+}
+puts "limits: [llength $spare_lines] spare cells listed at placement"
+report spare_cells_changed $spares_changed 0 [expr {$spares_changed == 0}]
 
 # Measure the share of M6 and M7 tracks that supply straps take over the standard-cell rows
 # A track counts as taken in a row where a least-width wire on it would come closer to a strap

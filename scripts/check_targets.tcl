@@ -267,14 +267,25 @@ report chain_synchronizer_flops $synchronizers 0 [expr {$synchronizers == 0}]
 report flops_in_two_chains $twice 0 [expr {$twice == 0}]
 
 # Check that every scan flop is chained, no synchronizer is a scan flop, and scan_en reaches every SE
+# Spare flops are tied off and must stay out of the chains, so they are counted apart.
 set scan_flops 0
 set unchained 0
 set scanned_synchronizers 0
 set se_off 0
+set spare_flops 0
+set spares_chained 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
-    incr scan_flops
     set name [instance_name $inst]
+    if {[string match $spare_name_pattern $name]} {
+        incr spare_flops
+        if {[dict exists $chained $name]} {
+            puts "targets: spare flop $name is in chain [dict get $chained $name]"
+            incr spares_chained
+        }
+        continue
+    }
+    incr scan_flops
     if {![dict exists $chained $name]} {
         if {$unchained < 10} { puts "targets: scan flop $name is in no chain" }
         incr unchained
@@ -290,7 +301,9 @@ foreach inst [$block getInsts] {
 }
 if {$scan_flops == 0} { give_up "no scan flops in the database" }
 puts "targets: $scan_flops scan flops, chains of [join $lengths { }]"
+puts "targets: $spare_flops spare flops"
 report scan_flops_unchained $unchained 0 [expr {$unchained == 0}]
+report spare_flops_chained $spares_chained 0 [expr {$spares_chained == 0}]
 report synchronizers_with_scan $scanned_synchronizers 0 [expr {$scanned_synchronizers == 0}]
 report se_not_from_scan_en $se_off 0 [expr {$se_off == 0}]
 

@@ -151,3 +151,16 @@ fail-scan-order-cut: $(BAD_DIR)/chains_cut.txt $(CELL_MODELS)
 fail-reset-held: $(BAD_DIR)/held_ready.v $(CELL_MODELS)
 	@$(CHECK_RUN) --expect-fail '^check: netlist_control_unknown_samples [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(XCHECK) --work $(BAD_DIR)/xcheck --netlist $< --cells $(CELL_MODELS) --netlist-simulator "$(SIM_NETLIST_RUN)"
+
+# Spare cells on bad inputs
+.PHONY: fail-spare-chained fail-spare-resized
+checks-fail: fail-spare-chained fail-spare-resized
+
+fail-spare-chained: $(BAD_DIR)/spare_chained.odb
+	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: spare_flops_chained 1 0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-spare-resized: $(BAD_DIR)/spare_resized.odb
+	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
+	    $(CHECK_RUN) --expect-fail '^check: spare_cells_changed 1 0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)

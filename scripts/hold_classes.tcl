@@ -1,5 +1,7 @@
 # Hold buffer classes
 
+source flow/settings.tcl
+
 set database $::env(HOLD_DB)
 puts "hold_classes: reading $database"
 read_db $database
@@ -56,11 +58,13 @@ foreach inst [$block getInsts] {
     dict incr classes $class
 }
 set instances 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     incr instances
+    if {[string match $spare_name_pattern [$inst getName]]} { incr spares }
 }
-puts "hold_classes: $total hold buffers in $instances standard cells"
+puts "hold_classes: $total hold buffers in $instances standard cells, of which $spares are spare"
 dict for {class count} $classes { puts "hold_classes: class $class $count" }
 dict for {cell count} $cells { puts "hold_classes: cell $cell $count" }
