@@ -423,6 +423,42 @@ and rst_pkt_n high during shift, or a reset clears the chains. In functional
 operation you tie scan_en and test_mode to 0. The RTL ties scan_out to 0,
 and the chains exist only in the netlist.
 
+Spare cells
+===========
+
+The block carries 516 spare cells in 43 groups, so that a fix after tape-out
+can change the metal layers only. Each group holds 12 LVT cells: NAND2x1,
+NOR2x1, two INVx1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO22x1 (with an
+inverter, a 2:1 multiplexer), one SDFHx1 scan flop and one TIELOx1 and one
+TIEHIx1. Every input is tied through the group's own tie cell, and every
+output is open. The NOR2, OAI21 and OAI22 sit on TIEHI, and the other cells on
+TIELO, the flop with CLK, D, SI and SE.
+
+The groups stand on a grid with columns every 27.82 um from x = 10.33 um and
+rows every 37.908 um from y = 21.11 um, in block coordinates. They lie in the
+west strip (13 groups), in the band south of the memory columns (18) and up
+the middle of each of the four channels (12). Grid points on the memories,
+their halos and the free lists' pin rooms are left out, and seven groups
+stand up to 14 um along their row from their grid point. Each group's cells
+sit side by side within about 1 um of its row.
+
+Instances are named spare_G_KIND_N, for example spare_07_nand2_0 or
+spare_07_flop_0, and the tie nets spare_G_tielow_net and spare_G_tiehigh_net.
+``get_cells spare_*`` finds all of them, and build/azulite_hle/place/spares.txt
+lists each one with its cell, place, orientation and nets. The cells are
+FIRM, and the gates, tie cells and tie nets are dont_touch.
+
+For a metal-only change you take the cells of the group nearest the fix, or
+of a neighbour. Every cell lies within 36.3 um of a group. You cut each
+input that the fix uses from its tie net and wire it to the logic, and wire
+the output to its loads. In the database, clear dont_touch on the cell and
+the tie net first (``unset_dont_touch``), or the tool refuses to disconnect
+the pin. A spare flop needs its CLK cut from TIELO and joined to a leaf clock
+net of its domain near the group. Its SE can stay tied low, so the flop
+stays out of the scan chains, and the chains and ``make scan-sim`` are
+unchanged. An ECO keeps the base layers frozen in its own sign-off
+configuration, so that any moved, added or resized cell fails there.
+
 Seven-layer kit
 ===============
 

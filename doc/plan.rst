@@ -1514,6 +1514,71 @@ which set the worst drop before they stood on feed points, are no longer the
 worst. The run records "Grid on the feed points" and "Closing" give the
 steps and the figures.
 
+Spare cells
+===========
+
+Groups of spare cells let a fix after tape-out change the metal layers only.
+Each group holds the gates of a typical small fix and one flop, all LVT so
+that the SLVT share does not move:
+
+=====================  =====  ==========================================
+Cell                   Count  Inputs tied to
+=====================  =====  ==========================================
+NAND2x1_ASAP7_75t_L    1      TIELOx1_ASAP7_75t_L
+NOR2x1_ASAP7_75t_L     1      TIEHIx1_ASAP7_75t_L
+INVx1_ASAP7_75t_L      2      TIELOx1_ASAP7_75t_L
+AOI21x1_ASAP7_75t_L    1      TIELOx1_ASAP7_75t_L
+AOI22x1_ASAP7_75t_L    1      TIELOx1_ASAP7_75t_L
+OAI21x1_ASAP7_75t_L    1      TIEHIx1_ASAP7_75t_L
+OAI22x1_ASAP7_75t_L    1      TIEHIx1_ASAP7_75t_L
+AO22x1_ASAP7_75t_L     1      TIELOx1_ASAP7_75t_L
+SDFHx1_ASAP7_75t_L     1      TIELOx1_ASAP7_75t_L (CLK, D, SI and SE)
+TIELOx1_ASAP7_75t_L    1
+TIEHIx1_ASAP7_75t_L    1
+=====================  =====  ==========================================
+
+The kit has no 2:1 multiplexer, so the AO22 with one of the inverters on its
+select stands in for it. Outputs are left open. Both tie cells are wired
+through the group, so a fix can also take a constant from it.
+
+A spare gate inserted into a path adds its own delay and a detour of twice
+its distance d from the path. The flow's signal wire model gives 0.173 fF and
+32 ohm per um, and an x1 LVT gate at SS takes about 25 ps plus 5.1 ps per fF
+(AO22x1). The detour then costs about 25 + 0.88 (2d) + 0.0028 (2d)^2 ps,
+which stays within a tenth of the clk_core period (118 ps) up to d = 40 um.
+A fix of a few gates and maybe a flop fits in one group, and every cell
+should have at least two groups within reach, so that a fix can take a
+second flop or more gates.
+
+The grid has a column every 27.82 um, half the pitch of the bank pairs
+(2 x 16.72 + 22 + 0.2 um), anchored on the middle of the westmost channel.
+Every other column therefore runs up the middle of a channel, and the columns
+between them stand on the back-to-back memory columns, where only the band
+under the pairs has room. Five rows share the core height at 37.908 um. A
+point of the west strip or the band is then at most 13.91 + 18.95 = 32.9 um
+from a group, and a point in a channel at most 11 + 18.95 = 30 um. A group
+that meets a memory, its 2 um halo or a free list's pin room moves along its
+row by at most half a column pitch, and is left out otherwise. The column beside bank B0 moves about 4 um west, out
+of its halo, in the three rows above the band, which keeps the east edge of
+the west strip within reach.
+
+This gives 43 groups of 12 cells, 516 cells in all (about 1% of the block),
+of 59 um2. Seven groups moved along their row, and 12 grid points on the
+memories were left out. Measured on the placed layout, every point of the
+standard-cell area lies within 36.3 um of a group (under the free list of N3,
+where a group moved 11 um east), and 92% of the area has a second group
+within 40 um. The rest lies along the core edges and at the north ends of the
+channels, where the second group is up to 66 um away. The groups are placed after global placement and
+scan stitching and legalized with the rest, and then fixed (FIRM), so later
+legalizations leave them where they are. Their gates, tie cells and tie nets
+are marked dont_touch, so the optimizer neither removes nor resizes them. The
+flops are left free, because the tree builder stops on a flop that it may
+not touch (ODB-0370). A spare flop's clock is tied low, so it is no clock
+tree sink, and the clock tree stage leaves spare flops out of the scan
+chains by name. The project's checks hold every spare cell of the newest
+database to the cell, place and nets that placement gave it, and fail on a
+spare flop in a chain.
+
 Threshold voltage
 =================
 
