@@ -116,7 +116,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement: spare cells
-# Each group holds one kind a line: name, LVT cell, count and the tie cell that holds its inputs.
+# One line per kind of cell in a group: name, LVT cell, count and the tie cell on its inputs.
 # The AO22 and one inverter make the 2:1 multiplexer that the kit lacks.
 set spare_kinds {
     nand2 NAND2x1_ASAP7_75t_L 1 low
@@ -132,8 +132,8 @@ set spare_kinds {
 set spare_ties {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
 set spare_name_pattern spare_*
 # Columns stand every half pair pitch, on the middle of each channel and halfway between, and five
-# rows share the core height. A group that meets a memory, its halo or a free list's pin room moves
-# along its row by up to half a column pitch, or is left out.
+# rows share the core height. A group that meets a memory, its macro_halo or a free list's pin room
+# of free_pin_room moves along its row by up to half a column pitch, or is left out.
 set spare_pitch_x 27.82
 set spare_pitch_y 37.908
 set spare_shift_limit 13.91
