@@ -439,7 +439,7 @@ rows every 37.908 um from y = 21.11 um, in block coordinates. They lie in the
 west strip (13 groups), in the band south of the memory columns (18) and up
 the middle of each of the four channels (12). Grid points on the memories,
 their halos and the free lists' pin rooms are left out, and seven groups
-stand up to 14 um along their row from their grid point. Each group's cells
+stand up to 12 um along their row from their grid point. Each group's cells
 sit side by side within about 1 um of its row.
 
 Instances are named spare_G_KIND_N, for example spare_07_nand2_0 or

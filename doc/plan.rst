@@ -1579,6 +1579,27 @@ chains by name. The project's checks hold every spare cell of the newest
 database to the cell, place and nets that placement gave it, and fail on a
 spare flop in a chain.
 
+Note that the clock tree reacts to the groups, although they are no sinks.
+Legalizing them moved 364 logic cells, by at most 0.92 um, and the tree
+builder then built clk_core two levels deeper (path depth 7 to 9, 5 to 7
+before). Built on the same placement with every spare cell deleted, the tree
+came out just as deep, so the cause is the builder's response to the small
+moves. In the build of commit 9d71f42 the latest clk_core register saw its
+clock 335.3 ps after the pin at SS, against 318.5 ps for release 1.0, still
+within the specification's 350 ps. The release column below comes from a
+rebuild of commit 6ed4aa0, which gave the figures of the run "Closing" again.
+
+=====================================  ==================  ==================
+Figure (routed layout)                 Release 1.0         Build of 9d71f42
+=====================================  ==================  ==================
+standard cells (spare cells)           53,664 (0)          53,407 (516)
+clk_core insertion, latest register    318.5 ps            335.3 ps
+clk_core register arrival, mean        274.2 ps            286.7 ps
+hold buffers                           1,409               1,118
+setup WNS clk_core / clk_pkt           166.0 / 124.0 ps    155.4 / 115.3 ps
+hold WNS clk_core / clk_pkt            8.6 / 10.3 ps       7.9 / 9.8 ps
+=====================================  ==================  ==================
+
 Threshold voltage
 =================
 
