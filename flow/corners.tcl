@@ -1,10 +1,13 @@
 # Azulite-HLE timing corners
 
-# Name the slow corner for setup and the fast one for hold
-# The memories have a typical view only, so the same file serves both corners.
-define_corners slow fast
+# Name the slow corner for setup and the fast one for hold, unless a report names its own
+# The memories have a typical view only, so the same file serves every corner.
+if {![info exists timing_corners]} {
+    set timing_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $timing_corners]
 set lib_dir [file join $platform_dir lib NLDM]
-foreach corner {slow fast} tag {SS FF} {
+foreach {corner tag} $timing_corners {
     foreach vt {LVT SLVT} {
         foreach part [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                           OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \

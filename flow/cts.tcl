@@ -35,37 +35,7 @@ puts "cts: took [llength $memory_clock_pins] memory clock pins off the tree"
 puts "cts: building the clock trees"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
 
-# Find the registers that launch into a memory, within a few cells of its input pins
-proc bank_registers {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
-            lappend inputs [sta::db_to_sta_pin $iterm]
-        }
-    }
-    set registers {}
-    foreach pin [get_fanin -to $inputs -startpoints_only -levels 3] {
-        if {[get_property $pin is_register_clock]} {
-            lappend registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        }
-    }
-    return $registers
-}
-
-# Return the mean clock arrival of registers, late (max) or early (min)
-proc mean_arrival {registers min_max} {
-    set total 0.0
-    set count 0
-    foreach register $registers {
-        set arrival [clock_arrival [sta::db_to_sta_pin [$register findITerm CLK]] $min_max]
-        if {$arrival eq {}} continue
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    return [expr {$total / max($count, 1)}]
-}
-
-# List the ungated clock nets from a register up to the root, each with the late arrival at its driver
+# List the ungated clock nets from a register up to the root, each with the late arrival at its driver at SS
 # A net below a clock gate is left out, because a memory hung there would be gated with the registers.
 proc tree_ancestors {register} {
     set chain {}
@@ -81,7 +51,7 @@ proc tree_ancestors {register} {
         }
         set inst [$driver getInst]
         set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "buffer"}]
-        lappend chain [list $net $kind [clock_arrival [sta::db_to_sta_pin $driver] max]]
+        lappend chain [list $net $kind [clock_arrival [sta::db_to_sta_pin $driver] max slow]]
         set input [$inst findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
         if {$input eq "NULL"} break
         set net [$input getNet]
@@ -109,7 +79,7 @@ set feeds {}
 set index 0
 dict for {inst pin_names} $memories {
     set registers [bank_registers $inst]
-    set register_arrival [mean_arrival $registers max]
+    set register_arrival [mean_arrival $registers max slow]
 
     # Place the buffer just outside the memory edge that holds the clock pin
     set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
@@ -147,8 +117,8 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set moved 0
     foreach feed $feeds {
-        set register_arrival [mean_arrival [dict get $feed registers] max]
-        set lead [expr {$register_arrival - [clock_arrival [dict get $feed pin] max]}]
+        set register_arrival [mean_arrival [dict get $feed registers] max slow]
+        set lead [expr {$register_arrival - [clock_arrival [dict get $feed pin] max slow]}]
         set level [dict get $feed level]
         if {$lead < $memory_clock_lead - $memory_clock_lead_tolerance && $level + 1 < [llength [dict get $feed candidates]]} {
             set input [[dict get $feed buffer] findITerm A]
@@ -182,23 +152,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Report each memory clock against its bank registers at both corners
-proc report_memory_lead {report_file} {
-    set report [open $report_file w]
-    foreach entry $::memory_clock_pins {
-        lassign $entry inst pin_name
-        set registers [bank_registers $inst]
-        set memory_pin [sta::db_to_sta_pin [$inst findITerm $pin_name]]
-        set line [format "%-60s" "[$inst getName]/$pin_name"]
-        foreach min_max {max min} corner {slow fast} {
-            set mean [mean_arrival $registers $min_max]
-            append line [format "  %s lead %6.1f ps" $corner [expr {$mean - [clock_arrival $memory_pin $min_max]}]]
-        }
-        puts $report $line
-    }
-    close $report
-}
-report_memory_lead [file join $stage_dir memory_lead.rpt]
-puts "cts: memory clock leads in [file join $stage_dir memory_lead.rpt]"
+report_memory_lead cts [file join $stage_dir memory_lead_tree.rpt] {slow max fast min}
 
 # Stitch the scan chains again by leaf clock net, now that the tree is built
 source flow/restitch.tcl
@@ -222,7 +176,7 @@ estimate_parasitics -placement
 report_insertion cts [file join $stage_dir insertion.rpt]
 report_clock_skew > [file join $stage_dir skew.rpt]
 report_clock_skew -hold >> [file join $stage_dir skew.rpt]
-report_memory_lead [file join $stage_dir memory_lead.rpt]
+report_memory_lead cts [file join $stage_dir memory_lead.rpt] {slow max fast min}
 set summary [file join $stage_dir slack_by_clock.rpt]
 file delete $summary
 report_slack_groups cts $summary max

@@ -1,12 +1,25 @@
 # Azulite-HLE stage reports
 
-# Return the rising-edge clock arrival at a pin in ps, late (max) or early (min), the worst over the corners
-# The late arrival is the slow corner's and the early one the fast corner's, both with their derates.
-proc clock_arrival {pin min_max} {
-    set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
-    if {$path eq "NULL"} { return {} }
-    return [expr {[$path arrival] * 1e12}]
+# Return the rising-edge clock arrival at a pin in ps at one corner, late (max) or early (min), derates included
+# The arrival is read from the timer's report for that corner, because the worst arrival path of a vertex
+# holds the first corner's arrivals only, whatever the other corners loaded.
+proc clock_arrival {pin min_max corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 3 $pin
+    set text [sta::redirect_string_end]
+    set arrival {}
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge early late]} {
+            error "clock_arrival: can't read the line '$line' of the arrival report at [get_full_name $pin]"
+        }
+        if {$edge ne "^" || $early eq "---"} continue
+        set value [expr {[sta::time_ui_sta [expr {$min_max eq "min" ? $early : $late}]] * 1e12}]
+        if {$arrival eq {} || ($min_max eq "min" ? $value < $arrival : $value > $arrival)} {
+            set arrival $value
+        }
+    }
+    return $arrival
 }
 
 # Summarize a list of arrivals as min, mean and max
@@ -19,14 +32,15 @@ proc arrival_summary {arrivals} {
 }
 
 # Report insertion delay of registers and memories per clock, late at the slow corner and early at the fast one
-proc report_insertion {prefix report_file} {
+# Other corners are given as pairs of corner and arrival, late (max) or early (min).
+proc report_insertion {prefix report_file {corners {slow max fast min}}} {
     set report [open $report_file w]
     foreach clock {clk_core clk_pkt} {
-        foreach min_max {max min} corner {slow fast} {
+        foreach {corner min_max} $corners {
             set registers {}
             set memories {}
             foreach pin [all_registers -clock $clock -clock_pins] {
-                set arrival [clock_arrival $pin $min_max]
+                set arrival [clock_arrival $pin $min_max $corner]
                 if {$arrival eq {}} continue
                 if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
                     lappend memories $arrival
@@ -34,16 +48,81 @@ proc report_insertion {prefix report_file} {
                     lappend registers $arrival
                 }
             }
-            set line [format "%-8s %-4s registers %s" $clock $corner [arrival_summary $registers]]
+            set line [format "%-8s %-7s registers %s" $clock $corner [arrival_summary $registers]]
             puts "$prefix: $line"
             puts $report $line
             if {[llength $memories]} {
-                set line [format "%-8s %-4s memories  %s" $clock $corner [arrival_summary $memories]]
+                set line [format "%-8s %-7s memories  %s" $clock $corner [arrival_summary $memories]]
                 puts "$prefix: $line"
                 puts $report $line
             }
         }
     }
+    close $report
+}
+
+# Find the registers that launch into a memory, within a few cells of its input pins
+proc bank_registers {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+            lappend inputs [sta::db_to_sta_pin $iterm]
+        }
+    }
+    set registers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -levels 3] {
+        if {[get_property $pin is_register_clock]} {
+            lappend registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+    }
+    return $registers
+}
+
+# Return the mean clock arrival of registers at one corner, late (max) or early (min)
+proc mean_arrival {registers min_max corner} {
+    set total 0.0
+    set count 0
+    foreach register $registers {
+        set arrival [clock_arrival [sta::db_to_sta_pin [$register findITerm CLK]] $min_max $corner]
+        if {$arrival eq {}} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / max($count, 1)}]
+}
+
+# Report each memory clock pin's lead over the mean clock arrival of its bank registers
+# Corners are given as pairs of corner and arrival, late (max) or early (min).
+proc report_memory_lead {prefix report_file corners} {
+    set report [open $report_file w]
+    set totals [dict create]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set registers [bank_registers $inst]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
+            set memory_pin [sta::db_to_sta_pin $iterm]
+            set line [format "%-60s" "[$inst getName]/[[$iterm getMTerm] getName]"]
+            foreach {corner min_max} $corners {
+                set memory_arrival [clock_arrival $memory_pin $min_max $corner]
+                if {$memory_arrival eq {} || ![llength $registers]} {
+                    error "$prefix: no clock arrival at [get_full_name $memory_pin] or its bank registers at $corner"
+                }
+                set lead [expr {[mean_arrival $registers $min_max $corner] - $memory_arrival}]
+                dict set totals $corner [expr {([dict exists $totals $corner] ? [dict get $totals $corner] : 0.0) + $lead}]
+                append line [format "  %s lead %6.1f ps" $corner $lead]
+            }
+            puts $report $line
+            incr count
+        }
+    }
+    set line "mean over $count pins:"
+    dict for {corner total} $totals {
+        append line [format "  %s lead %6.1f ps" $corner [expr {$total / $count}]]
+    }
+    puts $report $line
+    puts "$prefix: memory clock $line"
     close $report
 }
 

@@ -58,6 +58,16 @@ hold-classes: $(PLACED_DB)
 	@$(NEWEST_DB); HOLD_DB=$$db $(call LAYOUT_RUN,scripts/hold_classes.tcl,$(CHECKS_DIR)/hold/classes.log) > /dev/null
 	@grep "^hold_classes:" $(CHECKS_DIR)/hold/classes.log
 
+# Clock insertion and memory clock leads of the newest database, one corner a session
+.PHONY: memory-leads
+memory-leads: $(PLACED_DB)
+	@mkdir -p $(CHECKS_DIR)/leads
+	@$(NEWEST_DB); for corner in SS TT FF; do \
+	    LEADS_DB=$$db LEADS_STAGE=$$stage LEADS_CORNER=$$corner LEADS_DIR=$(CHECKS_DIR)/leads \
+	        $(call LAYOUT_RUN,scripts/memory_leads.tcl,$(CHECKS_DIR)/leads/$$corner.log) > /dev/null || exit 1; \
+	    grep "^leads:" $(CHECKS_DIR)/leads/$$corner.log; \
+	done
+
 # Reset from unknown state, on the RTL and the synthesized netlist
 XCHECK = python3 scripts/xcheck.py --bench scripts/xcheck_tb.sv --models $(MEMORY_MODELS)
 xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
