@@ -36,7 +36,9 @@ puts "cts: building the clock trees"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
 
 # List the ungated clock nets from a register up to the root, each with the late arrival at its driver at SS
-# A net below a clock gate is left out, because a memory hung there would be gated with the registers.
+# A net below a clock gate is left out, because a memory hung there would be gated with the registers. The
+# port's own net is left out as well, because feeds hung there would load the clock input ahead of the root
+# buffer and make the whole tree late.
 proc tree_ancestors {register} {
     set chain {}
     set net [[$register findITerm CLK] getNet]
@@ -45,10 +47,7 @@ proc tree_ancestors {register} {
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} { set driver $pin }
         }
-        if {$driver eq "NULL"} {
-            lappend chain [list $net port 0.0]
-            break
-        }
+        if {$driver eq "NULL"} break
         set inst [$driver getInst]
         set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "buffer"}]
         lappend chain [list $net $kind [clock_arrival [sta::db_to_sta_pin $driver] max slow]]
@@ -63,6 +62,67 @@ proc tree_ancestors {register} {
         set ancestors [linsert $ancestors 0 [list $net $arrival]]
     }
     return $ancestors
+}
+
+# Return the place of the pin or port that drives a net, in database units
+proc driver_point {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set box [$pin getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "cts: the tree net [$net getName] has no driver"
+}
+
+# Move a cell's place out of any memory and its halo, to the nearest side
+proc outside_macros {x y master} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $::halo - [$master getWidth]}]
+        set right [expr {[$box xMax] + $::halo}]
+        set bottom [expr {[$box yMin] - $::halo - [$master getHeight]}]
+        set top [expr {[$box yMax] + $::halo}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set sides [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                       [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+# Connect a memory's clock buffer to a tree net, through a repeater halfway if the net's driver is far away
+# Unbuffered feed wires of 135 to 240 um from the root took 44 to 69 ps of RC at SS on the routed layout
+# of release 1.0, and 85% of that at FF, while the registers' clock, mostly cell delay, came about 40%
+# earlier at FF. Those memories kept their lead at SS and lost most of it at FF. Once placed, a repeater
+# stays and moves with its feed.
+proc connect_feed {feed tree_net} {
+    set buffer [dict get $feed buffer]
+    set input [$buffer findITerm A]
+    set repeater [dict get $feed repeater]
+    lassign [driver_point $tree_net] driver_x driver_y
+    lassign [$buffer getLocation] x y
+    if {$repeater eq "" && abs($x - $driver_x) + abs($y - $driver_y) > $::memory_feed_length * $::dbu} {
+        set repeater [odb::dbInst_create $::block $::buffer_master "memory_clock_repeater_[dict get $feed index]"]
+        set feed_net [odb::dbNet_create $::block "memory_feed_net_[dict get $feed index]"]
+        $feed_net setSigType CLOCK
+        $input disconnect
+        [$repeater findITerm Y] connect $feed_net
+        $input connect $feed_net
+    }
+    if {$repeater ne ""} {
+        set input [$repeater findITerm A]
+        $repeater setLocation {*}[outside_macros [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $::buffer_master]
+        $repeater setPlacementStatus PLACED
+    }
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $tree_net
+    return [dict replace $feed repeater $repeater]
 }
 
 # Give each memory a clock buffer of its own beside its clock pins, fed from the register tree
@@ -98,7 +158,6 @@ dict for {inst pin_names} $memories {
     foreach pin_name $pin_names {
         [$inst findITerm $pin_name] connect $memory_net
     }
-    incr index
 
     # Feed it from the deepest ungated tree net that is early enough, for a start
     set candidates {}
@@ -106,27 +165,30 @@ dict for {inst pin_names} $memories {
         lassign $ancestor tree_net driver_arrival
         if {$driver_arrival <= $register_arrival - $memory_clock_lead} { lappend candidates $tree_net }
     }
-    [$buffer findITerm A] connect [lindex $candidates 0]
-    lappend feeds [dict create memory $inst buffer $buffer registers $registers candidates $candidates level 0 \
-                       pin [sta::db_to_sta_pin [$inst findITerm [lindex $pin_names 0]]]]
+    set feed [dict create memory $inst buffer $buffer repeater "" index $index registers $registers \
+                  candidates $candidates level 0 pin [sta::db_to_sta_pin [$inst findITerm [lindex $pin_names 0]]]]
+    lappend feeds [connect_feed $feed [lindex $candidates 0]]
+    incr index
 }
 
-# Move each feed up the tree until its memory clock leads the bank registers by memory_clock_lead at the slow corner
-# Feeds share tree nets and load each other, so every round times all memories again.
-for {set round 1} {$round <= 4} {incr round} {
+# Move each feed up the tree until its memory clock leads the bank registers by memory_clock_lead at SS
+# and by at least memory_clock_lead_fast at FF
+# The fast corner is judged on early arrivals, as hold at the memory pins is. Feeds share tree nets and
+# load each other, so every round times all memories again.
+for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set moved 0
     foreach feed $feeds {
-        set register_arrival [mean_arrival [dict get $feed registers] max slow]
-        set lead [expr {$register_arrival - [clock_arrival [dict get $feed pin] max slow]}]
+        set registers [dict get $feed registers]
+        set slow_lead [expr {[mean_arrival $registers max slow] - [clock_arrival [dict get $feed pin] max slow]}]
+        set fast_lead [expr {[mean_arrival $registers min fast] - [clock_arrival [dict get $feed pin] min fast]}]
         set level [dict get $feed level]
-        if {$lead < $memory_clock_lead - $memory_clock_lead_tolerance && $level + 1 < [llength [dict get $feed candidates]]} {
-            set input [[dict get $feed buffer] findITerm A]
-            $input disconnect
-            $input connect [lindex [dict get $feed candidates] [incr level]]
+        set short [expr {$slow_lead < $memory_clock_lead - $memory_clock_lead_tolerance || $fast_lead < $memory_clock_lead_fast}]
+        if {$short && $level + 1 < [llength [dict get $feed candidates]]} {
+            set feed [connect_feed $feed [lindex [dict get $feed candidates] [incr level]]]
             incr moved
         }
-        lappend next_feeds [dict replace $feed level $level lead $lead]
+        lappend next_feeds [dict replace $feed level $level slow_lead $slow_lead fast_lead $fast_lead]
     }
     set feeds $next_feeds
     unset next_feeds
@@ -134,8 +196,10 @@ for {set round 1} {$round <= 4} {incr round} {
     if {!$moved} break
 }
 foreach feed $feeds {
-    puts [format "cts: %s fed from %s, lead %.1f ps" [[dict get $feed memory] getName] \
-              [[[[dict get $feed buffer] findITerm A] getNet] getName] [dict get $feed lead]]
+    set repeated [expr {[dict get $feed repeater] eq "" ? "" : " through a repeater"}]
+    set tap [expr {[dict get $feed repeater] eq "" ? [dict get $feed buffer] : [dict get $feed repeater]}]
+    puts [format "cts: %s fed from %s%s, lead %.1f ps at SS and %.1f ps at FF" [[dict get $feed memory] getName] \
+              [[[$tap findITerm A] getNet] getName] $repeated [dict get $feed slow_lead] [dict get $feed fast_lead]]
 }
 
 # Propagate the clocks and read the constraints again, so port budgets count from the built tree
