@@ -1082,36 +1082,44 @@ read, the 104-bit compare and the next-pointer select share one cycle.
    * - left for wires, compare and select, before 5% OCV
      - 886
 
-The early macro clock described below launches the read data about 60 ps
-sooner and adds to this figure, but the budget does not rely on it. The
+The early macro clock described below launches the read data 65 to 105 ps
+sooner at SS and adds to this figure, but the budget does not rely on it. The
 request-register-to-macro path in the MEM stage pays for the early clock
-instead. It has 1176 - 35 - 60 - 55 = 1026 ps for clock-to-output and wire
-against the 50 ps pin setup with its derate.
+instead. With the largest lead it has 1176 - 35 - 105 - 55 = 981 ps for
+clock-to-output and wire against the 50 ps pin setup with its derate.
 
 Hold at the macro pins
 ----------------------
 
-A macro input must hold for 50 ps x 1.1 + 10 ps = 65 ps after the macro clock.
-A bank register next to the macro launches about 30 ps after its clock at FF,
-so on a balanced tree each of the 1,696 input pins of the 16 bank macros would
-need a delay cell (568 more pins sit on the free-list macros). The macro clock
-pins are therefore driven one tree level ahead of the registers, about 60 ps
-early, which leaves about 25 ps of hold margin. One tree level is shorter at
-FF than at SS, so hold at FF decides whether this holds.
+A macro input must hold for 50 ps after the macro clock, from the typical-only
+view at every corner, plus 10 ps of hold uncertainty. The 10% derate of the
+macros lengthens their delays and leaves this check as it is. A bank register
+next to the macro launches about 30 ps after its clock at FF, so on a balanced
+tree each of the 1,696 input pins of the 16 bank macros would need a delay cell
+(568 more pins sit on the free-list macros). The macro clock pins are therefore
+driven ahead of the registers, by about 60 ps at SS and at least 30 ps at FF.
+Hold at FF decides whether this holds, because a clock tree's delays shrink at
+FF and the lead shrinks with them.
 
 The clock tree stage takes the memory clock pins off the tree, builds the
-register tree, and gives each memory a buffer of its own beside its clock pin,
-fed from the register tree at the deepest point that leads the memory's bank
-registers by 60 ps at SS. A larger lead would save more delay cells, but it
-hangs the memories' buffers higher in the tree, where their wires load the
-nets that every register shares: a 90 ps lead took 61 ps of insertion delay
-over the 350 ps limit (run record "Hold at its cause"). In the run "Closing"
-the memory clocks arrived at 208.2 ps on average at SS against 274.2 ps for
-the registers, a lead of 66.0 ps, and hold at the memory pins passed at FF.
-526 hold buffers sat on memory pins, against the 1,696 that a balanced tree
-would have needed at the bank memories alone. The flow's reports give no
-mean arrival at FF: their lines for the fast corner repeat the slow corner's
-early arrivals (run record "Closing").
+register tree, and gives each memory a BUFx12 of its own beside its clock pin.
+The buffer is fed from the deepest register tree net from which the memory
+leads its bank registers by at least 45 ps at SS (an aim of 60 ps, less 15 ps)
+and at least 30 ps at FF, each lead taken over the registers' mean clock
+arrival. A feed whose tree net
+is driven more than 100 um away gets a BUFx12 repeater halfway. An unbuffered
+feed of that length is mostly wire RC, which barely shortens at FF, while the
+registers' clock comes about 40% earlier, so the memory would keep its lead at
+SS and lose most of it at FF (run record "Memory hold"). A larger lead at SS
+hangs the memories' buffers higher in the tree, where they load the nets that
+every register shares: a 90 ps lead took 61 ps of insertion delay over the
+350 ps limit (run record "Hold at its cause").
+
+In the run "Memory hold" the memories led their bank registers by 84.3 ps at
+SS, 53.3 ps at TT and 44.9 ps at FF on average, and by at least 29.3 ps at FF.
+191 hold buffers sat on memory pins, all on five memories in the north-east
+quarter, against 526 in the run "Closing". You can print the leads of the
+newest database at SS, TT and FF with ``make memory-leads``.
 
 Core area and outline
 ---------------------

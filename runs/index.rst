@@ -118,6 +118,16 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 0
      - 53,664
      - 26,944 (9,154 cells, 17,790 macros)
+   * - :doc:`011-memory-hold`
+     - 5ee67f9, 4 threads
+     - GDS and views; the sign-off's slack, clocks and electrical checks
+     - +138.6 / +154.1; shift +733.7
+     - 0
+     - +9.4 at FF
+     - 0
+     - 0 (router's check only)
+     - 53,463
+     - 27,145 by the flow's area report (27,164 for release 1.0)
 
 runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing", written by
 ``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
