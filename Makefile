@@ -166,7 +166,7 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) flow
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) -k checks scan-sim xcheck check-views fail-views-corner hold-classes || status=1; exit $$status
+	    $(MAKE) -k checks scan-sim xcheck check-views fail-views-corner hold-classes memory-leads || status=1; exit $$status
 
 # Remove this flow's build folders
 clean-flow:
