@@ -159,7 +159,7 @@ include flow/handoff.mk
 flow: final views $(BUILD_DIR)/route/congestion.png
 
 # Full rebuild from a clean tree, then sign-off and the project's own checks
-# Sign-off runs one at a time on this machine: it takes about 50 minutes and 30 GB at this size.
+# Sign-off runs one at a time on this machine: a clean build and sign-off take about 15 minutes at 8 threads.
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
