@@ -12,7 +12,7 @@ behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
 The chain lengths and timing figures in this guide come from the closing
-build of release 1.0 (commit 3f9056c, run record "Closing"), whose views
+build of release 1.1 (commit e34cfb2, run record "Closing 1.1"), whose views
 ``make check-views`` compared with the block in the same run. Other figures
 name the run that made them, and the pin positions are those of the pin plan.
 
@@ -164,6 +164,19 @@ bands.
 
 The pin shapes, layers and edges are unchanged.
 
+Other changes that reach you:
+
+* The block carries spare cells for metal-only changes (section `Spare
+  cells`_).
+* The block's timing changed with the new placement, so take the timing
+  models and parasitics of release 1.1. clk_pkt now reaches the registers
+  8 ps later at SS and 4 ps later at FF than in release 1.0, and the worst
+  input hold at FF, with the external edge at the clock pin, moved from
+  -52.0 to -54.3 ps.
+* The memory clocks now lead their registers at FF too, which took the
+  memory pins' hold buffers from 526 to 48. Nothing changes for you at the
+  boundary.
+
 Clocks
 ======
 
@@ -180,19 +193,20 @@ Clocks
      - 1176 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 318.5 ps measured
+     - at most 350 ps, 311.5 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 132.0 ps measured
+     - at most 350 ps, 139.8 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Closing", as the latest register on either clock edge. At TT they are 257.5
-and 100.8 ps, and at FF 224.1 and 84.8 ps. The two clocks are asynchronous to each other, and you may
-deliver them with any phase. In shift mode both run at 100 MHz. Inside the
-block the memory clock pins are driven about 60 ps ahead of the registers, to
-keep hold at the memory inputs.
+"Closing 1.1", as the latest register on either clock edge. At TT they are
+251.8 and 107.0 ps, and at FF 220.1 and 90.7 ps. The two clocks are
+asynchronous to each other, and you may deliver them with any phase. In shift
+mode both run at 100 MHz. Inside the block the memory clock pins are driven
+ahead of their bank registers, by 85.8 ps at SS, 54.5 ps at TT and 46.4 ps at
+FF on average, to keep hold at the memory inputs.
 
 On average clk_pkt reaches the block's registers this long after its pin.
 The port budgets count from this arrival.
@@ -200,9 +214,9 @@ The port budgets count from this arrival.
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      111.0 ps
-TT      86.3 ps
-FF      73.3 ps
+SS      119.1 ps
+TT      91.9 ps
+FF      77.3 ps
 ======  ========
 
 Resets
@@ -316,8 +330,8 @@ from the abstract and each model, applies the block's functional constraints
 with the clocks counted at the block's pins, and compares the slack of every
 stream port with the block's own netlist and parasitics, one corner to a
 session. A model fails when it is more than 5 ps from the block. On this
-build every figure agreed within 0.6 ps, and the model was never more than
-0.2 ps optimistic. The block's figures were these.
+build every figure agreed within 0.9 ps, and the model was never more than
+0.5 ps optimistic. The block's figures were these.
 
 .. list-table::
    :header-rows: 1
@@ -329,30 +343,30 @@ build every figure agreed within 0.6 ps, and the model was never more than
      - Output setup
      - Output hold
    * - SS
-     - +272.1 ps (resp_ready)
-     - -56.4 ps (req_data)
-     - +182.0 ps (resp_data)
-     - +200.7 ps (resp_data)
+     - +263.2 ps (resp_ready)
+     - -52.2 ps (resp_ready)
+     - +148.6 ps (resp_valid)
+     - +208.9 ps (resp_data)
    * - TT
-     - +341.0 ps (resp_ready)
-     - -52.5 ps (req_data)
-     - +254.8 ps (resp_valid)
-     - +146.4 ps (resp_data)
+     - +335.4 ps (resp_ready)
+     - -53.0 ps (req_data)
+     - +234.9 ps (resp_valid)
+     - +152.1 ps (resp_data)
    * - FF
-     - +378.0 ps (resp_ready)
-     - -52.0 ps (req_data)
-     - +295.4 ps (resp_valid)
-     - +116.0 ps (resp_data)
+     - +375.0 ps (resp_ready)
+     - -54.3 ps (req_data)
+     - +280.5 ps (resp_valid)
+     - +120.3 ps (resp_data)
 
 Each figure is the worst slack against the budgets above, with the external
 clock edge at the block's clock pin rather than at the mean register arrival.
 When the neighbours' registers are clocked at that arrival, as the budgets
 assume, the input hold slack and the output setup slack rise by it, and the
 input setup slack and the output hold slack fall by it. The hold margin that
-the boundary keeps is therefore smallest at FF, about 21 ps at the inputs
-(-52.0 + 73.3) and about 43 ps at the outputs (116.0 - 73.3). The sign-off of
-the run "Closing", on the same layout, read +48.8 ps of output hold at FF
-(resp_data[61]) and +8.5 ps as the worst hold of the whole block.
+the boundary keeps is therefore smallest at FF, about 23 ps at the inputs
+(-54.3 + 77.3) and about 43 ps at the outputs (120.3 - 77.3). The sign-off of
+the run "Closing 1.1", on the same layout, read +49.4 ps of output hold at FF
+(resp_data[28]) and +9.0 ps as the worst hold of the whole block.
 
 The model leaves out the bounds on clock-to-clock crossings, which are
 exceptions with ``-to``. No port path crosses between the clocks, and the
@@ -369,7 +383,7 @@ Power
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
 and M7 vertical straps. The M6 and M7 straps are 0.544 um wide, in VDD and VSS
 pairs seven times in 40 um on M6 and six times on M7, so that a pair of each
-layer crosses at every feed point. In the run "Closing" the straps took
+layer crosses at every feed point. In the run "Closing 1.1" the straps took
 23.68% of the M6 tracks and 21.86% of the M7 tracks over the standard cells,
 within the 25% allowed.
 
@@ -388,7 +402,7 @@ The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
 the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
-In the run "Closing" the sign-off's static analysis, fed at these points,
+In the run "Closing 1.1" the sign-off's static analysis, fed at these points,
 read 15.0 mV (2.14%) on VDD and 15.9 mV (2.27%) on VSS, both at the result
 memory of bank N3 near the east edge, with 115.5 mW drawn at TT on the
 workload run. The block's own drop is therefore about 16 mV of its 21 mV,
@@ -399,7 +413,7 @@ Scan
 
 The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0
 to 13 are on clk_core and chains 14 and 15 on clk_pkt, and no chain crosses a
-clock domain. Traced from the routed layout of the run "Closing", chains 0
+clock domain. Traced from the routed layout of the run "Closing 1.1", chains 0
 and 7 hold 787 flops, chains 1 to 6 and 8 to 13 hold 788, chain 14 holds 914
 and chain 15 holds 915.
 The 62 synchronizer and reset synchronizer flops are not scanned.
@@ -428,9 +442,9 @@ Spare cells
 
 The block carries 516 spare cells in 43 groups, so that a fix after tape-out
 can change the metal layers only. Each group holds 12 LVT cells: NAND2x1,
-NOR2x1, two INVx1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO22x1 (with an
-inverter, a 2:1 multiplexer), one SDFHx1 scan flop and one TIELOx1 and one
-TIEHIx1. Every input is tied through the group's own tie cell, and every
+NOR2x1, two INVx1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO22x1, one SDFHx1
+scan flop, one TIELOx1 and one TIEHIx1. The kit has no 2:1 multiplexer, so
+the AO22x1 with one of the inverters on its select serves as one. Every input is tied through the group's own tie cell, and every
 output is open. The NOR2, OAI21 and OAI22 sit on TIEHI, and the other cells on
 TIELO, the flop with CLK, D, SI and SE.
 
@@ -449,7 +463,8 @@ lists each one with its cell, place, orientation and nets. The cells are
 FIRM, and the gates, tie cells and tie nets are dont_touch.
 
 For a metal-only change you take the cells of the group nearest the fix, or
-of a neighbour. Every cell lies within 36.3 um of a group. You cut each
+of a neighbour. Every point of the standard-cell area lies within 36.3 um of
+a group (Azulite-HLE Design Specification, section Spare cells). You cut each
 input that the fix uses from its tie net and wire it to the logic, and wire
 the output to its loads. In the database, clear dont_touch on the cell and
 the tie net first (``unset_dont_touch``), or the tool refuses to disconnect
@@ -505,7 +520,7 @@ These figures rest on estimates:
 These were not checked:
 
 * The sign-off's DRC ran on 120 of the die's 600 windows in the run
-  "Closing", and four further draws of 120 windows passed on the same
+  "Closing 1.1", and four further draws of 120 windows passed on the same
   build. The windows overlap, so part of the die has not been checked.
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.

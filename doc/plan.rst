@@ -1115,10 +1115,10 @@ hangs the memories' buffers higher in the tree, where they load the nets that
 every register shares: a 90 ps lead took 61 ps of insertion delay over the
 350 ps limit (run record "Hold at its cause").
 
-In the run "Memory hold" the memories led their bank registers by 84.3 ps at
-SS, 53.3 ps at TT and 44.9 ps at FF on average, and by at least 29.3 ps at FF.
-191 hold buffers sat on memory pins, all on five memories in the north-east
-quarter, against 526 in the run "Closing". You can print the leads of the
+In the run "Closing 1.1" the memories led their bank registers by 85.8 ps at
+SS, 54.5 ps at TT and 46.4 ps at FF on average, and 48 hold buffers sat on
+memory pins, against 526 in the run "Closing" and 191 in the run "Memory
+hold", which was built without the pin plan and the spare cells. You can print the leads of the
 newest database at SS, TT and FF with ``make memory-leads``.
 
 Core area and outline
@@ -1312,9 +1312,9 @@ under the insertion limit, and its latest register lay in the east half.
 scan_en drives the test enable of every scan flop through a buffer tree, so
 it stands beside the clock. test_mode stands at the west end, because its
 heaviest path runs through the packet reset bypass to the port gates of
-req_ready and resp_valid on the west edge. In the first build of the plan,
-with test_mode beside scan_en, that path missed the output budget of
-resp_valid by 72 ps at placement.
+req_ready and resp_valid on the west edge. With test_mode beside scan_en,
+that path missed the output budget of resp_valid by 72 ps at placement in a
+trial build (run record "Closing 1.1").
 
 Each chain's scan_in and scan_out stand under its stripe of flops (section
 Scan), scan_in to the west. The stripes hold equal flop counts, and the west
@@ -1327,9 +1327,8 @@ Distances in the layout
 -----------------------
 
 The distances below are between pin and cell centres, along plus across the
-edge, on the routed database of the build of commit 32a3aad and on release
-1.0 rebuilt from commit 6ed4aa0, whose flow gave the figures of the run
-"Closing" again.
+edge, on the routed databases of the runs "Closing" (release 1.0) and
+"Closing 1.1" (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -1337,7 +1336,7 @@ edge, on the routed database of the build of commit 32a3aad and on release
 
    * - From, to
      - Release 1.0
-     - Pin plan
+     - Release 1.1
    * - req_data pin to its input register, mean and most
      - 8.7 and 20.8 um
      - 7.5 and 17.2 um
@@ -1346,7 +1345,7 @@ edge, on the routed database of the build of commit 32a3aad and on release
      - 14.3 and 39.1 um
    * - req_valid to the input clock gate
      - 16.6 um
-     - 26.8 um
+     - 27.4 um
    * - output valid register to resp_valid
      - 20.1 um
      - 52.1 um
@@ -1355,7 +1354,7 @@ edge, on the routed database of the build of commit 32a3aad and on release
      - 29.6 um
    * - clk_core to the root buffer of its tree
      - 87.8 um
-     - 60.3 um
+     - 81.5 um
    * - scan_in to the first flop, chains 7 to 13
      - 121 to 295 um
      - 9 to 16 um
@@ -1376,7 +1375,7 @@ Timing with the plan
 --------------------
 
 The port paths keep their budgets with room to spare. The flow's timer gave
-these worst slacks in functional mode, on the final parasitics of both builds
+these worst slacks in functional mode on the final parasitics of both runs
 named above, setup at SS and hold at FF, in ps:
 
 .. list-table::
@@ -1385,51 +1384,43 @@ named above, setup at SS and hold at FF, in ps:
 
    * - Port
      - Setup, release 1.0
-     - Setup, pin plan
+     - Setup, release 1.1
      - Hold, release 1.0
-     - Hold, pin plan
+     - Hold, release 1.1
    * - req_valid
      - +213.6
-     - +206.5
+     - +206.4
      - +15.9
-     - +21.9
+     - +21.4
    * - req_data
      - +363.1
-     - +345.5
+     - +346.7
      - +14.7
-     - +15.8
+     - +15.4
    * - req_ready
      - +320.1
-     - +301.1
+     - +300.6
      - +49.0
-     - +58.1
+     - +57.3
    * - resp_valid
      - +287.8
-     - +263.7
+     - +262.2
      - +55.3
-     - +69.7
+     - +67.2
    * - resp_data
      - +287.6
-     - +274.3
+     - +273.6
      - +39.4
-     - +41.2
+     - +40.2
    * - resp_ready
      - +150.4
-     - +157.8
+     - +133.1
      - +18.1
-     - +16.2
+     - +18.9
 
-The sign-off's slack, clocks and electrical checks passed on the build of
-commit 32a3aad (``signoff run signoff/azulite_hle.toml --only
-slack,clocks,electrical``). Its worst setup at SS was +106.9 ps on clk_core
-and +158.2 ps on clk_pkt (resp_ready to the tag FIFO's read index), against
-+177.4 and +153.2 ps in the run "Closing", and its worst hold at FF was
-+9.4 ps against +8.5 ps. The project's check measured the insertion delay at
-SS as 328.4 ps on clk_core and 139.6 ps on clk_pkt, against 318.5 and
-132.0 ps in the run "Closing" and the limit of 350 ps. The clk_core loss is
-not on a port path. The worst path is now a carry chain of the counters,
-whose capture register hangs on a leaf of the tree that the flow's report
-puts about 36 ps earlier than the launch register's.
+The sign-off of the run "Closing 1.1" read its worst clk_pkt setup at SS,
++135.4 ps, on the path from resp_ready to the tag FIFO's read index, as in
+release 1.0, and its worst output hold at FF, +49.4 ps, at resp_data[28].
 
 Clocking
 ========
@@ -1443,11 +1434,11 @@ registers, with scan_en on the test enable.
 The trees are built of SLVT BUFx12 and BUFx16f buffers and routed on M4 to
 M7. With BUFx8 allowed too, the tree put it on branch nets of about 34 fF,
 each 40 ps at SS, and the latest register came 0.9 ps over the 350 ps limit
-(run record "Closing"). In the run "Closing" the latest register of clk_core
-saw its clock 318.5 ps after the pin at SS (on the falling edge, 303.0 ps on
-the rising one) and the mean register 274.2 ps. clk_pkt's latest register saw
-it 132.0 ps after the pin and the mean register 121.2 ps. clk_core's
-registers spread from 250.3 to 303.0 ps at SS. The tree builder's own model
+(run record "Closing"). In the run "Closing 1.1" the latest register of
+clk_core saw its clock 311.5 ps after the pin at SS (on the falling edge,
+296.9 ps on the rising one) and the mean register 263.1 ps. clk_pkt's latest
+register saw it 139.8 ps after the pin and the mean register 129.7 ps.
+clk_core's registers spread from 234.0 to 296.9 ps at SS. The tree builder's own model
 puts the spread of the register tree at about 18 ps, and no setting of the
 builder narrowed the timer's figure (run record "Hold at its cause"), so the
 data-pin hold buffers pay for it.
@@ -1515,8 +1506,9 @@ the densest current in the block, and the analysis takes a memory's current
 at the middle of each of its M4 supply stripes. For that reason each free list
 stands on a feed point (section Floorplan).
 
-In the run "Closing" the sign-off's static analysis read 15.0 mV (2.14%) on
-VDD and 15.9 mV (2.27%) on VSS, both at the result memory of bank N3 at the
+In the run "Closing 1.1" the sign-off's static analysis read 15.0 mV (2.14%)
+on VDD and 15.9 mV (2.27%) on VSS, as in the run "Closing", both at the
+result memory of bank N3 at the
 east edge of the block, 20 um east of the last feed column. The free lists,
 which set the worst drop before they stood on feed points, are no longer the
 worst. The run records "Grid on the feed points" and "Closing" give the
@@ -1572,7 +1564,8 @@ the west strip within reach.
 
 This gives 43 groups of 12 cells, 516 cells in all (about 1% of the block),
 of 59 um2. Seven groups moved along their row, and 12 grid points on the
-memories were left out. Measured on the placed layout, every point of the
+memories were left out. Measured on the placed layout of the trial build of
+the spare cells on release 1.0 (run record "Closing 1.1"), every point of the
 standard-cell area lies within 36.3 um of a group (under the free list of N3,
 where a group moved 11 um east), and 92% of the area has a second group
 within 40 um. The rest lies along the core edges and at the north ends of the
@@ -1588,25 +1581,11 @@ database to the cell, place and nets that placement gave it, and fail on a
 spare flop in a chain.
 
 Note that the clock tree reacts to the groups, although they are no sinks.
-Legalizing them moved 364 logic cells, by at most 0.92 um, and the tree
-builder then built clk_core two levels deeper (path depth 7 to 9, 5 to 7
-before). Built on the same placement with every spare cell deleted, the tree
-came out just as deep, so the cause is the builder's response to the small
-moves. In the build of commit 9d71f42 the latest clk_core register saw its
-clock 335.3 ps after the pin at SS, against 318.5 ps for release 1.0, still
-within the specification's 350 ps. The release column below comes from a
-rebuild of commit 6ed4aa0, which gave the figures of the run "Closing" again.
-
-=====================================  ==================  ==================
-Figure (routed layout)                 Release 1.0         Build of 9d71f42
-=====================================  ==================  ==================
-standard cells (spare cells)           53,664 (0)          53,407 (516)
-clk_core insertion, latest register    318.5 ps            335.3 ps
-clk_core register arrival, mean        274.2 ps            286.7 ps
-hold buffers                           1,409               1,118
-setup WNS clk_core / clk_pkt           166.0 / 124.0 ps    155.4 / 115.3 ps
-hold WNS clk_core / clk_pkt            8.6 / 10.3 ps       7.9 / 9.8 ps
-=====================================  ==================  ==================
+Legalizing them moves a few hundred logic cells by less than a micrometre,
+and the tree builder then builds a different tree. In the run "Closing 1.1"
+the latest clk_core register saw its clock 311.5 ps after the pin at SS,
+within the specification's 350 ps, and the run record "Closing 1.1" gives the
+trial builds that led there.
 
 Threshold voltage
 =================
@@ -1664,15 +1643,16 @@ arrives later still takes the old bit. The latch adds no bit to the chain.
    * - clk_core
      - 14, index 0 to 13
      - 787 to 788
-     - 112
+     - 172
    * - clk_pkt
      - 2, index 14 and 15
      - 914 and 915
-     - 8
+     - 12
 
-The figures are from the run "Closing", in which 748 links ran between leaves
-and 120 of them got a lock-up latch. Its routed database held 1,409 hold
-buffers, 71 of them on scan links, where the run "Grid and ports", stitched at
+The figures are from the run "Closing 1.1", in which 749 links ran between
+leaves and 184 of them got a lock-up latch, against 120 in the run "Closing",
+because the chains now start and end at their own pins. Its routed database
+held 1,003 hold buffers, 111 of them on scan links, where the run "Grid and ports", stitched at
 placement only, held 9,580 with 6,681 on scan links. A load of the longest
 chain takes about 9.2 us at the 100 MHz shift clock. The shift simulation of
 that run passed through all 16 chains of its routed database.

@@ -7,8 +7,10 @@ router's bottom layer, and the cause was not traced. This record traces it and g
 
 Every "before" figure below comes from ``make flow THREADS=4`` on commit 6ed4aa0, which gave the same
 final layout figures as the 8-thread release run (1,409 hold buffers, 53,664 cells, 318.5 ps of insertion
-delay at SS). Every "after" figure comes from the same command on commit 5ee67f9, which a second clone
-rebuilt to the same final DEF. Clock figures at SS, TT and FF come from ``make memory-leads``, one corner
+delay at SS). Every "after" figure comes from the same command on the memory clock change alone, applied
+to 6ed4aa0 in a trial build, which a second clone rebuilt to the same final DEF. On the main line the
+change is commit fa07b0c, which also holds the pin plan and the spare cells, so its build differs; the
+run "Closing 1.1" gives the figures of that build. Clock figures at SS, TT and FF come from ``make memory-leads``, one corner
 per session on extracted wires. Leads at SS are taken from late arrivals, and at TT and FF from early
 ones.
 
@@ -65,7 +67,7 @@ there than on the routed layout.
 Fix
 ---
 
-The feed loop (commit 5ee67f9) now moves a feed up while its lead is under 45 ps at SS or under 30 ps at
+The feed loop (commit fa07b0c) now moves a feed up while its lead is under 45 ps at SS or under 30 ps at
 FF. A feed whose tree net is driven more than 100 um away gets a repeater halfway, so that no memory
 clock crosses the die on one wire. The memory clock buffer and the repeater are BUFx12, which drives a
 memory's clock pins in 33 to 48 ps at SS where a BUFx4 took 60 to 97 ps. The clock port's own net is no
@@ -84,7 +86,7 @@ Results
 Hold buffers by the class of pin that they serve (``make hold-classes``):
 
 =============  =================  =================
-Class          Before (6ed4aa0)   After (5ee67f9)
+Class          Before (6ed4aa0)   After (trial)
 =============  =================  =================
 scan input     71                 79
 flop data      739                849
@@ -112,7 +114,7 @@ FF      37.5    44.9    29.3 ps, result memory of N3 (27.7 ps before, key
 Timing and clock figures:
 
 =================================================  ==========================  ==========================
-Figure                                             Before (6ed4aa0)            After (5ee67f9)
+Figure                                             Before (6ed4aa0)            After (trial)
 =================================================  ==========================  ==========================
 sign-off setup, func SS, clk_core / clk_pkt        +177.4 / +153.2 ps          +138.6 / +154.1 ps
 sign-off hold, FF, clk_core / clk_pkt              +8.5 / +10.2 ps             +9.4 / +10.2 ps

@@ -119,7 +119,7 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 53,664
      - 26,944 (9,154 cells, 17,790 macros)
    * - :doc:`011-memory-hold`
-     - 5ee67f9, 4 threads
+     - trial on 6ed4aa0, 4 threads
      - GDS and views; the sign-off's slack, clocks and electrical checks
      - +138.6 / +154.1; shift +733.7
      - 0
@@ -128,6 +128,16 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 0 (router's check only)
      - 53,463
      - 27,145 by the flow's area report (27,164 for release 1.0)
+   * - :doc:`012-closing-1-1`
+     - e34cfb2
+     - GDS, views and the whole sign-off: SIGNOFF PASS
+     - +120.1 / +135.4; shift +724.4
+     - 0
+     - +9.0 at FF
+     - 0
+     - 0
+     - 53,666 (516 spare)
+     - 27,002 (9,212 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing", written by
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing 1.1", written by
 ``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
