@@ -725,3 +725,98 @@ during layout, so in the netlist scan_in and scan_out connect to the chains.
 Scan shift runs at 100 MHz on both clocks with scan_en and test_mode at 1.
 With test_mode at 1 the internal resets follow rst_core_n and rst_pkt_n
 directly, so that the scan test controls them.
+
+Release 1.2: update lock
+========================
+
+Release 1.2 adds one configuration register, UPDATE_LOCK, and one status,
+LOCKED. With the lock set, the table cannot change through INSERT or DELETE,
+so that the control plane can copy it, for example to a standby slice, with
+LOOKUP and PROBE. Everything else in this document holds for release 1.2 as
+written. Release 1.1 answers a CFG_WRITE to address 3 with BAD_OP and never
+gives status 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 58
+
+   * - Register
+     - Address
+     - Reset value
+     - Effect of a write
+   * - UPDATE_LOCK
+     - 3
+     - 0
+     - Bit 0 of the write data (req_data bit 104) sets the lock (1) or
+       clears it (0). Bits 31:1 of the write data are ignored
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Status
+     - Name
+     - Meaning
+   * - 6
+     - LOCKED
+     - INSERT or DELETE while the lock is set. Nodes and data are 0, and
+       the table, the free lists and the ages are unchanged
+
+While the lock is set:
+
+* Every INSERT and every DELETE is answered LOCKED, whatever the table holds.
+  A DELETE of an absent key is answered LOCKED too, so its status shows the
+  lock and not the table.
+* LOOKUP, PROBE, CFG_WRITE and CNT_READ behave as in release 1.1. A LOOKUP
+  hit still refreshes the entry's age.
+* A write to HASH_SEED or TABLE_CLEAR still clears the table. The lock itself
+  survives a table clear, like every other configuration register.
+
+A CFG_WRITE to address 3 is answered OK. Addresses 4 to 255 are still
+answered BAD_OP, and a CNT_READ index of 10 to 255 is still answered BAD_OP.
+
+A write to UPDATE_LOCK takes effect as every CFG_WRITE does, after all earlier
+requests have been answered by the core and before any later request is
+hashed. Every INSERT or DELETE before the write in request order therefore
+sees the old value, and every one after it the new value. In particular an
+INSERT accepted before the write is never answered LOCKED, and an INSERT
+accepted after the response to a write of 1 always is, until a write of 0.
+
+A LOCKED INSERT counts in counter 2 (inserts) and in no other counter. A
+LOCKED DELETE counts in counter 5 (deletes) and in no other counter. Both add
+0 to counter 8, because their nodes field is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect on the lock
+   * - core reset
+     - The lock is cleared, with the rest of the configuration
+   * - packet reset alone
+     - The lock is kept. A write to UPDATE_LOCK that was still waiting in
+       the slice is dropped with the other outstanding requests, or carried
+       out, as for any outstanding request. After the reset the lock is
+       therefore as the requests that the core completed left it, and you
+       write UPDATE_LOCK again if you need a known value
+
+A checker that sends a lock write before a packet reset must accept either
+value of the lock afterwards, and take the value from the first INSERT or
+DELETE after the ports reopen. The inserts counter (2) counts a LOCKED INSERT
+that was in flight at a reset like any other INSERT, so a checker that settles
+in-flight INSERTs from the table must count the LOCKED ones from counter 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Where they meet
+     - Requests
+     - Outcome at the ports
+   * - the lock
+     - UPDATE_LOCK write and INSERT or DELETE
+     - earlier requests use the old value, later ones the new value
+   * - the lock
+     - UPDATE_LOCK write and a packet reset
+     - the lock is the old or the new value, as said above
