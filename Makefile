@@ -178,6 +178,9 @@ FORCE:
 # Project checks
 include scripts/checks.mk
 
+# Release 1.2 ECO
+include eco/eco.mk
+
 # Protocol models, run outside continuous integration
 .PHONY: model
 model:
