@@ -158,15 +158,21 @@ include flow/handoff.mk
 # Everything to GDS and views
 flow: final views $(BUILD_DIR)/route/congestion.png
 
-# Full rebuild from a clean tree, then sign-off and the project's own checks
-# Sign-off runs one at a time on this machine: a clean build and sign-off take about 15 minutes at 8 threads.
-# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
+# Full rebuild from a clean tree of release 1.1 and of the release 1.2 ECO, then sign-off and the project's
+# own checks of each
+# Sign-off runs one at a time on this machine. SIGNOFF_ARGS=--record renews the recorded figures in
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) clean-flow
+	$(MAKE) clean-flow clean-eco
 	$(MAKE) flow
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) -k checks scan-sim xcheck check-views fail-views-corner hold-classes memory-leads || status=1; exit $$status
+	$(MAKE) eco-flow
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks scan-sim xcheck check-views fail-views-corner hold-classes memory-leads || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-checks eco-checks-fail || status=1; \
+	exit $$status
 
 # Remove this flow's build folders
 clean-flow:

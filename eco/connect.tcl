@@ -158,6 +158,7 @@ proc gate {label function inputs near} {
         $old setDoNotTouch 0
         $iterm disconnect
         $old setDoNotTouch 1
+        touch $old
         $iterm connect $net
         touch $net
     }
@@ -419,8 +420,9 @@ foreach cluster [clusters [dict get $select_pins 1] 10] {
     incr index
 }
 
-# Write the database, the touched nets and the spares used
+# Write the database, its netlist, the touched nets and the spares used
 write_db [file join $eco_dir connect $design.odb]
+write_verilog -remove_cells $handoff_cells [file join $eco_dir connect $design.v]
 set stream [open [file join $eco_dir connect touched_nets.txt] w]
 foreach name [lsort [dict keys $touched]] { puts $stream $name }
 close $stream
@@ -432,3 +434,29 @@ foreach row $report {
 }
 close $stream
 puts "connect: [llength $used] spare cells used, [dict size $touched] nets touched"
+
+# Write the spare cells that the checks expect on the ECO build
+# Each used spare is listed with the nets that it now has, every other spare as placement left it.
+set release_spares [file join [file dirname [file dirname $start_db]] place spares.txt]
+set stream [open $release_spares]
+set lines [split [string trim [read $stream]] \n]
+close $stream
+file mkdir [file join $eco_dir place]
+set stream [open [file join $eco_dir place spares.txt] w]
+set rewritten 0
+foreach line $lines {
+    set inst [$block findInst [lindex $line 0]]
+    if {[lsearch -exact $used $inst] >= 0} {
+        set pins {}
+        foreach {pin_name net_name} [lindex $line 5] {
+            set net [[$inst findITerm $pin_name] getNet]
+            lappend pins $pin_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+        set line [lreplace $line 5 5 $pins]
+        incr rewritten
+    }
+    puts $stream $line
+}
+close $stream
+if {$rewritten != [llength $used]} { error "connect: $rewritten of [llength $used] used spares are in $release_spares" }
+puts "connect: wrote the expected spare cells, $rewritten of [llength $lines] with new nets"

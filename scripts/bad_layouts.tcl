@@ -6,8 +6,9 @@ source scripts/scan_trace.tcl
 
 set bad_case $::env(BAD_CASE)
 set output $::env(BAD_DB)
-puts "bad_layouts: making $bad_case from the placed database"
-read_db [file join $build_dir place $design.odb]
+set source [expr {[info exists ::env(BAD_SOURCE)] ? $::env(BAD_SOURCE) : [file join $build_dir place $design.odb]}]
+puts "bad_layouts: making $bad_case from $source"
+read_db $source
 set block [ord::get_db_block]
 
 switch $bad_case {

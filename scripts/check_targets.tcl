@@ -267,20 +267,28 @@ report chain_synchronizer_flops $synchronizers 0 [expr {$synchronizers == 0}]
 report flops_in_two_chains $twice 0 [expr {$twice == 0}]
 
 # Check that every scan flop is chained, no synchronizer is a scan flop, and scan_en reaches every SE
-# Spare flops are tied off and must stay out of the chains, so they are counted apart.
+# Spare flops are tied off and must stay out of the chains, so they are counted apart. Only a spare
+# flop that an ECO connected, named in TARGETS_CHAINED_SPARES, must be in a chain.
 set scan_flops 0
 set unchained 0
 set scanned_synchronizers 0
 set se_off 0
 set spare_flops 0
 set spares_chained 0
+set expected_chained [expr {[info exists ::env(TARGETS_CHAINED_SPARES)] ? $::env(TARGETS_CHAINED_SPARES) : {}}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
     set name [instance_name $inst]
     if {[string match $spare_name_pattern $name]} {
         incr spare_flops
-        if {[dict exists $chained $name]} {
+        set expected [expr {[lsearch -exact $expected_chained $name] >= 0}]
+        if {[dict exists $chained $name] && $expected} {
+            puts "targets: spare flop $name is in chain [dict get $chained $name], as the ECO connected it"
+        } elseif {[dict exists $chained $name]} {
             puts "targets: spare flop $name is in chain [dict get $chained $name]"
+            incr spares_chained
+        } elseif {$expected} {
+            puts "targets: spare flop $name is in no chain, though the ECO connected it"
             incr spares_chained
         }
         continue
