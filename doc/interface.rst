@@ -732,9 +732,18 @@ Release 1.2: update lock
 Release 1.2 adds one configuration register, UPDATE_LOCK, and one status,
 LOCKED. With the lock set, the table cannot change through INSERT or DELETE,
 so that the control plane can copy it, for example to a standby slice, with
-LOOKUP and PROBE. Everything else in this document holds for release 1.2 as
-written. Release 1.1 answers a CFG_WRITE to address 3 with BAD_OP and never
-gives status 6.
+LOOKUP and PROBE. Release 1.1 answers a CFG_WRITE to address 3 with BAD_OP and
+never gives status 6. For release 1.2 the sections above change as follows,
+and everything else in them holds as written:
+
+* The status table gains LOCKED (6), and the register table gains
+  UPDATE_LOCK (3), both below.
+* In the table of outcomes, a CFG_WRITE is answered BAD_OP for an address
+  above 3, not above 2.
+* An INSERT gets FULL exactly when, in request order, the lock is clear, it
+  needs a node and all 1,024 nodes are in use. With the lock set it gets
+  LOCKED.
+* After start-up and after a core reset the lock is clear.
 
 .. list-table::
    :header-rows: 1
@@ -767,8 +776,8 @@ While the lock is set:
 * Every INSERT and every DELETE is answered LOCKED, whatever the table holds.
   A DELETE of an absent key is answered LOCKED too, so its status shows the
   lock and not the table.
-* LOOKUP, PROBE, CFG_WRITE and CNT_READ behave as in release 1.1. A LOOKUP
-  hit still refreshes the entry's age.
+* LOOKUP, PROBE, CNT_READ and every CFG_WRITE behave as they do with the
+  lock clear. A LOOKUP hit still refreshes the entry's age.
 * A write to HASH_SEED or TABLE_CLEAR still clears the table. The lock itself
   survives a table clear, like every other configuration register.
 
@@ -778,13 +787,16 @@ answered BAD_OP, and a CNT_READ index of 10 to 255 is still answered BAD_OP.
 A write to UPDATE_LOCK takes effect as every CFG_WRITE does, after all earlier
 requests have been answered by the core and before any later request is
 hashed. Every INSERT or DELETE before the write in request order therefore
-sees the old value, and every one after it the new value. In particular an
-INSERT accepted before the write is never answered LOCKED, and an INSERT
-accepted after the response to a write of 1 always is, until a write of 0.
+sees the old value, and every one after it the new value. In particular, with
+the lock clear, an INSERT accepted before a write of 1 is never answered
+LOCKED, and an INSERT accepted after the response to that write always is,
+until a write of 0 or a core reset clears the lock.
 
 A LOCKED INSERT counts in counter 2 (inserts) and in no other counter. A
 LOCKED DELETE counts in counter 5 (deletes) and in no other counter. Both add
-0 to counter 8, because their nodes field is 0.
+0 to counter 8, because their nodes field is 0. A LOCKED INSERT or DELETE
+still waits at dispatch behind earlier requests on its bucket, as every
+INSERT and DELETE does, and counter 9 counts those cycles like any other.
 
 .. list-table::
    :header-rows: 1
