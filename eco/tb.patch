@@ -25,7 +25,7 @@ index 61db6cb..8d3a736 100644
        cycle_accept = 0;
        cycle_answer = 0;
 diff --git a/tb/hle_tb.sv b/tb/hle_tb.sv
-index cac4b33..2c55ead 100644
+index cac4b33..430f37c 100644
 --- a/tb/hle_tb.sv
 +++ b/tb/hle_tb.sv
 @@ -379,6 +379,7 @@ module hle_tb;
@@ -127,7 +127,7 @@ index cac4b33..2c55ead 100644
      int bad_index [4] = '{10, 11, 128, 255};
      longint stalls_before;
  
-@@ -1605,6 +1626,288 @@ module hle_tb;
+@@ -1605,6 +1626,295 @@ module hle_tb;
      wait_quiet();
    endtask
  
@@ -329,21 +329,24 @@ index cac4b33..2c55ead 100644
 +    wait_quiet();
 +    progress("1200 random requests with lock writes answered");
 +
-+    // Packet reset with a lock write waiting in the slice
-+    for (int event_number = 0; event_number < 4; event_number++) begin
++    // Packet reset with a lock write waiting in the slice, and last with the lock set and no write in flight
++    for (int event_number = 0; event_number < 5; event_number++) begin
 +      bit value = event_number != 1;
-+      hle_txn write;
-+      if (event_number == 1) begin
++      int base;
++      hle_txn write = null;
++      if (event_number == 1 || event_number == 4) begin
 +        void'(send_lock(1));
 +        wait_quiet();
 +      end
 +      if (event_number == 0) set_ready(READY_OFF);
 +      else if (event_number == 2) set_ready(READY_ON);
 +      else set_ready(READY_RANDOM, 50);
++      base = requests_accepted;
 +      for (int i = 0; i < 30; i++) void'(send(OP_INSERT, i % 3 == 0 ? key_beside(live_key()) : rand_key(), rand_xlat()));
-+      write = send_lock(value);
++      if (event_number < 4) write = send_lock(value);
 +      for (int i = 0; i < 30; i++) void'(send(OP_INSERT, i % 3 == 0 ? key_beside(live_key()) : rand_key(), rand_xlat()));
-+      while (write.cycle_accept == 0) @(posedge clk_pkt);
++      if (write == null) wait_accepted(base + 30 + rand_below(20));
++      else while (write.cycle_accept == 0) @(posedge clk_pkt);
 +      if (event_number == 0) begin
 +        int stalled_at;
 +        wait_stalled(50, stalled_at);
@@ -359,8 +362,12 @@ index cac4b33..2c55ead 100644
 +      probe_limbo();
 +      release_pkt_reset(random_phase());
 +      resolve_pkt_reset();
-+      progress($sformatf("packet reset %0d with a lock write of %0d in flight: lock %0d afterwards", event_number, value,
-+                         model.update_lock));
++      if (write == null)
++        progress($sformatf("packet reset %0d with the lock set and no lock write in flight: lock %0d afterwards", event_number,
++                           model.update_lock));
++      else
++        progress($sformatf("packet reset %0d with a lock write of %0d in flight: lock %0d afterwards", event_number, value,
++                           model.update_lock));
 +      mixed_traffic(100);
 +      void'(send_lock(0));
 +      void'(send(OP_DELETE, live_key()));
@@ -416,7 +423,7 @@ index cac4b33..2c55ead 100644
    // Run selection
    initial begin
      model = new();
-@@ -1630,12 +1933,14 @@ module hle_tb;
+@@ -1630,12 +1940,14 @@ module hle_tb;
        "chains": run_chains();
        "backpressure": run_backpressure();
        "misc": run_misc();
