@@ -8,6 +8,7 @@ ECO_SOURCE_FILES := $(shell find rtl tb model -name '*.sv') design.json
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(DESIGN).synth.v
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 
+.PHONY: eco-route-fail eco-masks-fail
 .PHONY: clean-eco eco-source eco-synth eco-compare eco-connect eco-route eco-final eco-views eco-flow eco-checks eco-targets \
     eco-checks-fail eco-fail-spare-chained eco-fail-spare-resized
 
@@ -51,11 +52,11 @@ eco-equivalence: $(ECO_DIR)/eqcheck/result
 # Touched nets routed with every other wire held, once the connected netlist is proved
 eco-route: $(ECO_DIR)/eco/$(DESIGN).odb
 $(ECO_DIR)/eco/inputs.sha256: $(ECO_DIR)/connect/$(DESIGN).odb $(ECO_DIR)/eqcheck/result FORCE
-	@$(STAMP) $@ $(ECO_DIR)/connect/$(DESIGN).odb $(ECO_DIR)/connect/touched_nets.txt eco/route.tcl $(FLOW_COMMON) $(KIT_FILES)
+	@$(STAMP) $@ $(ECO_DIR)/connect/$(DESIGN).odb $(ECO_DIR)/connect/touched_nets.txt eco/route.tcl $(STAGE_COMMON)
 $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
-	ECO_DB=$(ECO_DIR)/connect/$(DESIGN).odb ECO_NETS=$(ECO_DIR)/connect/touched_nets.txt ECO_OUT=$(ECO_DIR)/eco \
-	    $(call LAYOUT_RUN,eco/route.tcl,$(ECO_DIR)/eco/route.log) > /dev/null || { grep "^route:" $(ECO_DIR)/eco/route.log | tail -5; exit 1; }
-	@grep -E "^route: [0-9]+ " $(ECO_DIR)/eco/route.log | tail -3
+	@$(CHECK_RUN) eco-route $(ECO_DIR)/eco/route.log env ECO_DB=$(ECO_DIR)/connect/$(DESIGN).odb \
+	    ECO_NETS=$(ECO_DIR)/connect/touched_nets.txt ECO_OUT=$(ECO_DIR)/eco \
+	    $(call LAYOUT_RUN,eco/route.tcl,$(ECO_DIR)/eco/route.log) || { rm -f $@; exit 1; }
 
 # Final database, netlists and parasitics, by the release's own final stage
 ECO_FINAL_DIR := $(ECO_DIR)/final
@@ -81,10 +82,10 @@ ECO_GDS_STREAM = klayout -zz -r flow/gds.py -rd def_file=$(3) -rd gds_out=$(1) -
     -rd allow_empty='fake.*' -rd top_layers="75 80 85 90 95" > $(2) 2>&1 || { tail -5 $(2); rm -f $(1); exit 1; }
 
 # Masks that differ from the release, layer by layer: only metal and via layers may
-$(ECO_FINAL_DIR)/masks.txt: $(ECO_FINAL_GDS) $(FINAL_GDS) eco/compare_gds.py
-	klayout -zz -r eco/compare_gds.py -rd before=$(FINAL_GDS) -rd after=$(ECO_FINAL_GDS) -rd report=$@ \
-	    > $(ECO_FINAL_DIR)/masks.log 2>&1 || { tail -5 $(ECO_FINAL_DIR)/masks.log; rm -f $@; exit 1; }
-	@grep "^masks:" $(ECO_FINAL_DIR)/masks.log
+ECO_COMPARE_GDS = klayout -zz -r eco/compare_gds.py -rd first=$(1) -rd second=$(2) -rd tech_file=$(KIT_DIR)/asap7_m7.lyt
+$(ECO_FINAL_DIR)/masks.txt: $(FINAL_GDS) $(ECO_FINAL_GDS) eco/compare_gds.py
+	@$(CHECK_RUN) eco-masks $@.run $(call ECO_COMPARE_GDS,$(FINAL_GDS),$(ECO_FINAL_GDS))
+	@mv $@.run.out $@
 
 # Hand-off views of the ECO, by the release's rules in a make of their own
 eco-views: $(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_FINAL_GDS)
@@ -112,7 +113,24 @@ $(ECO_BAD_DIR)/%.odb: $(ECO_FINAL_DIR)/$(DESIGN).odb scripts/bad_layouts.tcl scr
 	@mkdir -p $(ECO_BAD_DIR)
 	BUILD_DIR=$(ECO_DIR) BAD_SOURCE=$< BAD_CASE=$* BAD_DB=$@ $(call LAYOUT_RUN,scripts/bad_layouts.tcl,$(ECO_BAD_DIR)/$*.log) > /dev/null
 
-eco-checks-fail: eco-fail-spare-chained eco-fail-spare-resized
+eco-checks-fail: eco-fail-spare-chained eco-fail-spare-resized eco-route-fail eco-masks-fail
+
+# Route with the first touched net left off the list, which must leave opens or shorts
+eco-route-fail: $(ECO_DIR)/eco/$(DESIGN).odb
+	@mkdir -p $(ECO_BAD_DIR)/route
+	@grep -v '^#' $(ECO_DIR)/connect/touched_nets.txt | tail -n +2 > $(ECO_BAD_DIR)/route/touched_nets.txt
+	@$(CHECK_RUN) --expect-fail '^route: ERROR .*(routing violations|wiring faults)' $@ $(ECO_BAD_DIR)/route/route.log \
+	    env ECO_DB=$(ECO_DIR)/connect/$(DESIGN).odb ECO_NETS=$(ECO_BAD_DIR)/route/touched_nets.txt ECO_OUT=$(ECO_BAD_DIR)/route \
+	    $(call LAYOUT_RUN,eco/route.tcl,$(ECO_BAD_DIR)/route/route.log)
+
+# Compare the release's stream with a copy in which one inverter is moved by a site
+eco-masks-fail: $(FINAL_GDS)
+	@mkdir -p $(ECO_BAD_DIR)
+	python3 -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    inst = next(i for i in layout.top_cell().each_inst() if i.cell.name.startswith('INVx1')); \
+	    inst.transform(db.Trans(db.Vector(54, 0))); layout.write(sys.argv[2])" $< $(ECO_BAD_DIR)/moved.gds
+	@$(CHECK_RUN) --expect-fail '^compare: ERROR base layers differ' $@ $(ECO_BAD_DIR)/masks.log \
+	    $(call ECO_COMPARE_GDS,$<,$(ECO_BAD_DIR)/moved.gds)
 
 eco-fail-spare-chained: $(ECO_BAD_DIR)/spare_chained.odb
 	@BUILD_DIR=$(ECO_DIR) TARGETS_DB=$< TARGETS_NETLIST=$(ECO_SYNTH_NETLIST) TARGETS_CHAINED_SPARES="$(ECO_CHAINED_SPARES)" \

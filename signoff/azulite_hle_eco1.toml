@@ -14,8 +14,10 @@ def = "$build/final/azulite_hle.def"
 gds = "$build/final/azulite_hle.gds"
 
 # Metal-only change on the taped-out base layers of release 1.1
+# The start is the DEF that the final stage writes from the release's final database, the one its GDS
+# comes from, because the sign-off's layout tool reads a DEF and not that database.
 [frozen]
-start = "$release/final/azulite_hle.odb"
+start = "$release/final/azulite_hle.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]
