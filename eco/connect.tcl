@@ -441,8 +441,7 @@ set release_spares [file join [file dirname [file dirname $start_db]] place spar
 set stream [open $release_spares]
 set lines [split [string trim [read $stream]] \n]
 close $stream
-file mkdir [file join $eco_dir place]
-set stream [open [file join $eco_dir place spares.txt] w]
+set stream [open [file join $eco_dir connect spares_expected.txt] w]
 set rewritten 0
 foreach line $lines {
     set inst [$block findInst [lindex $line 0]]

@@ -36,7 +36,7 @@ eco-compare: $(ECO_DIR)/compare/changed_registers.txt
 include tools/eco.mk
 
 # Spare cells connected on the release's final database
-ECO_START := $(BUILD_DIR)/final/$(DESIGN).odb
+ECO_START := build/$(DESIGN)/final/$(DESIGN).odb
 eco-connect: $(ECO_DIR)/connect/$(DESIGN).odb
 $(ECO_DIR)/connect/inputs.sha256: $(ECO_START) $(ECO_DIR)/compare/changed_registers.txt FORCE
 	@$(STAMP) $@ $(ECO_START) $(ECO_DIR)/compare/changed_registers.txt eco/connect.tcl $(FLOW_COMMON)
@@ -97,10 +97,13 @@ eco-flow: eco-final eco-views
 # Project checks on the ECO's layout
 # The checks expect the spares that the ECO connected, from its own spare list, and read the release's
 # placed database only where a check names the placement stage.
-ECO_CHECK_ARGS = BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks PLACED_DB=$(PLACED_DB) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+# The release's flow rules stay out of the ECO's folder: its layout files are marked as made.
+ECO_CHECK_ARGS = BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks PLACED_DB=$(PLACED_DB) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+    $(foreach file,$(ECO_DIR)/eco/$(DESIGN).odb $(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(PLACED_DB),-o $(file))
 ECO_CHAINED_SPARES = $$(awk '$$2 == "flop" {print $$3}' $(ECO_DIR)/connect/spares_used.txt)
 eco-checks: $(ECO_FINAL_DIR)/$(DESIGN).odb eco-targets
-	$(MAKE) --no-print-directory -k $(ECO_CHECK_ARGS) checks scan-sim hold-classes memory-leads check-views fail-views-corner
+	LIMITS_SPARES=$(ECO_DIR)/connect/spares_expected.txt $(MAKE) --no-print-directory -k $(ECO_CHECK_ARGS) \
+	    checks scan-sim hold-classes memory-leads check-views fail-views-corner
 
 eco-targets: $(ECO_FINAL_DIR)/$(DESIGN).odb
 	@mkdir -p $(ECO_DIR)/checks/targets
@@ -139,6 +142,7 @@ eco-fail-spare-chained: $(ECO_BAD_DIR)/spare_chained.odb
 
 eco-fail-spare-resized: $(ECO_BAD_DIR)/spare_resized.odb
 	@BUILD_DIR=$(ECO_DIR) LIMITS_DB=$< LIMITS_STAGE=routed LIMITS_LOG=$(ECO_BAD_DIR)/$@.log \
+	    LIMITS_SPARES=$(ECO_DIR)/connect/spares_expected.txt \
 	    $(CHECK_RUN) --expect-fail '^check: spare_cells_changed 1 0 FAIL' $@ $(ECO_BAD_DIR)/$@.log \
 	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(ECO_BAD_DIR)/$@.log)
 
