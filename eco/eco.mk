@@ -104,6 +104,8 @@ ECO_CHAINED_SPARES = $$(awk '$$2 == "flop" {print $$3}' $(ECO_DIR)/connect/spare
 eco-checks: $(ECO_FINAL_DIR)/$(DESIGN).odb eco-targets
 	LIMITS_SPARES=$(ECO_DIR)/connect/spares_expected.txt $(MAKE) --no-print-directory -k $(ECO_CHECK_ARGS) \
 	    checks scan-sim hold-classes memory-leads check-views fail-views-corner
+	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) CHECKS_DIR=$(ECO_DIR)/checks/routed SYNTH_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
+	    RTL_FILES="$(ECO_RTL_FILES)" xcheck
 
 eco-targets: $(ECO_FINAL_DIR)/$(DESIGN).odb
 	@mkdir -p $(ECO_DIR)/checks/targets
