@@ -9,6 +9,7 @@ ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(DESIGN).synth.v
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 
 .PHONY: eco-route-fail eco-masks-fail
+.PHONY: eco-paths
 .PHONY: clean-eco eco-source eco-synth eco-compare eco-connect eco-route eco-final eco-views eco-flow eco-checks eco-targets \
     eco-checks-fail eco-fail-spare-chained eco-fail-spare-resized
 
@@ -151,3 +152,12 @@ eco-fail-spare-resized: $(ECO_BAD_DIR)/spare_resized.odb
 # Remove the ECO's build folder
 clean-eco:
 	rm -rf $(ECO_DIR)
+
+# Paths through the ECO's spares, each mode and corner in a session of its own
+eco-paths: $(ECO_FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(ECO_DIR)/paths
+	@for mode in func shift; do for corner in SS FF; do \
+	    ECO_DIR=$(ECO_DIR) PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	        $(call LAYOUT_RUN,eco/paths.tcl,$(ECO_DIR)/paths/$${mode}_$$corner.log) > /dev/null || { tail -3 $(ECO_DIR)/paths/$${mode}_$$corner.log; exit 1; }; \
+	    grep "^paths: $$mode" $(ECO_DIR)/paths/$${mode}_$$corner.log; \
+	done; done
