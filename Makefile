@@ -171,7 +171,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks scan-sim xcheck check-views fail-views-corner hold-classes memory-leads || status=1; \
 	signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-checks eco-checks-fail || status=1; \
+	$(MAKE) -k eco-checks eco-checks-fail eco-paths || status=1; \
 	exit $$status
 
 # Remove this flow's build folders
