@@ -167,3 +167,128 @@ the state of each finding.
        ``sessions_at_first_full_churn`` 1,835), chains (delete of the bucket
        entry)
      - passes
+
+Release 1.2 change review
+=========================
+
+Release 1.2 adds the update lock as a metal-only change on the release 1.1
+layout (Azulite-HLE Interface, section Release 1.2: update lock). Its change
+plan was read against the requirements, the interface document and the RTL
+of release 1.1 by reviewers who had no part in the change. A first reading
+found R12 to R15 below, and a second one R16 to R20. These IDs belong to the
+change review, apart from R12 to R14 of the table above.
+
+The runs named here are those of the run record "Update lock ECO". The bench
+runs are those of the patched testbench, on the patched RTL, on its
+resynthesized netlist and on the ECO's routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R12
+     - The lock flop is clocked from the nearest leaf, which in the west
+       strip often sits behind a reorder entry or dispatch slot clock gate.
+       That gate is closed when the write to address 3 issues, so the lock
+       is never set.
+     - serious
+     - The flop takes a leaf that reaches clk_core through buffers alone,
+       with no clock gate and no memory on it, the same leaf as the two
+       chain neighbours that it joins.
+     - lock, on the routed netlist in the sign-off's gate simulation, and
+       the equivalence of the routed netlist with the resynthesized patched
+       RTL
+     - passes
+   * - R13
+     - The nearest chain may be a clk_pkt chain, and a flop on another leaf
+       makes two links between leaves, each needing a lock-up latch that a
+       metal-only change cannot add. The spare and chain checks then fail by
+       design.
+     - serious
+     - The flop joins a clk_core chain between two flops of its own leaf.
+       The spare and chain checks take the ECO's used spares as their
+       expected values on its build. The integration guide is corrected.
+     - scan shift simulation of every chain of the ECO layout, hold in shift
+       mode at FF in the ECO's sign-off, the spare and chain checks on two
+       bad copies of the ECO layout
+     - passes
+   * - R14
+     - A lock write still in the request FIFO at a packet reset is dropped,
+       and the testbench, which settles in-flight INSERTs from the table,
+       cannot see a LOCKED INSERT that counter 2 still counts.
+     - serious
+     - The specification states that after a packet reset the lock is as
+       the completed requests left it. The testbench settles in-flight
+       LOCKED requests from counter 2, and takes the lock from the first
+       INSERT or DELETE after the ports reopen.
+     - lock (five packet resets, one with a lock write dropped and three
+       with one carried out), reset_pkt
+     - passes
+   * - R15
+     - The flow's routed database comes before the hold repair, whose cells
+       are in the taped-out layout. An ECO on it misses them, and a frozen
+       table on the wrong database fails the goal of no added cell.
+     - serious
+     - The ECO reads the final database of release 1.1 and writes its own
+       build folder. Its frozen table starts from the DEF written from that
+       database, because the sign-off's layout tool cannot read the database
+       itself.
+     - frozen check of the ECO's sign-off (cells added, removed, resized and
+       moved all 0), comparison of the two GDS files layer by layer
+     - passes
+   * - R16
+     - The plan changes neither model nor testbench, so the lock is never
+       tested, and release 1.1's testbench fails on a CFG_WRITE to
+       address 3.
+     - serious
+     - The model and testbench are patched beside the RTL, with a run of
+       their own for the lock. The scan shift simulation and the four-state
+       reset check run on the ECO's layout.
+     - lock, misc, and the patched testbench on release 1.1's RTL, which
+       fails the lock run with five misses as it should
+     - passes
+   * - R17
+     - Moving the select pins of the 48 first-stage data muxes is right only
+       for some mappings of release 1.1. Where the counter term has no
+       opcode bit 2 in it, a LOCKED INSERT could return a counter or all
+       ones.
+     - minor
+     - The connected netlist is proved equal to the resynthesized patched
+       RTL before the router runs, and the build stops if it is not.
+     - equivalence of the connected netlist, then the sign-off's equiv and
+       rtl checks on the routed one
+     - passes
+   * - R18
+     - A LOCKED INSERT or DELETE still waits at dispatch behind earlier
+       requests on its bucket, so counter 9 counts its stall cycles, which
+       the plan's counter rule did not say.
+     - minor
+     - The specification says that counter 9 counts those cycles like any
+       other.
+     - lock (counters 0 to 8 against the model, counter 9 left out as for
+       every run)
+     - specified
+   * - R19
+     - The specification section left release 1.1 sentences standing that
+       are false for release 1.2, among them the BAD_OP row and the FULL
+       rule, and stated the ordering rule only for a lock that was clear.
+     - minor
+     - The section names each statement that changes and gives the ordering
+       rule with the lock clear and after a core reset.
+     - not testable, a text change
+     - fixed
+   * - R20
+     - The lock flop keeps its spare name, as the frozen check requires, so a
+       check that pairs registers by name finds no partner for update_lock.
+     - minor
+     - None needed: both equivalence checks pair registers by behaviour and
+       matched the flop.
+     - the sign-off's equiv and rtl checks, and the proof of the connected
+       netlist
+     - passes
