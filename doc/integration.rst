@@ -13,8 +13,10 @@ architecture in the Azulite-HLE Design Specification.
 
 The chain lengths and timing figures in this guide come from the closing
 build of release 1.1 (commit e34cfb2, run record "Closing 1.1"), whose views
-``make check-views`` compared with the block in the same run. Other figures
-name the run that made them, and the pin positions are those of the pin plan.
+``make check-views`` compared with the block in the same run. Release 1.2 is
+a metal-only change of release 1.1, and section `What changed for you in
+release 1.2`_ gives what differs. Other figures name the run that made them,
+and the pin positions are those of the pin plan.
 
 Hand-off views
 ==============
@@ -50,10 +52,38 @@ build/azulite_hle/views. None of them is committed.
      - The block's constraints of the functional and shift modes, which both
        read the common part.
 
-The seven-layer kit files come from ``make kit`` (see `Seven-layer kit`_).
+The views of release 1.2 come from ``make eco-flow``, which writes them into
+build/azulite_hle_eco1/views with the same names. The seven-layer kit files
+come from ``make kit`` (see `Seven-layer kit`_).
 ``make check-views`` times the abstract and each model in an empty top and
 compares them with the block's netlist and parasitics (see `Timing models and
 parasitics`_).
+
+What changed for you in release 1.2
+===================================
+
+Release 1.2 adds the update lock, a configuration register UPDATE_LOCK at
+address 3 and a status LOCKED (6), as the Azulite-HLE Interface describes in
+its section Release 1.2: update lock. It was made as a metal-only change on
+the taped-out base layers of release 1.1, with 30 of the block's spare cells
+and no other cell added, removed, resized or moved.
+
+* The masks M2 to M7 and V1 to V6 change. Every other layer of the GDS,
+  M1 and V0 included, equals that of release 1.1 (run record "Update lock
+  ECO").
+* The abstract is the same file as in release 1.1, so the pins, their
+  shapes and the obstructions are unchanged.
+* Take the timing models, parasitics and netlists of release 1.2. The
+  entries of the timing models differ from those of release 1.1 by at most
+  3.4 ps at SS and 2.1 ps at FF, and the worst setup and hold slacks inside
+  the block by less than 1 ps.
+* Chain 5 holds 789 flops instead of 788. The lock register,
+  spare_14_flop_0, sits between u_core.u_dispatch.s_table[1] and
+  u_core.u_dispatch.s_table[2], so every bit after it in chain 5 shifts out
+  one cycle later and with the opposite polarity. Take the chain order of
+  release 1.2 for test patterns.
+* A core reset clears the lock. It is scanned like any other register, so a
+  scan load sets it too.
 
 Pins
 ====
@@ -415,7 +445,7 @@ The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0
 to 13 are on clk_core and chains 14 and 15 on clk_pkt, and no chain crosses a
 clock domain. Traced from the routed layout of the run "Closing 1.1", chains 0
 and 7 hold 787 flops, chains 1 to 6 and 8 to 13 hold 788, chain 14 holds 914
-and chain 15 holds 915.
+and chain 15 holds 915. In release 1.2 chain 5 holds 789.
 The 62 synchronizer and reset synchronizer flops are not scanned.
 
 The chains are stitched in the layout after the clock tree is built. Each
@@ -462,17 +492,38 @@ spare_07_flop_0, and the tie nets spare_G_tielow_net and spare_G_tiehigh_net.
 lists each one with its cell, place, orientation and nets. The cells are
 FIRM, and the gates, tie cells and tie nets are dont_touch.
 
-For a metal-only change you take the cells of the group nearest the fix, or
-of a neighbour. Every point of the standard-cell area lies within 36.3 um of
-a group (Azulite-HLE Design Specification, section Spare cells). You cut each
-input that the fix uses from its tie net and wire it to the logic, and wire
-the output to its loads. In the database, clear dont_touch on the cell and
-the tie net first (``unset_dont_touch``), or the tool refuses to disconnect
-the pin. A spare flop needs its CLK cut from TIELO and joined to a leaf clock
-net of its domain near the group. Its SE can stay tied low, so the flop
-stays out of the scan chains, and the chains and ``make scan-sim`` are
-unchanged. An ECO keeps the base layers frozen in its own sign-off
-configuration, so that any moved, added or resized cell fails there.
+For a metal-only change you take the cells of the groups nearest the fix.
+Every point of the standard-cell area lies within 36.3 um of a group
+(Azulite-HLE Design Specification, section Spare cells). Release 1.2 was made
+this way, by eco/connect.tcl on the final database of release 1.1, and you
+can follow the same steps for a later change:
+
+1. Synthesize the patched RTL and list the registers whose next state
+   changed (``make eco-compare``). Each one needs a rule in the script.
+2. Cut each input that the fix uses from its tie net and wire it to the
+   logic, and wire the output to its loads. Clear dont_touch on the cell and
+   on the tie net first, or the database refuses the change, and set it on
+   the tie net again. An input that the fix leaves on its tie keeps its
+   value: an AOI21 or AOI22 on its low tie serves as a NAND2, and an OAI21
+   or OAI22 on its high tie as a NOR2.
+3. Clock a spare flop from a leaf net of the clk_core register tree that
+   reaches clk_core through buffers alone. A leaf behind a clock gate is
+   closed in the cycles that the gate's register does not load, and a
+   memory clock feed runs ahead of the registers. Join the flop to the scan
+   chain between two flops of that same leaf, with its SE on their scan_en
+   net, so that no new link crosses leaves and needs a lock-up latch. Where
+   such a link would miss hold in shift mode at FF, put a pair of the
+   group's inverters into it. Release 1.2 needed none.
+4. Prove the connected netlist equal to the resynthesized patched RTL before
+   routing (``make eco-equivalence``).
+5. Route only the touched nets with every other wire held (eco/route.tcl),
+   and compare the new GDS with the old one layer by layer. Only metal and
+   via layers may differ.
+
+An ECO keeps the base layers frozen in its own sign-off configuration, so
+that any moved, added or resized cell fails there. The project's spare and
+chain checks take the spares that the ECO connected as their expected values
+on its build, and still fail on any other change.
 
 Seven-layer kit
 ===============
