@@ -1578,7 +1578,8 @@ not touch (ODB-0370). A spare flop's clock is tied low, so it is no clock
 tree sink, and the clock tree stage leaves spare flops out of the scan
 chains by name. The project's checks hold every spare cell of the newest
 database to the cell, place and nets that placement gave it, and fail on a
-spare flop in a chain.
+spare flop in a chain. On an ECO's build they take the spares that the ECO
+connected, with their new nets, as the expected values.
 
 Note that the clock tree reacts to the groups, although they are no sinks.
 Legalizing them moves a few hundred logic cells by less than a micrometre,
@@ -1656,3 +1657,43 @@ held 1,003 hold buffers, 111 of them on scan links, where the run "Grid and port
 placement only, held 9,580 with 6,681 on scan links. A load of the longest
 chain takes about 9.2 us at the 100 MHz shift clock. The shift simulation of
 that run passed through all 16 chains of its routed database.
+
+Release 1.2: update lock
+========================
+
+Release 1.2 adds the register UPDATE_LOCK and the status LOCKED (Azulite-HLE
+Interface, section Release 1.2: update lock) to the taped-out layout of
+release 1.1, in the metal layers alone. The RTL change is kept to the first
+stages of the bucket pipeline, so that it touches few registers and each of
+them at its D pin, which a spare gate can reach. The RTL, model and testbench
+of release 1.1 stay as they are, and the change stands as patches in eco/.
+
+Dispatch holds the lock. A CFG_WRITE to address 3 is decoded one cycle after
+it issues, from the first-stage registers s_valid, s_op and s_key, and the
+lock takes bit 0 of fe_xlat then. The front end holds every later request
+until the write has completed, so fe_xlat still holds the write data, and the
+assertion lock_data_held checks it in every bench run. The same decode clears
+the BAD_OP bit of the write's status in the second stage.
+
+A locked INSERT or DELETE keeps every rule of issue: it waits for ordering,
+takes a reorder slot and reads its bucket without refreshing an age. Only
+what enters the first stage changes: s_table is 0, s_data is 0 and s_status
+is LOCKED, whose bit 1 was tied low in release 1.1. At the last stage such a
+request is answered from s_status and s_data like a configuration request,
+so it never reaches a context and the table is unchanged. The bank's read
+response for it is ignored. The counters count released responses by opcode
+and status, so they need no change.
+
+The ECO connects 30 spare cells of five groups near the dispatch registers,
+each within 36 um of the logic it serves (run record "Update lock ECO").
+The decode of address 3 takes eleven two-input gates, the lock's next state
+an AO22 and a NOR2 with the synchronous core reset, and pipe_table four
+parallel NOR2 drivers and two NAND2 drivers of its inverse for the 49 select
+pins of the first-stage data muxes and s_table. The slowest new path, from
+the lock through these drivers to s_data, has 385 ps of setup slack at SS.
+
+The lock flop is clocked from an ungated clk_core leaf, because a leaf behind
+a clock gate is closed in the cycle of the write (change review R12). It
+joins scan chain 5 between s_table[1] and s_table[2], which share its leaf,
+so no new link crosses leaves and no lock-up latch is needed. Both new links
+keep at least 29.9 ps of hold slack at FF without delay cells.
