@@ -9,7 +9,7 @@ ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(DESIGN).synth.v
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 
 .PHONY: eco-route-fail eco-masks-fail
-.PHONY: eco-paths
+.PHONY: eco-paths eco-picture
 .PHONY: clean-eco eco-source eco-synth eco-compare eco-connect eco-route eco-final eco-views eco-flow eco-checks eco-targets \
     eco-checks-fail eco-fail-spare-chained eco-fail-spare-resized
 
@@ -161,3 +161,11 @@ eco-paths: $(ECO_FINAL_DIR)/$(DESIGN).odb
 	        $(call LAYOUT_RUN,eco/paths.tcl,$(ECO_DIR)/paths/$${mode}_$$corner.log) > /dev/null || { tail -3 $(ECO_DIR)/paths/$${mode}_$$corner.log; exit 1; }; \
 	    grep "^paths: $$mode" $(ECO_DIR)/paths/$${mode}_$$corner.log; \
 	done; done
+
+# Picture of the ECO's spares and nets, committed with this rule as its generator
+eco-picture: doc/eco_spares.png
+doc/eco_spares.png: $(ECO_FINAL_DEF) eco/picture.py $(ECO_DIR)/connect/spares_used.txt $(KIT_DIR)/kit.done
+	python3 eco/picture.py --def $(ECO_FINAL_DEF) --spares $(ECO_DIR)/connect/spares_used.txt \
+	    --nets $(ECO_DIR)/connect/touched_nets.txt --registers $(ECO_DIR)/compare/changed_registers.txt --out $@ \
+	    --lef $(KIT_DIR)/asap7_tech_m7.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
