@@ -139,5 +139,16 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 53,666 (516 spare)
      - 27,002 (9,212 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing 1.1", written by
-``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
+   * - :doc:`013-update-lock-eco`
+     - f577d56
+     - release 1.1 and its metal-only ECO to GDS, views and the whole sign-off of both: SIGNOFF PASS
+     - +119.5 / +135.4; shift +724.8
+     - 0
+     - +9.0 at FF
+     - 0 in the global route of the 68 touched nets, which does not count the held wires
+     - 0
+     - 53,666 (516 spare, 30 of them connected)
+     - 27,002 (9,212 cells, 17,790 macros)
+
+runs/signoff.csv holds the figures that the sign-off recorded for both configurations in the run "Update
+lock ECO", written by ``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
