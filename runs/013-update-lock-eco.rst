@@ -260,3 +260,18 @@ Not checked
   kept.
 * The lock run drew a packet reset with the lock write dropped and with it
   carried out on seed 1, but the bench does not require both.
+* After a packet reset the bench settles in-flight INSERTs and lock writes
+  only. A DELETE in flight at a packet reset is reported as a bench error
+  rather than settled, so the lock run sends none there, and the settling
+  assumes that the requests carried out form a prefix in request order.
+* The lock run checks that LOCKED requests leave the free lists unchanged in
+  one state only, with exactly one node free.
+* The mutant check judges one draw. Two further draws on the patched RTL,
+  run while the testbench was written, caught 86.7% and 83.3% of all
+  mutants, the second under the bar of 85%. Their survivors lie in release
+  1.1 logic, and one of the second draw (a constant beside the new address
+  in the stage-0 status) may be equivalent at the ports, which was not
+  proved.
+* Global routing of the touched nets does not count the held wires against
+  the routing capacity. Detailed routing found room for all 68 nets, but a
+  larger change could meet congestion that global routing did not see.
