@@ -253,8 +253,12 @@ Not checked
   so LVS traced the metal to the cells' pins.
 * Seven mutants survive on the patched RTL: 2, 5, 10, 91, 99, 103 and 109,
   none in the new logic. Survivor 91 (hle_walker.sv line 212, resp_hit stuck
-  at 1 in the head_valid logic) is new to this draw, in release 1.1 logic
-  that the patch does not touch, and was not traced. The default draw put no
+  at 1 in context 0's head_valid logic) is new to this draw, in release 1.1
+  logic that the patch does not touch. It only changes a DELETE, whose
+  head_valid it then rewrites at every node response of the walk. The hit
+  rewrites it again before UNLINK puts it on the update bus, and a miss ends
+  the walk without reading it, so no port shows it. That rests on reading
+  the RTL; no proof was run. The default draw put no
   mutant on the lock's lines. Eight hand-made changes of the lock logic in
   scratch copies were each caught by the lock run, and those copies were not
   kept.
