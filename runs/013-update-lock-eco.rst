@@ -205,10 +205,10 @@ Figure                                 Closing 1.1                     Update lo
 setup, func, SS, clk_core / clk_pkt    +120.1 / +135.4 ps              +119.5 / +135.4 ps
 setup, func, TT                        +423.6 / +236.3 ps              +423.3 / +236.3 ps
 setup, func, FF                        +467.9 / +291.7 ps              +468.0 / +291.7 ps
-setup, shift, SS, TT, FF (clk_core)    +724.8, +811.6, +856.1 ps       +724.8, +811.6, +856.1 ps
+setup, shift, SS, TT, FF (worst)       +724.4, +810.9, +855.2 ps       +724.4, +810.9, +855.2 ps
 hold, func, FF, TT, SS (clk_core)      +9.0, +16.0, +30.2 ps           +9.0, +16.0, +30.2 ps
 hold, func, FF, TT, SS (clk_pkt)       +10.6, +18.4, +30.2 ps          +10.6, +18.4, +30.2 ps
-hold, shift, FF, TT, SS (clk_core)     +9.6, +17.2, +31.3 ps           +9.6, +17.2, +31.3 ps
+hold, shift, FF, TT, SS (worst)        +9.0, +16.0, +30.2 ps           +9.0, +16.0, +30.2 ps
 DRC (120 windows), router violations   0, 0                            0, 0
 IR drop VDD / VSS                      2.14% / 2.27%                   2.14% / 2.27%
 insertion clk_core SS / TT / FF        311.5 / 251.8 / 220.1 ps        311.5 / 251.8 / 220.1 ps
