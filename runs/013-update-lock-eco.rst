@@ -63,7 +63,10 @@ group 04 sits in the row below the dispatch registers. The existing nets are
 the register outputs that the spares read, five nets of the fe_op[2] buffer
 tree that lost select pins, the clock leaf, the scan-enable net and the chain
 link of the lock flop, and the tie nets of the five groups. The router left
-0 violations, and no other net's wiring and no cell changed.
+0 violations, and no other net's wiring and no cell changed. The filler cells
+of release 1.1 stay where they are, because no cell moved and the ECO adds
+none, and the release's own final stage then wrote the database, netlists,
+parasitics, GDS and views into build/azulite_hle_eco1.
 
 .. image:: ../doc/eco_spares.png
    :width: 600
