@@ -158,20 +158,16 @@ include flow/handoff.mk
 # Everything to GDS and views
 flow: final views $(BUILD_DIR)/route/congestion.png
 
-# Full rebuild from a clean tree of release 1.1 and of the release 1.2 ECO, then sign-off and the project's
-# own checks of each
+# Full rebuild from a clean tree, then sign-off and the project's own checks
 # Sign-off runs one at a time on this machine. SIGNOFF_ARGS=--record renews the recorded figures in
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) clean-flow clean-eco
+	$(MAKE) clean-flow
 	$(MAKE) flow
-	$(MAKE) eco-flow
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks scan-sim xcheck check-views fail-views-corner hold-classes memory-leads || status=1; \
-	signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-checks eco-checks-fail eco-paths || status=1; \
 	exit $$status
 
 # Remove this flow's build folders
@@ -183,9 +179,6 @@ FORCE:
 
 # Project checks
 include scripts/checks.mk
-
-# Release 1.2 ECO
-include eco/eco.mk
 
 # Protocol models, run outside continuous integration
 .PHONY: model

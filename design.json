@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "clk_pkt",
@@ -73,7 +73,8 @@
       "+test=cfg",
       "+test=chains",
       "+test=backpressure",
-      "+test=misc"
+      "+test=misc",
+      "+test=lock"
     ],
     "timescale": "1ns/1ps"
   },

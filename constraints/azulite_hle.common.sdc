@@ -9,7 +9,7 @@ if {$hle_mode eq "shift"} {
     set core_period 10000
     set pkt_period 10000
 } else {
-    set core_period 1176
+    set core_period 1000
     set pkt_period 1000
 }
 
@@ -131,6 +131,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 
 # Bound the packet to core crossings the same way, for the same reason
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pkt] -to [get_clocks clk_core]
+
+# Bound the Gray pointer crossings to half a period
+# The pointers change every cycle at 1.0 GHz, so a bound of a whole period would let the bits of two
+# successive changes arrive out of order and read as a wrong pointer. 500 ps from the launching clock
+# pin keeps the skew between the bits under half a period of either clock.
+set_max_delay 500 -ignore_clock_latency -from [get_cells {u_request_fifo.write_gray*}] -to [get_clocks clk_core]
+set_max_delay 500 -ignore_clock_latency -from [get_cells {u_request_fifo.read_gray*}] -to [get_clocks clk_pkt]
+set_max_delay 500 -ignore_clock_latency -from [get_cells {u_response_fifo.write_gray*}] -to [get_clocks clk_pkt]
+set_max_delay 500 -ignore_clock_latency -from [get_cells {u_response_fifo.read_gray*}] -to [get_clocks clk_core]
 
 # Skip hold on core to packet crossings, because the receiver never samples a changing word
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pkt]

@@ -43,13 +43,15 @@ package hle_pkg;
     ST_EXISTS = 3'd2,
     ST_FULL   = 3'd3,
     ST_BAD_OP = 3'd4,
-    ST_ABORT  = 3'd5
+    ST_ABORT  = 3'd5,
+    ST_LOCKED = 3'd6
   } status_e;
 
   // Configuration addresses
   localparam logic [7:0] CFG_HASH_SEED   = 8'd0;
   localparam logic [7:0] CFG_AGE_TICK    = 8'd1;
   localparam logic [7:0] CFG_TABLE_CLEAR = 8'd2;
+  localparam logic [7:0] CFG_UPDATE_LOCK = 8'd3;
 
   // Counter indices
   localparam logic [7:0] CNT_LOOKUPS       = 8'd0;

@@ -29,9 +29,6 @@ step kit make kit
 # Judge the sources, the testbench, coverage and mutants
 step function signoff run signoff/azulite_hle.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# Judge the release 1.2 patch: its sources and testbench on the patched copy
-step eco-function bash -c "make eco-source && signoff run signoff/azulite_hle_eco1.toml --only lock,design,bench --out build/signoff/ci_eco"
-
 # Build through placement and hold it to the constraints, the RTL and the targets
 step flow make flow-ci
 

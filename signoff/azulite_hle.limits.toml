@@ -15,11 +15,11 @@ top_supply_layer = "M7"
 [timing]
 max_delay_ns = 1.0
 
-# Functional clocks
+# Functional clocks, at the 1.0 GHz core speed grade
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.0
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]
@@ -64,19 +64,21 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # Estimated macro power for the drop analysis
-# Sign-off adds each figure to the power that the memory's timing view states, so the analysis draws more
-# than the estimate alone.
+# The specification's 3.0, 2.0 and 1.0 mW hold at 850 MHz; the memories are read and written once a core
+# cycle at most, so each figure is scaled by 1000/850 and rounded up. Sign-off adds each figure to the
+# power that the memory's timing view states, so the analysis draws more than the estimate alone.
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.0
+macro_mw.fakeram_256x128 = 3.53
+macro_mw.fakeram_256x64 = 2.36
+macro_mw.fakeregfile_64x64 = 1.18
 
-# Sustained lookup rate of the workload run
+# Sustained lookup rate of the workload run: one lookup per core cycle at 1.0 GHz
 [[goal]]
 figure = "bench_lookup_mlps"
-min = 850.0
+min = 1000.0
 
-# Outline fixed at RTL freeze: 3:2 at 48% starting utilization, 290.79 x 193.86 um
+# Outline fixed at RTL freeze of release 1.0: 3:2 at 48% starting utilization, 290.79 x 193.86 um.
+# The 1.0 GHz grade keeps it, with the pin plan, so that it replaces the 850 MHz block in the chip.
 [[goal]]
 figure = "die_area_um2"
 min = 56372.0

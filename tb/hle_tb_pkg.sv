@@ -19,7 +19,10 @@ package hle_tb_pkg;
 
     // Checked once a packet reset is resolved
     bit deferred;
-    int probe_of;
+
+    // Held back until this request's response is taken
+    hle_txn follows;
+    bit answered;
 
     // Planned outcome
     bit [2:0] plan_status;
@@ -41,7 +44,8 @@ package hle_tb_pkg;
       may_abort = 0;
       must_abort = 0;
       deferred = 0;
-      probe_of = -1;
+      follows = null;
+      answered = 0;
       plan_status = '0;
       cycle_accept = 0;
       cycle_answer = 0;
