@@ -67,7 +67,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 850 MHz
+     - Core clock, 1.0 GHz
    * - rst_core_n
      - in
      - 1
@@ -97,9 +97,10 @@ Ports
 Clocks and transfers
 ====================
 
-clk_core runs at 850 MHz (period 1176 ps) and clk_pkt at 1.0 GHz (period
-1000 ps). The two clocks are asynchronous, and the slice makes no assumption
-about their phase. All six stream signals belong to clk_pkt.
+clk_core and clk_pkt both run at 1.0 GHz (period 1000 ps). The two clocks
+come from different sources and are asynchronous, and the slice makes no
+assumption about their phase or about which of them is slightly faster. All
+six stream signals belong to clk_pkt.
 
 A transfer happens at a rising edge of clk_pkt at which valid and ready are
 both high. The slice samples req_data only at a request transfer, so you may
@@ -216,6 +217,9 @@ Responses
    * - 5
      - ABORT
      - The request was dropped by a core reset
+   * - 6
+     - LOCKED
+     - INSERT or DELETE while the update lock is set
 
 Every accepted request gets exactly one response, in request order, with its
 own tag. The only exception is a packet reset, after which the slice gives no
@@ -330,7 +334,8 @@ Each request sees the table as all earlier requests left it. The walk of a
 request reads the bucket and then follows the chain while next valid is set,
 until it finds the key or the chain ends. In the table below, k is the depth
 of the node that holds the key (1 for the chain head) and n is the length of
-the chain.
+the chain. The INSERT and DELETE rows other than LOCKED apply while the update
+lock is clear (see `Update lock`_).
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +401,12 @@ the chain.
      - n
      - 0
      - none
+   * - INSERT
+     - lock set, any key
+     - LOCKED
+     - 0
+     - 0
+     - none
    * - DELETE
      - key in the bucket, no chain
      - OK
@@ -421,14 +432,20 @@ the chain.
      - n
      - 0
      - none
+   * - DELETE
+     - lock set, any key
+     - LOCKED
+     - 0
+     - 0
+     - none
    * - CFG_WRITE
-     - known address
+     - address 0 to 3
      - OK
      - 0
      - 0
      - see `Configuration registers`_
    * - CFG_WRITE
-     - address above 2
+     - address above 3
      - BAD_OP
      - 0
      - 0
@@ -506,14 +523,43 @@ bits 7:0. Registers cannot be read back.
      - 2
      - none
      - Clears the table, the data is ignored
+   * - UPDATE_LOCK
+     - 3
+     - 0
+     - Bit 0 of the write data (req_data bit 104) sets the lock (1) or
+       clears it (0), and bits 31:1 are ignored
 
 Clearing the table empties all buckets and returns all nodes to the free
 lists. It takes about 260 core cycles and completes before the CFG_WRITE is
-answered. Configuration and counters survive a clear.
+answered. The configuration registers, the update lock among them, and the
+counters survive a clear.
 
 A CFG_WRITE takes effect after all earlier requests have been answered by the
 core and before any later request is hashed. Later requests therefore use the
 new seed and see the cleared table.
+
+Update lock
+-----------
+
+The update lock freezes the table so that the control plane can copy it with
+LOOKUP and PROBE, for example to a standby slice. While the lock is set:
+
+* Every INSERT and every DELETE is answered LOCKED with nodes and data at 0,
+  whatever the table holds, and leaves the table, the free lists and the ages
+  unchanged. A DELETE of an absent key is answered LOCKED too, so its status
+  shows the lock and not the table.
+* LOOKUP, PROBE, CNT_READ and every CFG_WRITE behave as they do with the lock
+  clear. A LOOKUP hit still refreshes the age of its entry.
+* A write to HASH_SEED or TABLE_CLEAR still clears the table, and the lock
+  stays set.
+
+Like every CFG_WRITE, a write to UPDATE_LOCK is seen by every later request
+and by no earlier one. With the lock clear, an INSERT accepted before a write
+of 1 is therefore never answered LOCKED, and an INSERT accepted after the
+response to that write always is, until a write of 0 or a core reset clears
+the lock. A LOCKED INSERT or DELETE still waits at dispatch behind earlier
+requests on its bucket, as every INSERT and DELETE does, and counter 9 counts
+those cycles.
 
 Counters
 ========
@@ -563,10 +609,11 @@ core released it.
      - core cycles in which a table request waits at dispatch and cannot be
        issued
 
-CFG_WRITE, CNT_READ and BAD_OP requests count nowhere. A CNT_READ returns the
-counter with all earlier requests included and no later one. Counter 9
-depends on timing, so a test can only check that it grows under load. The
-counters are cleared by a core reset only.
+CFG_WRITE, CNT_READ and BAD_OP requests count nowhere. A LOCKED INSERT counts
+in counter 2 only and a LOCKED DELETE in counter 5 only, and both add 0 to
+counter 8. A CNT_READ returns the counter with all earlier requests included
+and no later one. Counter 9 depends on timing, so a test can only check that
+it grows under load. The counters are cleared by a core reset only.
 
 Capacity and FULL
 =================
@@ -581,8 +628,9 @@ testbench compares each status with the reference model, so the exact count
 of a run is the model's.
 
 FULL is an ordinary outcome. An INSERT gets FULL exactly when, in request
-order, it needs a node and all 1,024 nodes are in use. A node freed by an
-earlier DELETE counts as free for all later INSERTs.
+order, the update lock is clear, the INSERT needs a node and all 1,024 nodes
+are in use. A node freed by an earlier DELETE counts as free for all later
+INSERTs.
 
 Ordering
 ========
@@ -626,6 +674,12 @@ see.
    * - the registers
      - CFG_WRITE and any request
      - earlier requests use the old value, later ones the new value
+   * - the update lock
+     - UPDATE_LOCK write and INSERT or DELETE
+     - earlier requests use the old value, later ones the new value
+   * - the update lock
+     - UPDATE_LOCK write outstanding at a packet reset
+     - the lock holds the old or the new value (see `Packet reset alone`_)
    * - the banks, contexts and update bus
      - requests on different buckets
      - order inside the slice is free, results as in request order
@@ -634,12 +688,12 @@ Throughput and latency
 ======================
 
 The slice takes one request per core cycle. With resp_ready held high and a
-request offered at every clk_pkt edge, it sustains 850 M lookups/s for a table
-in which 70% of lookups hit in their bucket and an overflow walk reads 1.5
-nodes on average. The testbench workload run reports the measured rate as
-lookup_mlps, which must be at least 850. The rate holds while the stored ages
-are at the current epoch, as with AGE_TICK at 0. A LOOKUP hit that must write
-back its age can cost one cycle.
+request offered at every clk_pkt edge, it sustains 1,000 M lookups/s, one per
+core cycle, for a table in which 70% of lookups hit in their bucket and an
+overflow walk reads 1.5 nodes on average. The testbench workload run reports
+the measured rate as lookup_mlps, which must be at least 1,000. The rate holds
+while the stored ages are at the current epoch, as with AGE_TICK at 0. A
+LOOKUP hit that must write back its age can cost one cycle.
 
 A chain hop takes at most 4 core cycles when no other request contends for the
 banks. You can check this at the ports on an otherwise idle slice, measuring
@@ -671,8 +725,8 @@ Resets
 
 Both resets are active low and asynchronous. At start-up you hold both low for
 at least 10 cycles of each clock. After both are released, the core clears the
-table, and then req_ready opens. The first request
-then sees an empty table, HASH_SEED 0xFFFFFFFF, AGE_TICK 0, epoch 0 and all
+table, and then req_ready opens. The first request then sees an empty table,
+HASH_SEED 0xFFFFFFFF, AGE_TICK 0, the update lock clear, epoch 0 and all
 counters at 0. No port completes a transfer while the logic behind it is in
 reset or clearing the table.
 
@@ -680,8 +734,8 @@ Core reset alone
 ----------------
 
 When rst_core_n falls while rst_pkt_n stays high, the core drops everything
-at once. The table, the counters and the configuration return to their reset
-state.
+at once. The table, the counters and the configuration, the update lock
+included, return to their reset state.
 
 The packet side closes req_ready at a clk_pkt edge within 4 clk_pkt cycles
 of the reset's assertion. A request taken before that edge is answered.
@@ -712,6 +766,14 @@ finish, and discards their responses. A request is either carried out whole
 or not at all, and which of the outstanding requests were carried out is not
 visible at the ports. The table, the configuration and the counters are kept.
 
+The update lock is kept too, but an outstanding write to UPDATE_LOCK may have
+been carried out or dropped, so the lock is as the completed requests left it.
+Write UPDATE_LOCK again after the reset if you need a known value. A checker
+that sent a lock write before the reset must accept either value and take it
+from the first INSERT or DELETE after req_ready opens. A LOCKED INSERT leaves
+no trace in the table but counts in counter 2, so a checker that settles the
+outstanding INSERTs from the table must take the LOCKED ones from counter 2.
+
 req_ready opens again after rst_pkt_n is released and the core is idle. The
 first request accepted then sees the table as the completed requests left it,
 and no earlier request counts as outstanding.
@@ -726,109 +788,23 @@ Scan shift runs at 100 MHz on both clocks with scan_en and test_mode at 1.
 With test_mode at 1 the internal resets follow rst_core_n and rst_pkt_n
 directly, so that the scan test controls them.
 
-Release 1.2: update lock
+Changes from release 1.2
 ========================
 
-Release 1.2 adds one configuration register, UPDATE_LOCK, and one status,
-LOCKED. With the lock set, the table cannot change through INSERT or DELETE,
-so that the control plane can copy it, for example to a standby slice, with
-LOOKUP and PROBE. Release 1.1 answers a CFG_WRITE to address 3 with BAD_OP and
-never gives status 6. For release 1.2 the sections above change as follows,
-and everything else in them holds as written:
-
-* The status table gains LOCKED (6), and the register table gains
-  UPDATE_LOCK (3), both below.
-* In the table of outcomes, a CFG_WRITE is answered BAD_OP for an address
-  above 3, not above 2.
-* An INSERT gets FULL exactly when, in request order, the lock is clear, it
-  needs a node and all 1,024 nodes are in use. With the lock set it gets
-  LOCKED.
-* After start-up and after a core reset the lock is clear.
+Release 2.0 runs clk_core faster. The function, ports, formats, registers,
+outcomes and cycle counts are those of release 1.2, so every latency given in
+core cycles is shorter in time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 16 58
+   :widths: 40 30 30
 
-   * - Register
-     - Address
-     - Reset value
-     - Effect of a write
-   * - UPDATE_LOCK
-     - 3
-     - 0
-     - Bit 0 of the write data (req_data bit 104) sets the lock (1) or
-       clears it (0). Bits 31:1 of the write data are ignored
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 76
-
-   * - Status
-     - Name
-     - Meaning
-   * - 6
-     - LOCKED
-     - INSERT or DELETE while the lock is set. Nodes and data are 0, and
-       the table, the free lists and the ages are unchanged
-
-While the lock is set:
-
-* Every INSERT and every DELETE is answered LOCKED, whatever the table holds.
-  A DELETE of an absent key is answered LOCKED too, so its status shows the
-  lock and not the table.
-* LOOKUP, PROBE, CNT_READ and every CFG_WRITE behave as they do with the
-  lock clear. A LOOKUP hit still refreshes the entry's age.
-* A write to HASH_SEED or TABLE_CLEAR still clears the table. The lock itself
-  survives a table clear, like every other configuration register.
-
-A CFG_WRITE to address 3 is answered OK. Addresses 4 to 255 are still
-answered BAD_OP, and a CNT_READ index of 10 to 255 is still answered BAD_OP.
-
-A write to UPDATE_LOCK takes effect as every CFG_WRITE does, after all earlier
-requests have been answered by the core and before any later request is
-hashed. Every INSERT or DELETE before the write in request order therefore
-sees the old value, and every one after it the new value. In particular, with
-the lock clear, an INSERT accepted before a write of 1 is never answered
-LOCKED, and an INSERT accepted after the response to that write always is,
-until a write of 0 or a core reset clears the lock.
-
-A LOCKED INSERT counts in counter 2 (inserts) and in no other counter. A
-LOCKED DELETE counts in counter 5 (deletes) and in no other counter. Both add
-0 to counter 8, because their nodes field is 0. A LOCKED INSERT or DELETE
-still waits at dispatch behind earlier requests on its bucket, as every
-INSERT and DELETE does, and counter 9 counts those cycles like any other.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Reset
-     - Effect on the lock
-   * - core reset
-     - The lock is cleared, with the rest of the configuration
-   * - packet reset alone
-     - The lock is kept. A write to UPDATE_LOCK that was still waiting in
-       the slice is dropped with the other outstanding requests, or carried
-       out, as for any outstanding request. After the reset the lock is
-       therefore as the requests that the core completed left it, and you
-       write UPDATE_LOCK again if you need a known value
-
-A checker that sends a lock write before a packet reset must accept either
-value of the lock afterwards, and take the value from the first INSERT or
-DELETE after the ports reopen. The inserts counter (2) counts a LOCKED INSERT
-that was in flight at a reset like any other INSERT, so a checker that settles
-in-flight INSERTs from the table must count the LOCKED ones from counter 2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 36 44
-
-   * - Where they meet
-     - Requests
-     - Outcome at the ports
-   * - the lock
-     - UPDATE_LOCK write and INSERT or DELETE
-     - earlier requests use the old value, later ones the new value
-   * - the lock
-     - UPDATE_LOCK write and a packet reset
-     - the lock is the old or the new value, as said above
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - clk_core
+     - 850 MHz (1176 ps)
+     - 1.0 GHz (1000 ps)
+   * - sustained rate (lookup_mlps)
+     - 850 M lookups/s
+     - 1,000 M lookups/s

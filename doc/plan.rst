@@ -12,7 +12,9 @@ Azulite-HLE Interface, and this specification describes how the slice
 produces it.
 
 The slice is built flat as one level, ``azulite_hle``, on ASAP7 with routing
-on M1 to M7.
+on M1 to M7. Release 2.0 is the 1.0 GHz core speed grade. It has the function
+of release 1.2, update lock included, and replaces the 850 MHz block in the
+same outline and with the same pin plan.
 
 Data flow
 =========
@@ -42,8 +44,8 @@ Clocks and modes
      - Period in the SDC
      - Logic
    * - clk_core
-     - 850 MHz
-     - 1176 ps
+     - 1.0 GHz
+     - 1000 ps
      - front end, dispatch, walkers, banks, free lists, reorder buffer, core
        side of both FIFOs
    * - clk_pkt
@@ -52,11 +54,15 @@ Clocks and modes
      - request and response ports, credit counter, tag FIFO, packet side of
        both FIFOs
 
-The clocks are asynchronous. A signal crosses between them only through one
-of the two asynchronous FIFOs or a two-flop synchronizer. Each crossing path
-is bounded by ``set_max_delay`` of at most 1000 ps with its hold check
-removed, so that the bits of a Gray pointer arrive within one period of the
-faster clock. Clock groups and blanket false paths are not used.
+The clocks run at the same nominal rate but are asynchronous. A signal crosses
+between them only through one of the two asynchronous FIFOs or a two-flop
+synchronizer. Each crossing path is bounded by ``set_max_delay`` of at most
+1000 ps with its hold check removed. The Gray pointer bits of both FIFOs are
+bounded to 500 ps, counted from the launching register's clock pin
+(``-ignore_clock_latency``). Both pointers can change every 1000 ps, and a
+whole period would let the bits of two successive changes arrive out of order
+and read as a wrong pointer. Clock groups and blanket false paths are not
+used.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +73,7 @@ faster clock. Clock groups and blanket false paths are not used.
      - scan_en
      - test_mode
    * - func
-     - clk_core 1176 ps, clk_pkt 1000 ps
+     - both 1000 ps (1.0 GHz)
      - 0
      - 0
    * - shift
@@ -108,9 +114,9 @@ Units
        the ten counters, and runs the init sequencer
    * - dispatch and bucket pipeline
      - clk_core
-     - Allocates reorder slots, applies the ordering rules, issues one bucket
-       read per cycle into B0 to B3, settles bucket outcomes and hands the
-       remaining requests to contexts
+     - Allocates reorder slots, applies the ordering rules, holds the update
+       lock, issues one bucket read per cycle into B0 to B3, settles bucket
+       outcomes and hands the remaining requests to contexts
    * - walker pool
      - clk_core
      - WALKERS contexts, each holding key, translation, bucket, chain head,
@@ -643,6 +649,29 @@ nodes 0 or hands the request to the lowest idle context:
 The handoff carries the opcode, key, translation, bucket, slot, the bucket's
 hit and valid bits and its chain head.
 
+Update lock
+-----------
+
+Dispatch holds the update lock in ``update_lock``, a flop on the ungated core
+clock that the core reset clears. A CFG_WRITE to address 3 is decoded one
+cycle after it issues, from the first-stage registers s_valid, s_op and
+s_key, and the lock takes bit 0 of fe_xlat then. The front end holds every
+later request until the write has completed, so fe_xlat still holds the write
+data. The assertion lock_data_held checks this in every simulation of the
+RTL. The same decode clears the BAD_OP bit of the write's status in the
+second stage, so the write is answered OK.
+
+A locked INSERT or DELETE keeps every rule of issue. It waits for ordering,
+takes a reorder slot and reads its bucket without refreshing an age. Only what
+enters the first stage changes: pipe_table clears s_table, s_data is 0 and
+s_status is LOCKED. At the last stage the request is answered from s_status
+and s_data like a configuration request, so it never reaches a context and
+the table is unchanged. The bank's read response for it is ignored. Because
+the lock acts at the first stage alone, a locked request takes the same path
+through the ordering check as any other update, and the ordering rules need
+no case of their own. The counters count released responses by opcode and
+status, so they need no change either.
+
 Walkers
 -------
 
@@ -1032,20 +1061,30 @@ and a longer chain at the head of the reorder buffer stalls dispatch.
 The workload run of the testbench sends lookups at the full source rate, 70%
 of them bucket hits and the rest one or two nodes deep, for 1.5 nodes per
 overflow walk. It reports ``lookup_mlps`` over the lookups in the middle of
-the run, which must reach 850.
+the run, which must reach 1,000 at 1.0 GHz, one lookup per core cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 20 40
+   :widths: 22 18 12 18 30
 
    * - Figure
+     - clk_core
      - WALKERS
      - Commit
      - Result
    * - lookup_mlps
+     - 850 MHz
      - 12
      - 4a3a115
      - 850.3
+   * - lookup_mlps
+     - 1.0 GHz
+     - 12
+     - b44ef31
+     - 1000.0
+
+The testbench runs both clocks at exactly 1000 ps, so the 1.0 GHz figure holds
+for one fixed phase between them.
 
 The workload run keeps AGE_TICK at 0, so it makes no age write-back.
 
@@ -1059,34 +1098,118 @@ which the hot sessions are looked up.
 Moving the write-back out of the read slots would remove this loss, and is an
 open design question.
 
+Register-to-register paths
+--------------------------
+
+A clk_core path from one register to the next has the period, less the setup
+uncertainty, for its data delay, the capture register's setup and the 5% OCV
+derates at SS. A path's delay, setup and derates do not depend on the clock,
+so on the same layout every path loses 176 ps of slack between 850 MHz and
+1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item (ps)
+     - 850 MHz
+     - 1.0 GHz
+   * - clk_core period
+     - 1176
+     - 1000
+   * - setup uncertainty
+     - -35
+     - -35
+   * - left for data, setup and derates
+     - 1141
+     - 965
+
+The worst clk_core paths of the signed-off 850 MHz layouts then stand as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 16 14
+
+   * - Worst clk_core path
+     - Layout, run record
+     - Slack at 850 MHz
+     - Data, setup and derates
+     - Slack at 1.0 GHz
+   * - free list N3 read_pending to walker context 5 pointer[9]
+     - release 1.0, "Closing"
+     - +177.4
+     - 963.6
+     - +1.4
+   * - front end tick_count[0] to epoch[8]
+     - release 1.1 with the update lock, "Update lock ECO"
+     - +119.5
+     - 1021.5
+     - -56.5
+
+Release 1.1's worst path misses 1.0 GHz by 56.5 ps before any work, and every
+path that had less than 176 ps of slack at 850 MHz, which is every path within
+57 ps of that worst one, misses too. The 1.0 GHz trial through placement
+therefore lists all of them by path group and unit, not only the worst. Each
+is shortened in logic or in layout, with its timing report as the reason. No
+path gets an extra cycle, because the cycle counts of this specification and
+of the Azulite-HLE Interface stay those of release 1.2. No 1.0 GHz placement
+has been run yet, so the slacks above are the 850 MHz layouts' figures carried
+over.
+
 Compare cycle
 -------------
 
 The CMP stage has the tightest budget of the core paths, because the macro
-read, the 104-bit compare and the next-pointer select share one cycle.
+read, the 104-bit compare, the next-pointer select and the bank response
+register share one cycle. The cycle starts at the memory clock pin, which
+leads the bank registers by the lead that section Hold at the macro pins
+describes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 52 24 24
 
-   * - Item
-     - ps
+   * - Item (ps, at SS)
+     - 850 MHz
+     - 1.0 GHz
    * - clk_core period
      - 1176
+     - 1000
    * - setup uncertainty
+     - -35
      - -35
    * - macro read, 218 ps with 10% derate
      - -240
-   * - response register setup at SS, about
+     - -240
+   * - response register setup, about
+     - -15
      - -15
    * - left for wires, compare and select, before 5% OCV
      - 886
+     - 710
+   * - memory clock lead, mean at SS in "Closing 1.1"
+     - +86
+     - +86
+   * - left with that lead
+     - 972
+     - 796
 
-The early macro clock described below launches the read data 65 to 105 ps
-sooner at SS and adds to this figure, but the budget does not rely on it. The
-request-register-to-macro path in the MEM stage pays for the early clock
-instead. With the largest lead it has 1176 - 35 - 105 - 55 = 981 ps for
-clock-to-output and wire against the 50 ps pin setup with its derate.
+At 850 MHz the budget did not rely on the lead. At 1.0 GHz the compare and
+select keep 710 ps without it. Note that the macros have typical views only,
+which serve every corner, so the read takes 240 ps at FF too, where the lead
+is smallest. The logic is much faster there, and SS still decides.
+
+The request-register-to-macro path in the MEM stage pays for the lead. It has
+the period less the uncertainty, the lead and the macro's 50 ps pin setup with
+its 10% derate for clock-to-output and wire, which at the lead of "Closing
+1.1" is 1000 - 35 - 86 - 55 = 824 ps (1000 ps at 850 MHz). Every picosecond of
+lead moves from this path to the compare cycle. The lead of release 2.0 is
+therefore chosen from the slacks of both paths in the 1.0 GHz trial, within
+the bounds set by hold at FF and by the insertion delay limit (section Hold at
+the macro pins), and not kept from release 1.1. Until the trial has been run,
+the flow keeps its aim of 60 ps at SS and 30 ps at FF, and the measured lead
+and the compare cycle's slack at 1.0 GHz are still to come.
 
 Hold at the macro pins
 ----------------------
@@ -1155,10 +1278,11 @@ Timing at placement
 -------------------
 
 With ideal clocks, placement parasitics, 5% OCV and 10% on the macros, two
-placements gave these slacks at SS. They rest on typical-only macro views and
-are estimates. The first is the run "First synthesis and placement", at
-WALKERS = 16 with the bit-serial CRC-32. The second is the run "Balanced CRC
-and 12 walkers", at WALKERS = 12 with the CRC-32 as balanced XOR trees.
+placements at the 850 MHz clock of release 1.0 gave these slacks at SS. They
+rest on typical-only macro views and are estimates. The first is the run
+"First synthesis and placement", at WALKERS = 16 with the bit-serial CRC-32.
+The second is the run "Balanced CRC and 12 walkers", at WALKERS = 12 with the
+CRC-32 as balanced XOR trees.
 
 .. list-table::
    :header-rows: 1
@@ -1498,28 +1622,76 @@ again on the routed layout.
 The static drop must stay within 3% on each rail, which is 21 mV at the
 0.7 V of the typical corner at which the power is analysed. The block is flat,
 so it owns the whole 3% that the specification allows. The sign-off analysis
-draws each memory's timing-view power plus the specification's estimate
-(3.0 mW for each key memory, 2.0 mW for each result memory and 1.0 mW for each
-free list), 101.7 mW in the memories in all, and the standard cells' power from
-the workload run's activity. A free list then draws 5.7 mW from 234 um2,
-the densest current in the block, and the analysis takes a memory's current
-at the middle of each of its M4 supply stripes. For that reason each free list
-stands on a feed point (section Floorplan).
+draws each memory's timing-view power plus an estimate for each memory, and
+the standard cells' power from the workload run's activity at the signed-off
+period. The estimates of 3.0, 2.0 and 1.0 mW hold at 850 MHz. Each memory is
+accessed at most once a core cycle, so for 1.0 GHz each is scaled by 1000/850
+and rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Memory
+     - Count
+     - mW each, 850 MHz
+     - mW each, 1.0 GHz
+     - mW in all, 1.0 GHz
+   * - key (fakeram_256x128)
+     - 8
+     - 3.0
+     - 3.53
+     - 28.24
+   * - result (fakeram_256x64)
+     - 8
+     - 2.0
+     - 2.36
+     - 18.88
+   * - free list (fakeregfile_64x64)
+     - 4
+     - 1.0
+     - 1.18
+     - 4.72
+   * - all
+     - 20
+     -
+     -
+     - 51.84 (44.0 at 850 MHz)
+
+At 850 MHz the timing views added 57.6 mW, so the analysis drew 101.7 mW in
+the memories (run record "First whole sign-off"). Apart from 0.13 mW of
+leakage a memory, that part is energy per clock edge and access, so it grows
+with the clock to about 67 mW. At 1.0 GHz the analysis is therefore expected
+to draw about 119 mW in the memories. A free list then draws about 6.7 mW (5.7
+mW at 850 MHz) from 234 um2, the densest current in the block, and the
+analysis takes a memory's current at the middle of each of its M4 supply
+stripes. For that reason each free list stands on a feed point (section
+Floorplan).
 
 In the run "Closing 1.1" the sign-off's static analysis read 15.0 mV (2.14%)
 on VDD and 15.9 mV (2.27%) on VSS, as in the run "Closing", both at the
-result memory of bank N3 at the
-east edge of the block, 20 um east of the last feed column. The free lists,
-which set the worst drop before they stood on feed points, are no longer the
-worst. The run records "Grid on the feed points" and "Closing" give the
-steps and the figures.
+result memory of bank N3 at the east edge of the block, 20 um east of the last
+feed column, with 115.6 mW drawn in all. The free lists, which set the worst
+drop before they stood on feed points, are no longer the worst. The run
+records "Grid on the feed points" and "Closing" give the steps and the
+figures.
+
+A static drop grows in proportion to the currents. At 1.0 GHz the memories
+and the standard cells both draw about 1.17 times their 850 MHz power on the
+same workload, so the grid of "Closing 1.1" would read about 17.6 mV (2.5%) on
+VDD and 18.6 mV (2.7%) on VSS, within the 21 mV. These figures are scaled from
+the 850 MHz layout. The drop of a 1.0 GHz layout, with the scaled estimates
+and its own activity, has not been analysed yet.
 
 Spare cells
 ===========
 
 Groups of spare cells let a fix after tape-out change the metal layers only.
-Each group holds the gates of a typical small fix and one flop, all LVT so
-that the SLVT share does not move:
+Release 1.2 connected 30 of them to add the update lock to the layout of
+release 1.1 (run record "Update lock ECO"). Release 2.0 has the lock in its
+RTL and uses no spare cell. The flow places the groups again, so that a later
+fix can still be made in the metal layers. Each group holds the gates of a
+typical small fix and one flop, all LVT so that the SLVT share does not move:
 
 =====================  =====  ==========================================
 Cell                   Count  Inputs tied to
@@ -1544,11 +1716,12 @@ through the group, so a fix can also take a constant from it.
 A spare gate inserted into a path adds its own delay and a detour of twice
 its distance d from the path. The flow's signal wire model gives 0.173 fF and
 32 ohm per um, and an x1 LVT gate at SS takes about 25 ps plus 5.1 ps per fF
-(AO22x1). The detour then costs about 25 + 0.88 (2d) + 0.0028 (2d)^2 ps,
-which stays within a tenth of the clk_core period (118 ps) up to d = 40 um.
-A fix of a few gates and maybe a flop fits in one group, and every cell
-should have at least two groups within reach, so that a fix can take a
-second flop or more gates.
+(AO22x1). The detour then costs about 25 + 0.88 (2d) + 0.0028 (2d)^2 ps.
+The grid below was sized at 850 MHz, where this stays within a tenth of the
+clk_core period (118 ps) up to d = 40 um. At 1.0 GHz a tenth of the period
+(100 ps) is reached at d = 35 um. A fix of a few gates and maybe a flop fits
+in one group, and every cell should have at least two groups within reach, so
+that a fix can take a second flop or more gates.
 
 The grid has a column every 27.82 um, half the pitch of the bank pairs
 (2 x 16.72 + 22 + 0.2 um), anchored on the middle of the westmost channel.
@@ -1657,43 +1830,3 @@ held 1,003 hold buffers, 111 of them on scan links, where the run "Grid and port
 placement only, held 9,580 with 6,681 on scan links. A load of the longest
 chain takes about 9.2 us at the 100 MHz shift clock. The shift simulation of
 that run passed through all 16 chains of its routed database.
-
-Release 1.2: update lock
-========================
-
-Release 1.2 adds the register UPDATE_LOCK and the status LOCKED (Azulite-HLE
-Interface, section Release 1.2: update lock) to the taped-out layout of
-release 1.1, in the metal layers alone. The RTL change is kept to the first
-stages of the bucket pipeline, so that it touches few registers and each of
-them at its D pin, which a spare gate can reach. The RTL, model and testbench
-of release 1.1 stay as they are, and the change stands as patches in eco/.
-
-Dispatch holds the lock. A CFG_WRITE to address 3 is decoded one cycle after
-it issues, from the first-stage registers s_valid, s_op and s_key, and the
-lock takes bit 0 of fe_xlat then. The front end holds every later request
-until the write has completed, so fe_xlat still holds the write data, and the
-assertion lock_data_held checks it in every bench run. The same decode clears
-the BAD_OP bit of the write's status in the second stage.
-
-A locked INSERT or DELETE keeps every rule of issue: it waits for ordering,
-takes a reorder slot and reads its bucket without refreshing an age. Only
-what enters the first stage changes: s_table is 0, s_data is 0 and s_status
-is LOCKED, whose bit 1 was tied low in release 1.1. At the last stage such a
-request is answered from s_status and s_data like a configuration request,
-so it never reaches a context and the table is unchanged. The bank's read
-response for it is ignored. The counters count released responses by opcode
-and status, so they need no change.
-
-The ECO connects 30 spare cells of five groups near the dispatch registers,
-each within 36 um of the logic it serves (run record "Update lock ECO").
-The decode of address 3 takes eleven two-input gates, the lock's next state
-an AO22 and a NOR2 with the synchronous core reset, and pipe_table four
-parallel NOR2 drivers and two NAND2 drivers of its inverse for the 49 select
-pins of the first-stage data muxes and s_table. The slowest new path, from
-the lock through these drivers to s_data, has 385 ps of setup slack at SS.
-
-The lock flop is clocked from an ungated clk_core leaf, because a leaf behind
-a clock gate is closed in the cycle of the write (change review R12). It
-joins scan chain 5 between s_table[1] and s_table[2], which share its leaf,
-so no new link crosses leaves and no lock-up latch is needed. Both new links
-keep at least 29.9 ps of hold slack at FF without delay cells.
