@@ -43,6 +43,7 @@ module hle_front_end
   logic [31:0]       age_tick;
   logic [31:0]       tick_count;
   logic [31:0]       tick_next;
+  logic              tick_last;
   logic              cfg_hold;
   logic              cfg_issued;
   logic              cfg_write;
@@ -145,23 +146,31 @@ module hle_front_end
   assign init_start = cfg_write && (fe_key[7:0] == CFG_HASH_SEED || fe_key[7:0] == CFG_TABLE_CLEAR);
 
   // Advance the age epoch
+  // tick_last marks the last cycle of an epoch and is computed a cycle ahead, so the 32-bit count
+  // compare and the epoch increment never share a cycle.
   assign tick_next = tick_count + 32'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_count <= 32'd0;
+      tick_last <= 1'b0;
       epoch <= '0;
     end else if (cfg_write && fe_key[7:0] == CFG_AGE_TICK) begin
       tick_count <= 32'd0;
+      tick_last <= fe_xlat[31:0] == 32'd1;
     end else if (age_tick != 32'd0) begin
-      if (tick_next == age_tick) begin
+      if (tick_last) begin
         tick_count <= 32'd0;
+        tick_last <= age_tick == 32'd1;
         epoch <= epoch + 1'b1;
       end else begin
         tick_count <= tick_next;
+        tick_last <= tick_count + 32'd2 == age_tick;
       end
     end
   end
+
+  tick_last_in_step: assert property (@(posedge clk) disable iff (rst) age_tick != 32'd0 |-> tick_last == (tick_next == age_tick));
 
   assign idle = !pop_valid && !fe_valid && !cfg_hold;
 

@@ -38,4 +38,22 @@ if {$stage eq "routed"} {
 # Report insertion delay and the memory clock leads
 report_insertion leads [file join $report_dir insertion_$tag.rpt] [list $corner $min_max]
 report_memory_lead leads [file join $report_dir memory_lead_$tag.rpt] [list $corner $min_max]
+
+# Report the worst setup slack out of and into the memories, and the worst hold slack into them
+# The lead adds to the compare cycle what it takes from the request register's path to the memory pins.
+set memory_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memory_names [$inst getName] }
+}
+set memories [get_cells $memory_names]
+foreach {label direction min_max_check} {compare_cycle -from max request_to_memory -to max memory_pin_hold -to min} {
+    set ends [find_timing_paths $direction $memories -path_delay $min_max_check -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "leads: no $label path at $tag"
+    }
+    set end [lindex $ends 0]
+    puts [format "leads: %s %s worst %s slack %.1f ps at %s, from %s to %s" $tag $label \
+              [expr {$min_max_check eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [$end slack]] $tag \
+              [get_full_name [[lindex [$end points] 0] pin]] [get_full_name [$end pin]]]
+}
 puts "leads: done at $tag"
