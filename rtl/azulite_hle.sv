@@ -26,6 +26,13 @@ module azulite_hle
 
   localparam int WALKERS = 12;
 
+  // FIFO depths
+  // At a 1:1 clock ratio the request FIFO's loop takes 7 cycles at the worst phase with a late
+  // synchronizer, and req_ready keeps room for a word beyond the input register, so the FIFO needs
+  // 9 words. The Gray pointers round that up to 16.
+  localparam int REQUEST_DEPTH = 16;
+  localparam int RESPONSE_DEPTH = 8;
+
   // Reset control
   logic                  pkt_reset_n;
   logic                  pkt_reset;
@@ -44,7 +51,7 @@ module azulite_hle
   // Request path
   logic                  request_push;
   logic [CORE_REQ_W-1:0] request_word;
-  logic [3:0]            request_used;
+  logic [$clog2(REQUEST_DEPTH):0] request_used;
   logic                  request_valid;
   logic                  request_pop;
   logic                  rq_valid;
@@ -56,7 +63,7 @@ module azulite_hle
   logic [CORE_RSP_W-1:0] rs_data;
   logic                  rs_full;
   logic                  response_push;
-  logic [3:0]            response_used;
+  logic [$clog2(RESPONSE_DEPTH):0] response_used;
   logic                  response_full;
   logic                  response_valid;
   logic [CORE_RSP_W-1:0] response_word;
@@ -85,7 +92,9 @@ module azulite_hle
   );
 
   // Serve the packet ports
-  hle_pkt_if u_pkt_if (
+  hle_pkt_if #(
+    .FIFO_DEPTH (REQUEST_DEPTH)
+  ) u_pkt_if (
     .clk            (clk_pkt),
     .reset          (pkt_reset),
     .reset_n        (pkt_reset_n),
@@ -113,6 +122,7 @@ module azulite_hle
   // any word written at or after its assertion.
   hle_async_fifo #(
     .WIDTH        (CORE_REQ_W),
+    .DEPTH        (REQUEST_DEPTH),
     .WRITE_STAGES (2),
     .READ_STAGES  (3)
   ) u_request_fifo (
@@ -137,6 +147,7 @@ module azulite_hle
   // Likewise, the packet side sees a core reset before any response written after it.
   hle_async_fifo #(
     .WIDTH        (CORE_RSP_W),
+    .DEPTH        (RESPONSE_DEPTH),
     .WRITE_STAGES (2),
     .READ_STAGES  (3)
   ) u_response_fifo (
@@ -154,7 +165,7 @@ module azulite_hle
   );
 
   // Drop responses while the core side is closed
-  assign response_full = (response_used == 4'd8);
+  assign response_full = (response_used == RESPONSE_DEPTH);
   assign rs_full = response_full & core_open;
   assign response_push = rs_push & core_open & !response_full;
 

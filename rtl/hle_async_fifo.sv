@@ -1,7 +1,8 @@
-// Asynchronous FIFO of eight words
+// Asynchronous FIFO
 
 module hle_async_fifo #(
   parameter int WIDTH        = 8,
+  parameter int DEPTH        = 8,
   parameter int WRITE_STAGES = 2,
   parameter int READ_STAGES  = 2
 ) (
@@ -10,7 +11,7 @@ module hle_async_fifo #(
   input  logic             write_clear,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
-  output logic [3:0]       write_used,
+  output logic [$clog2(DEPTH):0] write_used,
 
   // Read side
   input  logic             read_clk,
@@ -22,29 +23,29 @@ module hle_async_fifo #(
   input  logic             scan_en
 );
 
-  localparam int DEPTH = 8;
+  localparam int POINTER_W = $clog2(DEPTH) + 1;
 
-  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
-    logic [3:0] binary;
-    binary[3] = gray[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [POINTER_W-1:0] gray_to_binary(input logic [POINTER_W-1:0] gray);
+    logic [POINTER_W-1:0] binary;
+    binary[POINTER_W-1] = gray[POINTER_W-1];
+    for (int i = POINTER_W - 2; i >= 0; i--) begin
       binary[i] = binary[i + 1] ^ gray[i];
     end
     return binary;
   endfunction
 
-  logic [3:0]       write_binary;
-  logic [3:0]       write_binary_next;
-  logic [3:0]       write_gray;
-  logic [3:0]       read_gray_seen;
-  logic [3:0]       read_binary;
-  logic [3:0]       read_binary_next;
-  logic [3:0]       read_gray;
-  logic [3:0]       write_gray_seen;
-  logic [WIDTH-1:0] word_value [DEPTH];
+  logic [POINTER_W-1:0] write_binary;
+  logic [POINTER_W-1:0] write_binary_next;
+  logic [POINTER_W-1:0] write_gray;
+  logic [POINTER_W-1:0] read_gray_seen;
+  logic [POINTER_W-1:0] read_binary;
+  logic [POINTER_W-1:0] read_binary_next;
+  logic [POINTER_W-1:0] read_gray;
+  logic [POINTER_W-1:0] write_gray_seen;
+  logic [WIDTH-1:0]     word_value [DEPTH];
 
   // Advance the write pointer
-  assign write_binary_next = write_binary + 4'd1;
+  assign write_binary_next = write_binary + 1'b1;
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
@@ -64,7 +65,7 @@ module hle_async_fifo #(
     logic             gated_clk;
     logic [WIDTH-1:0] value;
 
-    assign enable = write_enable & (write_binary[2:0] == i);
+    assign enable = write_enable & (write_binary[POINTER_W-2:0] == i);
 
     hle_clock_gate u_gate (
       .clk         (write_clk),
@@ -82,7 +83,7 @@ module hle_async_fifo #(
 
   // Bring the read pointer into the write domain
   hle_sync #(
-    .WIDTH  (4),
+    .WIDTH  (POINTER_W),
     .STAGES (WRITE_STAGES)
   ) u_read_pointer_sync (
     .clk      (write_clk),
@@ -94,7 +95,7 @@ module hle_async_fifo #(
   assign write_used = write_binary - gray_to_binary(read_gray_seen);
 
   // Advance the read pointer
-  assign read_binary_next = read_binary + 4'd1;
+  assign read_binary_next = read_binary + 1'b1;
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
@@ -108,7 +109,7 @@ module hle_async_fifo #(
 
   // Bring the write pointer into the read domain
   hle_sync #(
-    .WIDTH  (4),
+    .WIDTH  (POINTER_W),
     .STAGES (READ_STAGES)
   ) u_write_pointer_sync (
     .clk      (read_clk),
@@ -119,6 +120,6 @@ module hle_async_fifo #(
 
   // Let the first word fall through
   assign read_valid = (read_gray != write_gray_seen);
-  assign read_data = word_value[read_binary[2:0]];
+  assign read_data = word_value[read_binary[POINTER_W-2:0]];
 
 endmodule

@@ -2,7 +2,9 @@
 
 module hle_pkt_if
   import hle_pkg::*;
-(
+#(
+  parameter int FIFO_DEPTH = 16
+) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  reset_n,
@@ -25,7 +27,7 @@ module hle_pkt_if
   // Request FIFO write side
   output logic                  request_push,
   output logic [CORE_REQ_W-1:0] request_word,
-  input  logic [3:0]            request_used,
+  input  logic [$clog2(FIFO_DEPTH):0] request_used,
 
   // Response FIFO read side
   input  logic                  response_valid,
@@ -33,7 +35,7 @@ module hle_pkt_if
   output logic                  response_pop
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int USED_W = $clog2(FIFO_DEPTH) + 1;
   localparam int TAG_INDEX_W = $clog2(CREDITS);
 
   logic                  ready_q;
@@ -45,7 +47,7 @@ module hle_pkt_if
   logic                  input_valid_q;
   logic                  input_valid_next;
   logic                  captured_q;
-  logic [3:0]            request_used_next;
+  logic [USED_W-1:0]     request_used_next;
 
   logic [TAG_W-1:0]      tag_entry [CREDITS];
   logic [TAG_INDEX_W:0]  tag_write_index;
@@ -94,7 +96,7 @@ module hle_pkt_if
   end
 
   // Hand the held word to the request FIFO
-  assign request_push = open & input_valid_q & !request_used[3];
+  assign request_push = open & input_valid_q & !request_used[USED_W-1];
   assign request_word = input_word_q[CORE_REQ_W-1:0];
 
   // Drop a held word once closed, since its request is aborted or forgotten
@@ -199,8 +201,8 @@ module hle_pkt_if
   // Decide ready for the next cycle
   // The held word must find room in the request FIFO at the next edge, so that a word
   // accepted then has the input register.
-  assign request_used_next = request_used + {3'd0, request_push};
-  assign ready_next = open_next & credit_next & (!input_valid_next | (request_used_next != 4'(FIFO_DEPTH)));
+  assign request_used_next = request_used + USED_W'(request_push);
+  assign ready_next = open_next & credit_next & (!input_valid_next | (request_used_next != USED_W'(FIFO_DEPTH)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
