@@ -75,6 +75,13 @@ xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
 	    --rtl models/cells_sim.v $(RTL_FILES) --rtl-simulator "$(SIM_RUN)" \
 	    --netlist $(SYNTH_NETLIST) --cells $(CELL_MODELS) --netlist-simulator "$(SIM_NETLIST_RUN)"
 
+# Lookup rate with clk_core 1% either side of clk_pkt, so the phase of the two clocks drifts
+THROUGHPUT = python3 scripts/throughput.py --periods 0.99 1.01 --models $(MEMORY_MODELS) --simulator "$(SIM_RUN)"
+.PHONY: throughput
+throughput:
+	@$(CHECK_RUN) throughput $(CHECKS_DIR)/throughput/check.log $(THROUGHPUT) --work $(CHECKS_DIR)/throughput \
+	    --rtl models/cells_sim.v $(RTL_FILES)
+
 # Bad inputs, made from the good ones
 $(BAD_DIR)/%.odb: $(PLACED_DB) scripts/bad_layouts.tcl scripts/scan_trace.tcl
 	@mkdir -p $(BAD_DIR)
@@ -174,3 +181,17 @@ fail-spare-resized: $(BAD_DIR)/spare_resized.odb
 	@LIMITS_DB=$< LIMITS_STAGE=placed LIMITS_LOG=$(BAD_DIR)/$@.log \
 	    $(CHECK_RUN) --expect-fail '^check: spare_cells_changed 1 0 FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
+
+# Lookup rate on a packet interface whose output register loads only while empty
+# The response FIFO is then read at most every other clk_pkt cycle.
+$(BAD_DIR)/output_bubble/hle_pkt_if.sv: rtl/hle_pkt_if.sv
+	@mkdir -p $(dir $@)
+	sed 's/assign output_free = !output_valid_q | resp_ready;/assign output_free = !output_valid_q;/' $< > $@
+	@! cmp -s $< $@ || { echo "fail-output-bubble: the output rule was not found in $<"; rm -f $@; exit 1; }
+
+.PHONY: fail-output-bubble
+checks-fail: fail-output-bubble
+
+fail-output-bubble: $(BAD_DIR)/output_bubble/hle_pkt_if.sv
+	@$(CHECK_RUN) --expect-fail '^check: lookup_mlps_at_990ps [0-9.]+ 995.0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(THROUGHPUT) --work $(BAD_DIR)/output_bubble/runs --rtl models/cells_sim.v $(filter-out rtl/hle_pkt_if.sv,$(RTL_FILES)) $<

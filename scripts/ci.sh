@@ -36,6 +36,9 @@ step flow make flow-ci
 step scan-sim make scan-sim
 step xcheck make xcheck
 
+# Hold the lookup rate to the slower clock while the phase of the two clocks drifts
+step throughput make throughput
+
 # See every own check fail on its bad input
 step checks-fail make -k checks-fail
 
