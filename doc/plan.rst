@@ -101,12 +101,12 @@ Units
        requests in a 64-entry tag FIFO and replays ABORT after a core reset
    * - request FIFO
      - both
-     - Asynchronous FIFO of 8 words of 155 bits (opcode, translation, key)
-       with Gray pointers
+     - Asynchronous FIFO of 16 words of 155 bits (opcode, translation, key)
+       with 5-bit Gray pointers
    * - response FIFO
      - both
      - Asynchronous FIFO of 8 words of 59 bits (status, nodes, data) with
-       Gray pointers
+       4-bit Gray pointers
    * - front end
      - clk_core
      - Decodes the opcode, computes the CRC-32 bucket in one register stage
@@ -288,17 +288,215 @@ one cycle after acceptance, which is early enough because no response returns
 that fast. req_ready is high only when the packet side is open, the credit
 counter will be below 64 after the edge, and the word in the input register
 finds room in the request FIFO at the next edge. With the input register the
-request path holds 9 words.
+request path holds 17 words.
 
-Both FIFOs are instances of hle_async_fifo with 4-bit binary and Gray
-pointers, of which only the Gray register crosses. The write pointer passes
-three flops into the reader's clock and the read pointer two flops into the
-writer's clock. The third stage makes sure that the reader learns of a reset
+Both FIFOs are instances of hle_async_fifo. The request FIFO has 16 words and
+5-bit binary and Gray pointers, and the response FIFO has 8 words and 4-bit
+pointers. Only the Gray register crosses. The write pointer passes three flops
+into the reader's clock and the read pointer two flops into the writer's
+clock. The third stage makes sure that the reader learns of a reset
 of the writer, which arrives through a catch flop and two synchronizer flops,
 no later than it could see a word written after that reset. Each FIFO word is
 behind its own clock gate and has no reset, and its gate enable leaves the
 reset out, so a reset cannot change a word that the other side may still
 take.
+
+FIFO loops at a 1:1 clock ratio
+===============================
+
+With both clocks at 1.0 GHz, the request FIFO, the response FIFO, the credit
+counter and the tag FIFO must each pass one word per cycle without a bubble.
+A word is busy from the edge that writes it until the writer sees the read
+pointer that frees it. Each depth must cover this loop at the worst phase of
+the two clocks, with one more cycle for a synchronizer flop that resolves
+late.
+
+At the worst phase the edges of the two clocks coincide, so the first
+synchronizer flop takes the old pointer and the new value waits a whole cycle
+in each direction. At any other phase the two waits add up to one cycle, and
+each loop below is one cycle shorter. The tables count each loop in cycles of
+1.0 ns from edge w, which writes the word.
+
+Request FIFO
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12
+
+   * - Step
+     - Edge
+     - Cycles
+   * - The packet side writes the word and advances write_gray
+     - w
+     - 0
+   * - The first clk_core synchronizer flop takes write_gray
+     - w+1
+     - 1
+   * - The third flop passes it on, and read_valid rises
+     - w+3
+     - 2
+   * - The front end pops the word and advances read_gray
+     - w+4
+     - 1
+   * - Two clk_pkt flops bring read_gray over, and write_used drops
+     - w+6
+     - 2
+   * - A synchronizer flop resolves late
+     - w+7
+     - 1
+   * - Loop
+     -
+     - 7
+
+ready_q is loaded at edge k+1 from the state after edge k, and a request
+accepted at edge k+2 needs the input register, so the word held there must
+find room in the FIFO at edge k+2. At one word per cycle, write_used after
+edge k counts the words of the last L edges, and one more word is written at
+edge k+1. A loop of L cycles therefore needs L + 2 words, and the loop of 7
+cycles needs 9. The request FIFO has 16 words, the next power of two for its
+Gray pointers, and covers a loop of up to 14 cycles. With 8 words, req_ready
+falls for a cycle whenever a synchronizer resolves late at the worst phase.
+
+Response FIFO
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12
+
+   * - Step
+     - Edge
+     - Cycles
+   * - The reorder buffer releases the response and advances write_gray
+     - w
+     - 0
+   * - The first clk_pkt synchronizer flop takes write_gray
+     - w+1
+     - 1
+   * - The third flop passes it on, and response_valid rises
+     - w+3
+     - 2
+   * - The packet side loads the output register and advances read_gray
+     - w+4
+     - 1
+   * - Two clk_core flops bring read_gray over, and write_used drops
+     - w+6
+     - 2
+   * - A synchronizer flop resolves late
+     - w+7
+     - 1
+   * - Loop
+     -
+     - 7
+
+The reorder buffer reads the full flag without a register, and releases a
+response at edge k+1 whenever write_used after edge k is below 8. At one word
+per cycle write_used holds L words, so 8 words cover a loop of up to 7 cycles.
+The response FIFO keeps its 8 words, with no word to spare at the worst
+phase.
+
+Credit counter and tag FIFO
+---------------------------
+
+Both stay in clk_pkt, but the credit loop spans the whole slice. A credit is
+taken at the edge that accepts a request and returned at the edge at which
+its response is taken. The table counts the loop of a request answered in its
+bucket, at the worst phase and with resp_ready held high. Edge a accepts the
+request, and the pop at a+5 is cycle p of the request latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12
+
+   * - Step
+     - Edge
+     - Cycles
+   * - The input register takes the request, and the count goes up
+     - a
+     - 0
+   * - The word enters the request FIFO, and the tag enters the tag FIFO
+     - a+1
+     - 1
+   * - The front end pops the word
+     - a+5
+     - 4
+   * - The reorder buffer releases the response at p+6
+     - a+11
+     - 6
+   * - The output register takes the response and its tag
+     - a+15
+     - 4
+   * - The response is taken, and the count goes down
+     - a+16
+     - 1
+   * - A synchronizer flop resolves late
+     - a+17
+     - 1
+   * - Loop
+     -
+     - 17
+
+A credit returned at an edge serves the request accepted at the edge after
+it, so full rate holds while the loop is at most 63 cycles. A walk of k nodes
+adds at most 4k + 2 core cycles, so the 64 credits cover a request that walks
+up to 11 nodes, and a two-node walk of the workload returns its credit after
+27 cycles. Requests waiting in the request FIFO count as outstanding too, and
+the workload peaks at 40.
+
+The tag FIFO writes a tag one cycle after acceptance and reads it when the
+response enters the output register, before the credit comes back. It never
+holds more tags than there are outstanding requests, so its 64 entries cover
+every count that the credits allow. It has no synchronizer and no flow
+control of its own, and it can't limit the rate.
+
+Throughput check
+----------------
+
+The throughput check (``make throughput``) runs the workload of the testbench
+three times side by side. Each run must reach the rate of the slower clock
+less 0.5%, and a run that ends without BENCH PASS or without its figure fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 26 20
+
+   * - Figure
+     - clk_core
+     - Synchronizers
+     - Limit (M/s)
+   * - lookup_mlps_at_990ps
+     - 0.99 ns
+     - as in the RTL
+     - 995.0
+   * - lookup_mlps_at_1010ps
+     - 1.01 ns
+     - as in the RTL
+     - 985.1
+   * - lookup_mlps_late_sync_at_1000ps
+     - 1.00 ns
+     - one flop longer
+     - 995.0
+
+In the first two runs the phase of the clocks sweeps about once every 100
+cycles, but their edges come no closer than 5 ps, and the simulated flops
+have no setup window. Every crossing therefore resolves on the early side,
+each loop is two cycles shorter than in the tables, and a FIFO one word short
+passes.
+
+The third run covers the worst phase. It uses a copy of the RTL, made at build
+time, in which every hle_sync instance has one flop more than it asks for.
+The testbench starts clk_pkt with its rising edges 300 ps after those of
+clk_core, and only the core period can be set, so the edges never coincide at
+a 1:1 ratio. The two crossings of a loop then wait 0.3 and 0.7 cycles, one
+cycle between them, and the two extra flops add two more. Every loop is
+therefore exactly as long as in the tables above. Note that coincident edges
+with the extra flops would give each loop two late cycles, one more than the
+rule counts, and the response FIFO has no word for that case.
+
+The bad input of the check (``make fail-short-request-fifo``) cuts the
+request FIFO back to 8 words. The third run then gives 900.0 M/s and fails,
+while the first two still give 1000.0 and 990.1 M/s.
 
 Resets
 ======

@@ -77,10 +77,24 @@ xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
 
 # Lookup rate with clk_core 1% either side of clk_pkt, so the phase of the two clocks drifts
 THROUGHPUT = python3 scripts/throughput.py --periods 0.99 1.01 --models $(MEMORY_MODELS) --simulator "$(SIM_RUN)"
+
+# Synchronizers that resolve a cycle late, for a further run with both clocks at 1.0 ns
+# The testbench starts clk_pkt 300 ps behind clk_core, so the two crossings of a FIFO loop wait one cycle
+# between them. One more flop in each synchronizer adds two cycles, which makes every loop as long as at
+# the worst phase with one late synchronizer.
+LATE_SYNC := $(CHECKS_DIR)/late_sync/hle_sync.sv
+$(LATE_SYNC): rtl/hle_sync.sv
+	@mkdir -p $(dir $@)
+	sed -e 's/logic \[STAGES-1:0\]\[WIDTH-1:0\] stage;/logic [STAGES:0][WIDTH-1:0] stage;/' \
+	    -e 's/stage <= {stage\[STAGES-2:0\], data_in};/stage <= {stage[STAGES-1:0], data_in};/' \
+	    -e 's/assign data_out = stage\[STAGES-1\];/assign data_out = stage[STAGES];/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 3 || { echo "throughput: the synchronizer chain was not found in $<"; rm -f $@; exit 1; }
+
 .PHONY: throughput
-throughput:
+throughput: $(LATE_SYNC)
 	@$(CHECK_RUN) throughput $(CHECKS_DIR)/throughput/check.log $(THROUGHPUT) --work $(CHECKS_DIR)/throughput \
-	    --rtl models/cells_sim.v $(RTL_FILES)
+	    --rtl models/cells_sim.v $(RTL_FILES) \
+	    --late-rtl models/cells_sim.v $(filter-out rtl/hle_sync.sv,$(RTL_FILES)) $(LATE_SYNC)
 
 # Bad inputs, made from the good ones
 $(BAD_DIR)/%.odb: $(PLACED_DB) scripts/bad_layouts.tcl scripts/scan_trace.tcl
@@ -195,3 +209,18 @@ checks-fail: fail-output-bubble
 fail-output-bubble: $(BAD_DIR)/output_bubble/hle_pkt_if.sv
 	@$(CHECK_RUN) --expect-fail '^check: lookup_mlps_at_990ps [0-9.]+ 995.0 FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(THROUGHPUT) --work $(BAD_DIR)/output_bubble/runs --rtl models/cells_sim.v $(filter-out rtl/hle_pkt_if.sv,$(RTL_FILES)) $<
+
+# Late synchronizers with the request FIFO back at 8 words, one word short of its loop
+$(BAD_DIR)/short_request_fifo/azulite_hle.sv: rtl/azulite_hle.sv
+	@mkdir -p $(dir $@)
+	sed 's/localparam int REQUEST_DEPTH = 16;/localparam int REQUEST_DEPTH = 8;/' $< > $@
+	@! cmp -s $< $@ || { echo "fail-short-request-fifo: the request depth was not found in $<"; rm -f $@; exit 1; }
+
+.PHONY: fail-short-request-fifo
+checks-fail: fail-short-request-fifo
+
+fail-short-request-fifo: $(BAD_DIR)/short_request_fifo/azulite_hle.sv $(LATE_SYNC)
+	@$(CHECK_RUN) --expect-fail '^check: lookup_mlps_late_sync_at_1000ps [0-9.]+ 995.0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(THROUGHPUT) --work $(BAD_DIR)/short_request_fifo/runs \
+	    --rtl models/cells_sim.v $(filter-out rtl/azulite_hle.sv,$(RTL_FILES)) $< \
+	    --late-rtl models/cells_sim.v $(filter-out rtl/azulite_hle.sv rtl/hle_sync.sv,$(RTL_FILES)) $< $(LATE_SYNC)

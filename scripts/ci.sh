@@ -36,7 +36,7 @@ step flow make flow-ci
 step scan-sim make scan-sim
 step xcheck make xcheck
 
-# Hold the lookup rate to the slower clock while the phase of the two clocks drifts
+# Hold the lookup rate to the slower clock as the phase drifts, and at 1:1 with late synchronizers
 step throughput make throughput
 
 # See every own check fail on its bad input

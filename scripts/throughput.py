@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lookup rate with drifting clock phase
+# Lookup rate across clock phases
 
 import argparse
 import json
@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--periods", nargs="+", type=float, required=True, help="core clock periods in ns")
     parser.add_argument("--models", nargs="+", required=True, help="memory models")
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, with the RTL's own cell models")
+    parser.add_argument("--late-rtl", nargs="+", help="RTL files whose synchronizers take one more flop, run at a 1:1 ratio")
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds for the runs together")
     args = parser.parse_args()
 
@@ -41,19 +42,25 @@ def main():
     bench = design["bench"]
     packet_period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_pkt")
     files = args.models + args.rtl + bench["files"]
-    for path in files:
+    late_files = args.models + args.late_rtl + bench["files"] if args.late_rtl else []
+    for path in files + late_files:
         if not pathlib.Path(path).is_file():
             give_up(f"{path} is missing")
 
-    # Start one workload run per period, side by side
+    # List the drifting runs, then the late-synchronizer run with both clocks at the packet period
+    jobs = [(period, f"at_{round(period * 1000)}ps", files, "") for period in args.periods]
+    if late_files:
+        label = f"late_sync_at_{round(packet_period * 1000)}ps"
+        jobs.append((packet_period, label, late_files, ", synchronizers one flop longer"))
+
+    # Start every run side by side
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     runs = []
-    for period in args.periods:
-        label = f"{round(period * 1000)}ps"
+    for period, label, run_files, note in jobs:
         log = work / f"workload_{label}.log"
-        command = shlex.split(args.simulator) + [bench["top"]] + files + ["+test=workload", f"+period_ns={period}"]
-        print(f"throughput: workload with clk_core at {period} ns, clk_pkt at {packet_period} ns, log in {log}")
+        command = shlex.split(args.simulator) + [bench["top"]] + run_files + ["+test=workload", f"+period_ns={period}"]
+        print(f"throughput: workload with clk_core at {period} ns, clk_pkt at {packet_period} ns{note}, log in {log}")
         handle = log.open("w")
         process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, text=True, start_new_session=True)
         runs.append((period, label, log, handle, process))
@@ -94,12 +101,12 @@ def main():
             print("\n".join(text.splitlines()[-10:]))
             print(f"throughput: {label} run failed with exit {status}")
         passed = finished and len(figures) == 1 and float(figures[0]) >= limit
-        failures += report(f"lookup_mlps_at_{label}", value, limit, passed)
+        failures += report(f"lookup_mlps_{label}", value, limit, passed)
 
     if failures:
-        print(f"throughput: {failures} of {len(results)} periods fail")
+        print(f"throughput: {failures} of {len(results)} runs fail")
         sys.exit(1)
-    print(f"throughput: every period sustains the slower clock's rate within {TOLERANCE_PCT}%")
+    print(f"throughput: every run sustains the slower clock's rate within {TOLERANCE_PCT}%")
 
 
 if __name__ == "__main__":
