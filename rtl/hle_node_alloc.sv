@@ -52,6 +52,7 @@ module hle_node_alloc
     .rst     (rst),
     .request (alloc_req),
     .enable  (serve),
+    .winner  (),
     .grant   (alloc_grant)
   );
 
@@ -63,6 +64,7 @@ module hle_node_alloc
     .rst     (rst),
     .request (list_ready),
     .enable  (|alloc_req),
+    .winner  (),
     .grant   (list_grant)
   );
 
@@ -89,6 +91,7 @@ module hle_node_alloc
     .rst     (rst),
     .request (free_req),
     .enable  (1'b1),
+    .winner  (),
     .grant   (release_grant)
   );
 

@@ -52,6 +52,7 @@ module hle_node_xbar
       .rst     (rst),
       .request (request),
       .enable  (rd_ready[b]),
+      .winner  (),
       .grant   (bank_grant[b])
     );
 

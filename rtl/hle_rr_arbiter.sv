@@ -8,6 +8,7 @@ module hle_rr_arbiter #(
   input  logic             rst,
   input  logic [WIDTH-1:0] request,
   input  logic             enable,
+  output logic [WIDTH-1:0] winner,
   output logic [WIDTH-1:0] grant
 );
 
@@ -15,7 +16,6 @@ module hle_rr_arbiter #(
   logic [WIDTH-1:0] masked_request;
   logic [WIDTH-1:0] masked_first;
   logic [WIDTH-1:0] plain_first;
-  logic [WIDTH-1:0] winner;
 
   // Pick the lowest request above the last winner
   assign masked_request = request & priority_mask;

@@ -51,6 +51,7 @@ module hle_update_bus
 
   // Arbitration
   logic [WALKERS-1:0]      pending;
+  logic [WALKERS-1:0]      pick;
   logic [WALKERS-1:0]      grant;
   logic                    load;
   logic                    bus_free;
@@ -104,12 +105,15 @@ module hle_update_bus
     .rst     (rst),
     .request (ub_req & ~pending),
     .enable  (bus_free),
+    .winner  (pick),
     .grant   (grant)
   );
 
   assign load = |grant;
 
   // Select the winner's fields
+  // The select follows the arbiter's pick, which does not wait for bus_free, so the bank handshake
+  // that frees the bus reaches only the load enable and never the 12-to-1 select.
   always_comb begin
     winner_context = '0;
     winner_bank = '0;
@@ -121,15 +125,15 @@ module hle_update_bus
     winner_next_ptr = '0;
     winner_node = '0;
     for (int c = 0; c < WALKERS; c++) begin
-      winner_context = winner_context | ({CONTEXT_BITS{grant[c]}} & CONTEXT_BITS'(c));
-      winner_bank = winner_bank | ({3{grant[c]}} & ub_bank[c]);
-      winner_op = winner_op | ({3{grant[c]}} & ub_op[c]);
-      winner_row = winner_row | ({ROW_W{grant[c]}} & ub_row[c]);
-      winner_key_word = winner_key_word | ({KEY_WORD_W{grant[c]}} & ub_key_word[c]);
-      winner_res_word = winner_res_word | ({RES_WORD_W{grant[c]}} & ub_res_word[c]);
-      winner_next_valid = winner_next_valid | (grant[c] & ub_next_valid[c]);
-      winner_next_ptr = winner_next_ptr | ({NODE_W{grant[c]}} & ub_next_ptr[c]);
-      winner_node = winner_node | ({NODE_W{grant[c]}} & ub_node[c]);
+      winner_context = winner_context | ({CONTEXT_BITS{pick[c]}} & CONTEXT_BITS'(c));
+      winner_bank = winner_bank | ({3{pick[c]}} & ub_bank[c]);
+      winner_op = winner_op | ({3{pick[c]}} & ub_op[c]);
+      winner_row = winner_row | ({ROW_W{pick[c]}} & ub_row[c]);
+      winner_key_word = winner_key_word | ({KEY_WORD_W{pick[c]}} & ub_key_word[c]);
+      winner_res_word = winner_res_word | ({RES_WORD_W{pick[c]}} & ub_res_word[c]);
+      winner_next_valid = winner_next_valid | (pick[c] & ub_next_valid[c]);
+      winner_next_ptr = winner_next_ptr | ({NODE_W{pick[c]}} & ub_next_ptr[c]);
+      winner_node = winner_node | ({NODE_W{pick[c]}} & ub_node[c]);
     end
   end
 
