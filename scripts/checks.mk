@@ -68,6 +68,14 @@ memory-leads: $(PLACED_DB)
 	    grep "^leads:" $(CHECKS_DIR)/leads/$$corner.log; \
 	done
 
+# Gray pointer crossings of the newest database against their 500 ps bound, at SS
+.PHONY: pointer-paths
+pointer-paths: $(PLACED_DB)
+	@mkdir -p $(CHECKS_DIR)/pointers
+	@$(NEWEST_DB); POINTERS_DB=$$db POINTERS_STAGE=$$stage \
+	    $(call LAYOUT_RUN,scripts/pointer_paths.tcl,$(CHECKS_DIR)/pointers/pointers.log) > /dev/null || exit 1; \
+	grep "^pointers:" $(CHECKS_DIR)/pointers/pointers.log
+
 # Reset from unknown state, on the RTL and the synthesized netlist
 XCHECK = python3 scripts/xcheck.py --bench scripts/xcheck_tb.sv --models $(MEMORY_MODELS)
 xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
