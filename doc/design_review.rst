@@ -172,7 +172,7 @@ Release 1.2 change review
 =========================
 
 Release 1.2 adds the update lock as a metal-only change on the release 1.1
-layout (Azulite-HLE Interface, section Release 1.2: update lock). Its change
+layout (Azulite-HLE Interface, section Update lock). Its change
 plan was read against the requirements, the interface document and the RTL
 of release 1.1 by reviewers who had no part in the change. A first reading
 found R12 to R15 below, and a second one R16 to R20. These IDs belong to the
@@ -292,3 +292,105 @@ resynthesized netlist and on the ECO's routed netlist.
      - the sign-off's equiv and rtl checks, and the proof of the connected
        netlist
      - passes
+
+Release 2.0 change review
+=========================
+
+Release 2.0 runs clk_core at 1.0 GHz, the rate of clk_pkt, with the function
+of release 1.2, in the same outline and pin plan. Its change plan was read
+against the requirements alone by reviewers who had no part in the change.
+A first reading found R21 to R23 and raised R24, which rested on a misreading
+of the plan's figures. A second reading found R25 to R27.
+
+The runs named here are the trial "Trial at 1.0 GHz" and the closing run
+"Closing 2.0". The throughput check is ``make throughput``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R21
+     - With both clocks at 1.0 GHz and coincident edges, each pointer
+       synchronizer waits a whole cycle in both directions. With a
+       synchronizer that resolves a cycle late as well, the request FIFO's
+       loop from a write to the freed word takes 7 cycles, and req_ready's
+       room for a word beyond the input register then needs 9 words of the
+       8. The bench sees one fixed phase only.
+     - serious
+     - The Design Specification derives each loop cycle by cycle (section
+       FIFO loops at a 1:1 clock ratio). The request FIFO has 16 words; the
+       response FIFO's loop of 7 cycles fits its 8 words.
+     - workload at 1.0 ns; the throughput check at 0.99 and 1.01 ns, and at
+       1.00 ns with coincident edges and one more synchronizer stage
+     - passes
+   * - R22
+     - The pointers change every 1.0 ns, and a crossing bound of 1.0 ns that
+       counts clock latency lets bit 0 of one change land after bit 1 of the
+       next, so a full FIFO reads a wrong pointer and overwrites a word.
+     - serious
+     - Each Gray pointer bit's crossing path is bounded to 500 ps from the
+       launching clock pin (``-ignore_clock_latency``). The other crossings
+       keep their 1.0 ns bound.
+     - the sign-off's crossings, exceptions and slack checks, with the
+       pointer paths' worst slack in "Closing 2.0"
+     - passes
+   * - R23
+     - The plan gated resp_valid with the packet-side copies of both resets,
+       so a core reset could withdraw an offered response without a
+       transfer.
+     - serious
+     - None in the design: the Azulite-HLE Interface already keeps an
+       offered response through a core reset, and resp_valid is gated by
+       the packet reset alone. The plan was corrected.
+     - reset_core (its second core reset arrives with resp_ready held low)
+     - passes
+   * - R24
+     - Raised: release 1.1's worst path would miss 1.0 GHz by 91 ps. The
+       figure counted the uncertainty twice, and the path misses by 56.5 ps.
+     - none
+     - The Design Specification states both paths on one basis (section
+       Register-to-register paths), and the trial lists every path within
+       57 ps of the worst.
+     - "Trial at 1.0 GHz"
+     - not a fault
+   * - R25
+     - In zero-delay simulation at 0.99 and 1.01 ns the clock edges never
+       coincide and every crossing resolves early, so a request FIFO one
+       word too short passes the throughput check at full rate while
+       silicon loses about 6% at the worst phases.
+     - serious
+     - The throughput check also runs the workload at 1.00 ns on a copy of
+       the RTL whose synchronizers take one more stage each. At the bench's
+       fixed phase of 300 ps that makes every FIFO loop as long as at the
+       worst phase with one late cycle, and the run must reach 995.0 M/s.
+     - the throughput check, and its bad input with the request FIFO at
+       8 words, which must fail
+     - passes
+   * - R26
+     - AGE_TICK counts core cycles, so a setting written for the 850 MHz
+       grade gives epochs 15% shorter at 1.0 GHz, and the longest epoch
+       falls from 5.05 s to 4.29 s.
+     - minor
+     - None in the design, since the interface counts in core cycles. The
+       Azulite-HLE Integration Guide gives the setting of a 1 s epoch for
+       each grade.
+     - not testable, a text change
+     - fixed
+   * - R27
+     - Release 1.2's pointers launched by clk_pkt already change every
+       1.0 ns under the 1.0 ns bound, so the hazard of R22 would apply to
+       the 850 MHz grade too.
+     - minor
+     - None: release 1.2 stays as released. Its base layout, rebuilt from its
+       commit and timed with the 500 ps bound added, keeps every pointer
+       bit at least 366.3 ps inside it. The ECO's rerouted nets, around
+       dispatch, were not timed so.
+     - the pointer report on release 1.1's final layout rebuilt from
+       release 1.2's commit (run record "Closing 2.0")
+     - passes for the base layout
