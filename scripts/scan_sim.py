@@ -9,7 +9,6 @@ import subprocess
 import sys
 import time
 
-CODE_PASSES = 10
 EXTRA_PASSES = 2
 
 
@@ -39,9 +38,15 @@ def read_order(path):
     return chains
 
 
+def code_passes(longest):
+    # One coded pass for each bit of the longest chain's last position
+    return max(1, (longest - 1).bit_length())
+
+
 def write_bench(path, chains, longest):
     count = max(chains) + 1
-    passes = CODE_PASSES + EXTRA_PASSES
+    coded = code_passes(longest)
+    passes = coded + EXTRA_PASSES
     lines = [
         "// Scan shift bench",
         "`timescale 1ns/1ps",
@@ -86,8 +91,8 @@ def write_bench(path, chains, longest):
         "      for (step = 0; step < LONGEST; step = step + 1) begin",
         "        position = LONGEST - 1 - step;",
         "        for (chain = 0; chain < CHAINS; chain = chain + 1) begin",
-        f"          if (pass_index < {CODE_PASSES}) bit_value = (position >> pass_index) & 1;",
-        f"          else if (pass_index == {CODE_PASSES}) bit_value = ~position & 1;",
+        f"          if (pass_index < {coded}) bit_value = (position >> pass_index) & 1;",
+        f"          else if (pass_index == {coded}) bit_value = ~position & 1;",
         "          else bit_value = $urandom & 1;",
         "          scan_in[chain] = bit_value;",
         "        end",
@@ -154,7 +159,8 @@ def main():
             outputs[cycle] = match.group(3)[::-1]
         elif match := re.fullmatch(r"obs (\d+) (\d+) ([01xz]+)", line.strip()):
             observed[(int(match.group(1)), int(match.group(2)))] = match.group(3)[::-1]
-    passes = CODE_PASSES + EXTRA_PASSES
+    coded = code_passes(longest)
+    passes = coded + EXTRA_PASSES
     total = passes * longest
     if len(inputs) != total or len(observed) != passes * count or "scan: shifting done" not in result.stdout:
         give_up(f"the log holds {len(inputs)} of {total} cycles and {len(observed)} of {passes * count} flop dumps")
@@ -178,7 +184,7 @@ def main():
         misplaced = []
         for position in range(length):
             code = 0
-            for pass_index in range(CODE_PASSES):
+            for pass_index in range(coded):
                 value = observed[(pass_index, index)][position]
                 if value not in "01":
                     code = None
