@@ -4,19 +4,19 @@ Azulite-HLE Integration Guide
 
 Azulite-HLE is the session lookup slice of the NAT pipeline, delivered as the
 hard block ``azulite_hle``. It is 290.79 x 193.86 um, holds 20 SRAM macros and
-about 53,000 standard cells, and uses ASAP7 metal M1 to M7 only. The chip
+about 56,000 standard cells, and uses ASAP7 metal M1 to M7 only. The chip
 places eight of them, one per 400G pipeline. Each takes requests from its
 pipeline's parser and sends responses to the rewrite stage on the west edge,
 and takes its core clock, core reset and scan signals on the south edge. The
 behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
-The chain lengths and timing figures in this guide come from the closing
-build of release 1.1 (commit e34cfb2, run record "Closing 1.1"), whose views
-``make check-views`` compared with the block in the same run. Release 1.2 is
-a metal-only change of release 1.1, and section `What changed for you in
-release 1.2`_ gives what differs. Other figures name the run that made them,
-and the pin positions are those of the pin plan.
+Release 2.0 is the 1.0 GHz core speed grade of the block. The chain lengths
+and timing figures in this guide come from its closing build (commit
+7b8e1d7, run "Closing 2.0"), whose views ``make check-views`` compared with
+the block in the same run. Section `What changed for you in release 2.0`_
+gives what differs from release 1.2. Other figures name the run that made
+them, and the pin positions are those of the pin plan.
 
 Hand-off views
 ==============
@@ -52,38 +52,59 @@ build/azulite_hle/views. None of them is committed.
      - The block's constraints of the functional and shift modes, which both
        read the common part.
 
-The views of release 1.2 come from ``make eco-flow``, which writes them into
-build/azulite_hle_eco1/views with the same names. The seven-layer kit files
-come from ``make kit`` (see `Seven-layer kit`_).
+Release 1.2, the 850 MHz grade, is not built from this checkout. You build
+it from a clean clone of its commit 7de928f with ``make signoff``, which
+rebuilds release 1.1's layout, applies the update lock ECO and writes its
+views, and it is judged by the limits of that commit. The seven-layer kit
+files come from ``make kit`` (see `Seven-layer kit`_).
 ``make check-views`` times the abstract and each model in an empty top and
 compares them with the block's netlist and parasitics (see `Timing models and
 parasitics`_).
 
-What changed for you in release 1.2
+What changed for you in release 2.0
 ===================================
 
-Release 1.2 adds the update lock, a configuration register UPDATE_LOCK at
-address 3 and a status LOCKED (6), as the Azulite-HLE Interface describes in
-its section Release 1.2: update lock. It was made as a metal-only change on
-the taped-out base layers of release 1.1, with 30 of the block's spare cells
-and no other cell added, removed, resized or moved.
+Release 2.0 runs clk_core at 1.0 GHz (1000 ps), the rate of clk_pkt, with
+the function of release 1.2. It is a new layout in the same outline
+(290.79 x 193.86 um) and pin plan, so every layer of the GDS changes. The
+update lock of release 1.2, the register UPDATE_LOCK at address 3 and the
+status LOCKED (6), is now part of the RTL of the dispatch rather than a
+change made with spare cells. Its behaviour is unchanged (Azulite-HLE
+Interface, section Update lock). A core reset clears the lock, and a scan
+load sets it like any other register.
 
-* The masks M2 to M7 and V1 to V6 change. Every other layer of the GDS,
-  M1 and V0 included, equals that of release 1.1 (run record "Update lock
-  ECO").
-* The abstract is the same file as in release 1.1, so the pins, their
-  shapes and the obstructions are unchanged.
-* Take the timing models, parasitics and netlists of release 1.2. The
-  entries of the timing models differ from those of release 1.1 by at most
-  3.4 ps at SS and 2.1 ps at FF, and the worst setup and hold slacks inside
-  the block by less than 1 ps.
-* Chain 5 holds 789 flops instead of 788. The lock register,
-  spare_14_flop_0, sits between u_core.u_dispatch.s_table[1] and
-  u_core.u_dispatch.s_table[2], so every bit after it in chain 5 shifts out
-  one cycle later and with the opposite polarity. Take the chain order of
-  release 1.2 for test patterns.
-* A core reset clears the lock. It is scanned like any other register, so a
-  scan load sets it too.
+* Constrain clk_core at 1000 ps with the same budgets as before: 35 ps of
+  setup uncertainty, 10 ps of hold uncertainty and at most 350 ps of
+  insertion delay. clk_pkt and the port budgets do not change. The two
+  clocks now have the same nominal rate but stay asynchronous, and you can
+  deliver them from separate sources.
+* Take the timing models, parasitics and netlists of release 2.0. clk_pkt
+  now reaches the registers 30.0 ps later at SS and 20.7 ps later at FF
+  than in release 1.1, and the worst input hold at FF, with the external
+  edge at the clock pin, moved from -54.3 to -78.3 ps (section `Timing
+  models and parasitics`_).
+* The block draws 136.1 mW at TT on the workload run at 1.0 GHz, against
+  115.6 mW at 850 MHz in release 1.1. Its static drop rose from 15.0 to
+  17.6 mV on VDD and from 15.9 to 18.6 mV on VSS, so the chip's grid must
+  leave the block about 19 mV of the 21 mV (section `Power`_).
+* The outline, the pins and the abstract are those of release 1.2. The
+  abstract of the run "Closing 2.0" is byte for byte the file that release
+  1.2's commit builds for its base layout, which release 1.2 keeps.
+* The request FIFO holds 16 words instead of 8, so that the packet side
+  keeps one request a cycle at a 1:1 clock ratio (Azulite-HLE Design
+  Specification, section FIFO loops at a 1:1 clock ratio). This lengthens
+  the clk_pkt chains 14 and 15 to 1535 and 1536 flops, and every chain
+  has a new order (section `Scan`_). Take the chain order of release 2.0
+  for test patterns.
+* AGE_TICK counts core cycles, so the same setting gives epochs 15% shorter
+  at 1.0 GHz. For an epoch of 1 s, write 850,000,000 on the 850 MHz grade
+  and 1,000,000,000 on the 1.0 GHz grade. The longest epoch falls from
+  5.05 s to 4.29 s.
+* The spare cells are placed again by the flow, in the same 43 groups, and
+  release 2.0 uses none of them. A metal-only fix of release 1.2 can't be
+  carried over to release 2.0, because the base layers differ.
+* The block holds 55,920 standard cells instead of 53,666, of which 516
+  are spare and 2,352 are hold buffers.
 
 Pins
 ====
@@ -178,7 +199,7 @@ In release 1.0 the pin placer chose the positions from each build's trial
 placement, so they could move between builds and followed no bit order.
 req_data spread over y 51.56 to 86.51 um, interleaved with resp_data over
 y 77.29 to 146.03 um, the scan_in pins sat at both south corners and the
-scan_out pins together at x 193 to 198 um. From this release the positions
+scan_out pins together at x 193 to 198 um. From release 1.1 on the positions
 are those of the table above, and you must route the buses to the new
 bands.
 
@@ -220,22 +241,22 @@ Clocks
      - Hold uncertainty
      - Insertion delay at SS
    * - clk_core
-     - 1176 ps
+     - 1000 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 311.5 ps measured
+     - at most 350 ps, 333.2 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 139.8 ps measured
+     - at most 350 ps, 172.9 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Closing 1.1", as the latest register on either clock edge. At TT they are
-251.8 and 107.0 ps, and at FF 220.1 and 90.7 ps. The two clocks are
+"Closing 2.0", as the latest register on either clock edge. At TT they are
+275.4 and 132.4 ps, and at FF 245.4 and 111.2 ps. The two clocks are
 asynchronous to each other, and you may deliver them with any phase. In shift
 mode both run at 100 MHz. Inside the block the memory clock pins are driven
-ahead of their bank registers, by 85.8 ps at SS, 54.5 ps at TT and 46.4 ps at
+ahead of their bank registers, by 86.1 ps at SS, 55.6 ps at TT and 48.0 ps at
 FF on average, to keep hold at the memory inputs.
 
 On average clk_pkt reaches the block's registers this long after its pin.
@@ -244,9 +265,9 @@ The port budgets count from this arrival.
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      119.1 ps
-TT      91.9 ps
-FF      77.3 ps
+SS      149.1 ps
+TT      115.8 ps
+FF      98.0 ps
 ======  ========
 
 Resets
@@ -325,11 +346,11 @@ counted from the mean clock arrival at the block's registers (section
 The budgets assume that the parser's and the rewrite stage's registers see
 clk_pkt when the block's registers do. The insertion limit of 350 ps matches
 the trees of the neighbouring pipelines for this reason. The budgets also
-assume that each input is
-driven as by BUFx4_ASAP7_75t_L and that each output drives 10 fF. The block
-keeps the rest of the 1000 ps cycle, less the 30 ps setup uncertainty, which
-is 520 ps on the request ports and 470 ps on the response ports. The
-response budget is the larger because the rewrite stage sits farther away.
+assume that each input is driven as by BUFx4_ASAP7_75t_L and that each
+output drives 10 fF. The block keeps what is left of the 1000 ps clk_pkt
+cycle after the 30 ps setup uncertainty and the budget, 520 ps on the
+request ports and 470 ps on the response ports. The response budget is the
+larger because the rewrite stage sits farther away.
 In shift mode every port gets 20% of the 10 ns period on each side.
 
 Timing models and parasitics
@@ -360,8 +381,8 @@ from the abstract and each model, applies the block's functional constraints
 with the clocks counted at the block's pins, and compares the slack of every
 stream port with the block's own netlist and parasitics, one corner to a
 session. A model fails when it is more than 5 ps from the block. On this
-build every figure agreed within 0.9 ps, and the model was never more than
-0.5 ps optimistic. The block's figures were these.
+build every figure agreed within 1.2 ps, and the model was never more than
+0.7 ps optimistic. The block's figures were these.
 
 .. list-table::
    :header-rows: 1
@@ -373,30 +394,30 @@ build every figure agreed within 0.9 ps, and the model was never more than
      - Output setup
      - Output hold
    * - SS
-     - +263.2 ps (resp_ready)
-     - -52.2 ps (resp_ready)
-     - +148.6 ps (resp_valid)
-     - +208.9 ps (resp_data)
+     - +386.5 ps (resp_ready)
+     - -95.3 ps (req_data)
+     - +135.4 ps (resp_valid)
+     - +232.4 ps (resp_data)
    * - TT
-     - +335.4 ps (resp_ready)
-     - -53.0 ps (req_data)
-     - +234.9 ps (resp_valid)
-     - +152.1 ps (resp_data)
+     - +418.0 ps (resp_ready)
+     - -83.1 ps (req_data)
+     - +220.6 ps (resp_valid)
+     - +170.5 ps (resp_data)
    * - FF
-     - +375.0 ps (resp_ready)
-     - -54.3 ps (req_data)
-     - +280.5 ps (resp_valid)
-     - +120.3 ps (resp_data)
+     - +434.0 ps (resp_ready)
+     - -78.3 ps (req_data)
+     - +269.2 ps (resp_valid)
+     - +135.8 ps (resp_data)
 
 Each figure is the worst slack against the budgets above, with the external
 clock edge at the block's clock pin rather than at the mean register arrival.
 When the neighbours' registers are clocked at that arrival, as the budgets
 assume, the input hold slack and the output setup slack rise by it, and the
 input setup slack and the output hold slack fall by it. The hold margin that
-the boundary keeps is therefore smallest at FF, about 23 ps at the inputs
-(-54.3 + 77.3) and about 43 ps at the outputs (120.3 - 77.3). The sign-off of
-the run "Closing 1.1", on the same layout, read +49.4 ps of output hold at FF
-(resp_data[28]) and +9.0 ps as the worst hold of the whole block.
+the boundary keeps is therefore smallest at FF, about 20 ps at the inputs
+(-78.3 + 98.0) and about 38 ps at the outputs (135.8 - 98.0). The sign-off of
+the run "Closing 2.0", on the same layout, read +45.3 ps of output hold at FF
+(resp_data[23]) and +8.9 ps as the worst hold of the whole block.
 
 The model leaves out the bounds on clock-to-clock crossings, which are
 exceptions with ``-to``. No port path crosses between the clocks, and the
@@ -413,7 +434,7 @@ Power
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
 and M7 vertical straps. The M6 and M7 straps are 0.544 um wide, in VDD and VSS
 pairs seven times in 40 um on M6 and six times on M7, so that a pair of each
-layer crosses at every feed point. In the run "Closing 1.1" the straps took
+layer crosses at every feed point. In the run "Closing 2.0" the straps took
 23.68% of the M6 tracks and 21.86% of the M7 tracks over the standard cells,
 within the 25% allowed.
 
@@ -432,21 +453,21 @@ The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
 the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
-In the run "Closing 1.1" the sign-off's static analysis, fed at these points,
-read 15.0 mV (2.14%) on VDD and 15.9 mV (2.27%) on VSS, both at the result
-memory of bank N3 near the east edge, with 115.5 mW drawn at TT on the
-workload run. The block's own drop is therefore about 16 mV of its 21 mV,
-and the chip's drop to the feed points comes on top of it.
+In the run "Closing 2.0" the sign-off's static analysis, fed at these points,
+read 17.6 mV (2.51%) on VDD and 18.6 mV (2.66%) on VSS, both at the result
+memory of bank N3 near the east edge, with 136.1 mW drawn at TT on the
+workload run at 1.0 GHz. The block's own drop is therefore about 19 mV of
+its 21 mV, and the chip's drop to the feed points comes on top of it.
 
 Scan
 ====
 
 The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0
 to 13 are on clk_core and chains 14 and 15 on clk_pkt, and no chain crosses a
-clock domain. Traced from the routed layout of the run "Closing 1.1", chains 0
-and 7 hold 787 flops, chains 1 to 6 and 8 to 13 hold 788, chain 14 holds 914
-and chain 15 holds 915. In release 1.2 chain 5 holds 789.
-The 62 synchronizer and reset synchronizer flops are not scanned.
+clock domain. Traced from the routed layout of the run "Closing 2.0", chains
+0 to 5 and 7 to 12 hold 788 flops, chains 6 and 13 hold 789, chain 14 holds
+1535 and chain 15 holds 1536. The 67 synchronizer and reset synchronizer
+flops are not scanned.
 
 The chains are stitched in the layout after the clock tree is built. Each
 chain takes whole leaves of the clock tree in one vertical stripe of its
@@ -454,14 +475,15 @@ clock domain, and follows the tree from leaf to leaf, so that neighbours in a
 chain share a leaf wherever the stripe allows. Where a link between two leaves
 has less than 10 ps of hold slack, a lock-up latch (DLLx1_ASAP7_75t_L, named
 scan_lockup_N, open while its clock is low) clocked from the launching leaf
-sits between the two flops. The latches add no bit to the chains.
+sits between the two flops. The latches add no bit to the chains. In the
+run "Closing 2.0" 171 of the 806 links between leaves have a latch.
 ``make scan-sim`` writes the traced order, in shift order with each flop's
 polarity against scan_in, to build/checks/scan/chains.txt, and shifts every
 chain of the routed netlist end to end. The scan flops pass their inverted
 output on, so the data is inverted at every stage.
 
 For shift you set scan_en and test_mode to 1 and run both clocks at 100 MHz.
-A load of the longest chain takes 915 cycles, about 9.2 us. With test_mode
+A load of the longest chain takes 1536 cycles, about 15.4 us. With test_mode
 at 1 the reset pins drive the registers directly, so you must hold rst_core_n
 and rst_pkt_n high during shift, or a reset clears the chains. In functional
 operation you tie scan_en and test_mode to 0. The RTL ties scan_out to 0,
@@ -474,9 +496,10 @@ The block carries 516 spare cells in 43 groups, so that a fix after tape-out
 can change the metal layers only. Each group holds 12 LVT cells: NAND2x1,
 NOR2x1, two INVx1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO22x1, one SDFHx1
 scan flop, one TIELOx1 and one TIEHIx1. The kit has no 2:1 multiplexer, so
-the AO22x1 with one of the inverters on its select serves as one. Every input is tied through the group's own tie cell, and every
-output is open. The NOR2, OAI21 and OAI22 sit on TIEHI, and the other cells on
-TIELO, the flop with CLK, D, SI and SE.
+the AO22x1 with one of the inverters on its select serves as one. Every
+input is tied through the group's own tie cell, and every output is open.
+The NOR2, OAI21 and OAI22 sit on TIEHI, and the other cells on TIELO, the
+flop with CLK, D, SI and SE.
 
 The groups stand on a grid with columns every 27.82 um from x = 10.33 um and
 rows every 37.908 um from y = 21.11 um, in block coordinates. They lie in the
@@ -492,14 +515,17 @@ spare_07_flop_0, and the tie nets spare_G_tielow_net and spare_G_tiehigh_net.
 lists each one with its cell, place, orientation and nets. The cells are
 FIRM, and the gates, tie cells and tie nets are dont_touch.
 
+In the run "Closing 2.0" all 516 were still where placement put them, with
+their tie nets, and none was in use.
+
 For a metal-only change you take the cells of the groups nearest the fix.
 Every point of the standard-cell area lies within 36.3 um of a group
 (Azulite-HLE Design Specification, section Spare cells). Release 1.2 was made
-this way, by eco/connect.tcl on the final database of release 1.1, and you
-can follow the same steps for a later change:
+this way on release 1.1, and the scripts in eco/ of its commit 7de928f show
+the steps:
 
 1. Synthesize the patched RTL and list the registers whose next state
-   changed (``make eco-compare``). Each one needs a rule in the script.
+   changed. Each one needs a rule in the change script.
 2. Cut each input that the fix uses from its tie net and wire it to the
    logic, and wire the output to its loads. Clear dont_touch on the cell and
    on the tie net first, or the database refuses the change, and set it on
@@ -511,19 +537,17 @@ can follow the same steps for a later change:
    closed in the cycles that the gate's register does not load, and a
    memory clock feed runs ahead of the registers. Join the flop to the scan
    chain between two flops of that same leaf, with its SE on their scan_en
-   net, so that no new link crosses leaves and needs a lock-up latch. Where
-   such a link would miss hold in shift mode at FF, put a pair of the
-   group's inverters into it. Release 1.2 needed none.
+   net, so that no new link crosses leaves and needs a lock-up latch.
+   Where such a link would miss hold in shift mode at FF, put a pair of the
+   group's inverters into it.
 4. Prove the connected netlist equal to the resynthesized patched RTL before
-   routing (``make eco-equivalence``).
-5. Route only the touched nets with every other wire held (eco/route.tcl),
-   and compare the new GDS with the old one layer by layer. Only metal and
-   via layers may differ.
+   routing.
+5. Route only the touched nets with every other wire held, and compare the
+   new GDS with the old one layer by layer. Only metal and via layers may
+   differ.
 
 An ECO keeps the base layers frozen in its own sign-off configuration, so
-that any moved, added or resized cell fails there. The project's spare and
-chain checks take the spares that the ECO connected as their expected values
-on its build, and still fail on any other change.
+that any moved, added or resized cell fails there.
 
 Seven-layer kit
 ===============
@@ -557,25 +581,48 @@ signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
 rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
+The run "Closing 2.0" ended SIGNOFF FAIL. 24 checks passed, gate-level
+simulation failed, and the bench, coverage and mutants stayed open. These
+failed:
+
+* The lock run of the locked testbench stopped on its watchdog with 60
+  requests outstanding, on the RTL and on the synthesized and routed
+  netlists. The bench and gate-level simulation checks failed on it, and
+  coverage and mutants, which need every run to pass, were not judged. At
+  its second core reset the run holds resp_ready low and waits for 63
+  accepted requests, more than the 60 that the slice can buffer, so the
+  stop lies in the testbench and not in the block. Every other run passed,
+  the workload at 1,000 M lookups/s among them.
+* ``make scan-sim`` failed the order of chains 14 and 15 in that run,
+  because the check coded each flop's position in 10 passes, which tell
+  apart 1,024 positions only. The check now codes as many passes as the
+  longest chain needs, and on the same build's routed netlist it then shifted
+  all 16 chains with every flop in its place.
+
 These figures rest on estimates:
 
 * The memories have typical timing views only. The sign-off derates them by
   10% and uses the same view at every corner, so every path through a memory
   is an estimate. No port path of the models passes through a memory.
-* The drop analysis takes the memories' power as 3.0 mW for each 256x128, 2.0
-  mW for each 256x64 and 1.0 mW for each 64x64 macro, added to the 57.6 mW
-  that the kit's memory views state, 101.7 mW in all. The standard cells'
-  power comes from a simulation of the workload without cell delays, so
-  glitch power is left out.
+* The drop analysis takes the memories' power at 1.0 GHz as 3.53 mW for each
+  256x128, 2.36 mW for each 256x64 and 1.18 mW for each 64x64 macro, which
+  is the 850 MHz estimate scaled by 1000/850. It is added to the 67.4 mW that
+  the kit's memory views state, 119.2 mW in all. The standard cells' power
+  comes from a simulation of the workload without cell delays, so glitch
+  power is left out.
 
 These were not checked:
 
 * The sign-off's DRC ran on 120 of the die's 600 windows in the run
-  "Closing 1.1", and four further draws of 120 windows passed on the same
-  build. The windows overlap, so part of the die has not been checked.
+  "Closing 2.0", and no further draw was run on this build, so most of the
+  die has not been checked.
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.
 * The memories have no layout in the GDS, so neither DRC nor LVS saw them.
+* The abstract was compared with the one that release 1.2's commit builds
+  for its base layout, not with views of release 1.2's ECO, which were not
+  built for the comparison. The Integration Guide of release 1.2 gives its
+  abstract as the same file as that of release 1.1.
 * The views were read by the project's layout tool and timer only. The GDS in
   the views folder is streamed by the same script from the same layout as the
   one that the sign-off reads, but with the memories written as empty cells

@@ -1351,9 +1351,20 @@ path that had less than 176 ps of slack at 850 MHz, which is every path within
 therefore lists all of them by path group and unit, not only the worst. Each
 is shortened in logic or in layout, with its timing report as the reason. No
 path gets an extra cycle, because the cycle counts of this specification and
-of the Azulite-HLE Interface stay those of release 1.2. No 1.0 GHz placement
-has been run yet, so the slacks above are the 850 MHz layouts' figures carried
-over.
+of the Azulite-HLE Interface stay those of release 1.2.
+
+The trial placed release 1.2's function at 1000 ps (run record "Trial at 1.0
+GHz"). With ideal clocks, the epoch increment behind the tick compare missed by
+322.3 ps, because synthesis built it as a chain of OR gates. The end of an
+epoch is now computed a cycle ahead in the flag tick_last, so the 32-bit
+compare and the 16-bit increment no longer share a cycle, and the epoch still
+advances on the same cycles. The update bus's worst path then ran from its
+target register through the bank handshake and the arbiter's enable into the
+12-to-1 select of the winner's fields. The select now follows the arbiter's
+pick before its enable. At the RTL freeze of release 2.0 the placed worst
+clk_core slack was -36.0 ps with ideal clocks, within 5% of the period, and the
+routed layout passed the sign-off's setup checks with +90.6 ps on clk_core at SS (run record
+"Closing 2.0").
 
 Compare cycle
 -------------
@@ -1405,9 +1416,42 @@ its 10% derate for clock-to-output and wire, which at the lead of "Closing
 lead moves from this path to the compare cycle. The lead of release 2.0 is
 therefore chosen from the slacks of both paths in the 1.0 GHz trial, within
 the bounds set by hold at FF and by the insertion delay limit (section Hold at
-the macro pins), and not kept from release 1.1. Until the trial has been run,
-the flow keeps its aim of 60 ps at SS and 30 ps at FF, and the measured lead
-and the compare cycle's slack at 1.0 GHz are still to come.
+the macro pins), and not kept from release 1.1.
+
+On the routed layout of release 2.0 (run record "Closing 2.0"), with the flow's
+aim of 60 ps at SS and at least 30 ps at FF, ``make memory-leads`` read these
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - memory clock lead, mean over the memory clock pins
+     - 86.1
+     - 55.6
+     - 48.0
+   * - compare cycle, worst setup slack
+     - +230.0
+     - +383.2
+     - +468.6
+   * - request register to memory, worst setup slack
+     - +234.4
+     - +449.0
+     - +558.5
+   * - memory input pins, worst hold slack
+     - +73.2
+     - +36.6
+     - +15.2
+
+At SS the two setup slacks lie within 5 ps of each other, so the lead already
+splits the margin evenly between them, and a longer or shorter lead would only
+take from one what it gives the other. Hold at the memory pins sets the lower
+bound, 30 ps at FF. The lead of release 1.1 therefore stands for release 2.0,
+and the flow keeps its aims.
 
 Hold at the macro pins
 ----------------------
@@ -1877,9 +1921,13 @@ figures.
 A static drop grows in proportion to the currents. At 1.0 GHz the memories
 and the standard cells both draw about 1.17 times their 850 MHz power on the
 same workload, so the grid of "Closing 1.1" would read about 17.6 mV (2.5%) on
-VDD and 18.6 mV (2.7%) on VSS, within the 21 mV. These figures are scaled from
-the 850 MHz layout. The drop of a 1.0 GHz layout, with the scaled estimates
-and its own activity, has not been analysed yet.
+VDD and 18.6 mV (2.7%) on VSS, within the 21 mV.
+
+The sign-off's analysis of the release 2.0 layout, with the scaled estimates
+and the activity of the workload at 1.0 GHz, drew 119.2 mW in the memories and
+136.1 mW in all, and read 17.6 mV (2.51%) on VDD and 18.6 mV (2.66%) on VSS,
+again at the result memory of N3 (run record "Closing 2.0"). The grid is that
+of release 1.1, unchanged.
 
 Spare cells
 ===========

@@ -59,12 +59,29 @@ memory pin hold                 +74.5    +15.9
 memory clock lead (mean)        85.1     46.1
 ==============================  =======  ========
 
-The whole sign-off (``signoff run signoff/azulite_hle.toml`` on this build) passed slack in both modes
-at SS, TT and FF (39 of 39 items), with clocks, electrical, crossings, equivalence, gate-level
-simulation, placement, routing, the grid, DRC and LVS. It failed the bench on one run, ``test=lock``,
+The whole sign-off (``signoff run signoff/azulite_hle.toml`` on this build) read these figures:
+
+==========================================  ======================================
+Figure                                      Sign-off of the trial build
+==========================================  ======================================
+setup, func, SS / TT / FF                   +105.6 / +274.5 / +310.6 ps
+setup, shift, SS                            +367.3 ps (the pointer bounds)
+hold, both modes, FF / TT / SS              +8.1 / +15.9 / +29.1 ps
+clk_core mean arrival at SS                 251.7 ps
+IR drop                                     2.66% (18.6 mV), 119.2 mW in the memories
+power at TT                                 135.6 mW
+placed cells                                52,659, utilization 50.1%
+wire length                                 773,562 um
+DRC, router violations                      0, 0
+==========================================  ======================================
+
+It passed slack in both modes at SS, TT and FF (39 of 39 items), with clocks, electrical, crossings,
+equivalence, gate-level simulation, placement, routing, the grid, DRC and LVS. It failed the bench on one run, ``test=lock``,
 which stopped on its watchdog with 60 requests outstanding, and coverage and mutants, which need every
-run to pass. The bench had been run on the working tree's RTL, which by then held the 16-word request
-FIFO of commit 3678197; the run "Closing 2.0" gives the cause.
+run to pass, and the rtl check and the record. The bench and the rtl check had read the working tree's
+RTL, which by then held the 16-word request FIFO of commit 3678197, so they judged other RTL than the
+layout's; the run "Closing 2.0" gives the cause of the lock run's stop. The record failed because the
+figures moved from release 1.2's (the period among them).
 
 What followed
 -------------
@@ -74,9 +91,11 @@ What followed
   assertion tick_last_in_step checks in every bench run. A copy that set the flag a cycle early failed
   five runs (reset_core, collide, cfg, misc and lock) on the assertion, and the change itself, on the
   8-word request FIFO, passed all twelve.
-* The own throughput check found that the request FIFO's loop needs 9 of its 8 words at the worst
-  phase with a late synchronizer (Azulite-HLE Design Specification, section FIFO loops at a 1:1 clock
-  ratio). Commit 3678197 deepens it to 16 words.
+* The own throughput check passed at 0.99 and 1.01 ns, but the derivation of the FIFO loops
+  (Azulite-HLE Design Specification, section FIFO loops at a 1:1 clock ratio) found that the request
+  FIFO needs 9 words at the worst phase with a late synchronizer, and a run at the bench's phase with
+  one more synchronizer stage reached only 900.0 M/s with 8 words. Commit 3678197 deepens it to 16
+  words, and the check gained that run (commit 4df5f9e).
 * Placed at commit 9746ec1 (both changes), clk_core stood at -51.3 ps with ideal clocks, from the
   update bus's target register through the bank handshake, the arbiter's enable and the 12-to-1 select
   into bus_res_word. Commit 81a7d5d selects the winner's fields by the arbiter's pick, before the

@@ -150,5 +150,27 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 53,666 (516 spare, 30 of them connected)
      - 27,002 (9,212 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded for both configurations in the run "Update
-lock ECO", written by ``make signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
+   * - :doc:`014-trial-at-1-ghz`
+     - b44ef31, release 1.2's function at 1000 ps
+     - GDS and views, then the whole sign-off: slack passed, bench and the rtl check read newer RTL
+     - +98.1 / +106.1 (flow); sign-off +105.6 at SS; placed -322.3 / -1.6
+     - 0 after the clock tree
+     - +8.1 at FF
+     - 0
+     - 0
+     - 52,659 (516 spare)
+     - 27,002 (9,212 cells, 17,790 macros)
+
+   * - :doc:`015-closing-2-0`
+     - 7b8e1d7 (RTL freeze 81a7d5d)
+     - GDS, views and the whole sign-off: 24 passed, the locked bench's lock run fails
+     - +90.6 / +225.8; shift +365.4
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - 55,920 (516 spare)
+     - 27,693 (9,903 cells, 17,790 macros)
+
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing 2.0", written by ``make
+signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
