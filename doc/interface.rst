@@ -793,7 +793,8 @@ Changes from release 1.2
 
 Release 2.0 runs clk_core faster. The function, ports, formats, registers,
 outcomes and cycle counts are those of release 1.2, so every latency given in
-core cycles is shorter in time.
+core cycles is shorter in time. The request buffer is deeper, so more requests
+enter the slice before req_ready closes under back-pressure.
 
 .. list-table::
    :header-rows: 1
@@ -808,3 +809,6 @@ core cycles is shorter in time.
    * - sustained rate (lookup_mlps)
      - 850 M lookups/s
      - 1,000 M lookups/s
+   * - requests accepted with resp_ready held low, at most
+     - 52
+     - 60, because the request buffer holds 16 words instead of 8

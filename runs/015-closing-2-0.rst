@@ -139,7 +139,15 @@ read 318 clk_core endpoints under hold, down to -22.6 ps, all from bank N3's mem
 (mem_tag, mem_refresh) to its compare-stage registers (cmp_tag, cmp_refresh). The compare-stage
 registers of N3 hang on the latest branch of the tree, 311.7 ps at SS against a mean of 273.6 ps, so
 their hold paths from the earlier memory-stage registers lost the skew. The ECO stage mended them with
-1,687 cells. Why the tree builder gave that branch its depth was not traced.
+1,687 cells.
+
+A trace of the two clock paths on the final database shows why. Both groups of registers were placed
+in the band south of the node pairs, near x 175 um and y 13 to 30 um, beside the contexts that their
+responses feed, while their clock gates, u_compare_gate and u_request_gate, stand beside N3 at x 237 to
+252 um. Each gated branch therefore runs east from the root to its gate and then about 65 um back west
+to a leaf buffer at the registers, and the two branches reach that place by different routes (through
+tree buffers at x 209 and at x 252 um). No change was made for it in this release: a gate of its own
+for the registers in the band, or a placement that keeps them beside their gate, would be the next step.
 
 Before and after
 ----------------
@@ -216,6 +224,7 @@ What was not run, and weaknesses
   the cells' pins only. The memories stay empty cells in the GDS.
 * Memory timing rests on typical-only views, and memory power on the views plus the specification's
   estimate. The power analysis leaves out glitch power.
-* The hold buffers doubled against release 1.1, and the cause of the late N3 branch was not traced.
+* The hold buffers doubled against release 1.1. The late N3 branch was traced to where its gated
+  registers were placed, and no change was made for it.
 * The clk_pkt chains are twice as long as the clk_core chains, because the pin plan keeps two chains
   on clk_pkt.
