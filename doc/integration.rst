@@ -89,7 +89,7 @@ load sets it like any other register.
   leave the block about 19 mV of the 21 mV (section `Power`_).
 * The outline, the pins and the abstract are those of release 1.2. The
   abstract of the run "Closing 2.0" is byte for byte the file that release
-  1.2's commit builds for its base layout, which release 1.2 keeps.
+  1.2's commit builds, for its base layout and for its ECO alike.
 * The request FIFO holds 16 words instead of 8, so that the packet side
   keeps one request a cycle at a 1:1 clock ratio (Azulite-HLE Design
   Specification, section FIFO loops at a 1:1 clock ratio). This lengthens
@@ -619,10 +619,6 @@ These were not checked:
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.
 * The memories have no layout in the GDS, so neither DRC nor LVS saw them.
-* The abstract was compared with the one that release 1.2's commit builds
-  for its base layout, not with views of release 1.2's ECO, which were not
-  built for the comparison. The Integration Guide of release 1.2 gives its
-  abstract as the same file as that of release 1.1.
 * The views were read by the project's layout tool and timer only. The GDS in
   the views folder is streamed by the same script from the same layout as the
   one that the sign-off reads, but with the memories written as empty cells

@@ -198,22 +198,36 @@ made its two chains 1,535 and 1,536 flops long. A scan load now takes 1,536 shif
 Release 1.2's pointer paths
 ---------------------------
 
-Release 1.1's final layout, rebuilt from release 1.2's commit 7de928f with ``make flow THREADS=4`` (the
-base layers that the ECO kept; that release was built at 8 threads, so this build may differ in
-detail), was timed by ``make pointer-paths``'s script with the four 500 ps bounds added to a scratch
-copy of its constraints: request FIFO write_gray +392.1, read_gray +366.3; response FIFO write_gray
-+379.3, read_gray +390.8 ps. The ECO's rerouted nets were not timed this way (finding R27 of the
-Azulite-HLE Design Review).
+Release 1.2 was rebuilt from its commit 7de928f in a clone of its own: ``make flow THREADS=4`` built
+release 1.1's layout (that release was built at 8 threads, so this build may differ in detail), and
+``make eco-flow THREADS=8`` the ECO on it. The ECO's register comparison stopped twice, at 4 and at 8
+threads with other runs beside it: the equivalence checker found the expected difference and then left
+7,213 points undecided, which the ECO's script refuses. The third try, with less running beside it,
+found the 52 changed registers of the run "Update lock ECO" and built the ECO to GDS and views.
 
-In the same clone ``make eco-flow`` stopped twice, at 4 and at 8 threads, in the ECO's register
-comparison: the equivalence checker found the expected difference and then left 7,213 points
-undecided, which the comparison script refuses. Release 1.2's ECO was therefore not rebuilt in this
-session.
+``make pointer-paths``'s script, with the four 500 ps bounds added to a scratch copy of release 1.2's
+constraints, timed the ECO's final layout: request FIFO write_gray +392.1, read_gray +366.3; response
+FIFO write_gray +379.3, read_gray +390.8 ps, the same as on release 1.1's layout of that build (finding
+R27 of the Azulite-HLE Design Review). The abstract of that build, of its release 1.1 layout and of
+release 2.0 are the same file, byte for byte.
 
 Release run
 -----------
 
-RELEASE
+``signoff run signoff/azulite_hle.toml --release`` on the same build, at commit d5b125b, which lists
+all five items of the lock run in tb/pending, ended as follows:
+
+::
+
+  PASS  lock, size, structure, design, crossings, placement, grid, lvs, macros, electrical,
+        parasitics, corners, slack (39 of 39), equiv, drc, power, ir, routing, exceptions,
+        constrained, clocks, sdc, rtl, goals, record (18 of 18)
+  FAIL  bench 15 of 16, gatesim 22 of 24 (each failing item with its open row's reason)
+  ERROR coverage 1 of 2, mutants 0 of 1 (not judged, with their open rows)
+  SIGNOFF FAIL azulite_hle (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+
+A release run allows nothing open, so the listed items fail it. The record check compared every figure
+of the run with runs/signoff.csv and found all 18 within their bars.
 
 What was not run, and weaknesses
 --------------------------------
