@@ -9,12 +9,9 @@ import subprocess
 import sys
 import time
 
+from check_output import give_up
+
 EXTRA_PASSES = 2
-
-
-def give_up(message):
-    print(f"check: ERROR {message}")
-    sys.exit(2)
 
 
 def read_order(path):

@@ -12,18 +12,10 @@ import subprocess
 import sys
 import time
 
+from check_output import give_up, report
+
 TOLERANCE_PCT = 0.5
 FIGURE = re.compile(r"^FIGURE lookup_mlps ([0-9.]+)\s*$", re.M)
-
-
-def give_up(message):
-    print(f"check: ERROR {message}")
-    sys.exit(2)
-
-
-def report(name, value, limit, passed):
-    print(f"check: {name} {value} {limit} {'PASS' if passed else 'FAIL'}")
-    return 0 if passed else 1
 
 
 def main():

@@ -9,15 +9,7 @@ import subprocess
 import sys
 import time
 
-
-def give_up(message):
-    print(f"check: ERROR {message}")
-    sys.exit(2)
-
-
-def report(name, value, limit, passed):
-    print(f"check: {name} {value} {limit} {'PASS' if passed else 'FAIL'}")
-    return 0 if passed else 1
+from check_output import give_up, report
 
 
 def run(label, simulator, files, bench, work):
