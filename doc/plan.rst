@@ -1514,7 +1514,9 @@ Core area and outline
 
 The die height is a whole number of row pairs. The outline was sized at RTL
 freeze from the measured cell area at that time, and the floorplan has taken
-the die and core above as set figures since.
+the die and core above as set figures since. With the 16-word request FIFO of
+release 2.0 the floorplan measures 8,811 um2 of cells with scan flops, 49.0% of
+the same core.
 
 Timing at placement
 -------------------
