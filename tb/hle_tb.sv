@@ -1879,7 +1879,12 @@ module hle_tb;
       set_ready(event_number == 1 ? READY_OFF : READY_RANDOM, 60);
       base = requests_accepted;
       mixed_traffic(200);
-      wait_accepted(base + 30 + rand_below(60));
+      if (event_number == 1) begin
+        int stalled_at;
+        wait_stalled(50, stalled_at);
+      end else begin
+        wait_accepted(base + 30 + rand_below(60));
+      end
       assert_core_reset(random_phase());
       withdraw_offer();
       void'(send(OP_INSERT, key, rand_xlat()));
