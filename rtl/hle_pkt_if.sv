@@ -217,4 +217,11 @@ module hle_pkt_if
   assign resp_valid = output_valid_q & reset_n;
   assign resp_data = output_word_q;
 
+  // The slice holds at most 60 requests, so the credit limit never closes the port
+  credits_spare: assert property (@(posedge clk) disable iff (reset)
+    accept && !output_taken |-> outstanding_q < (TAG_INDEX_W + 1)'(CREDITS - 1));
+
+  // The request FIFO never reports more words than it has
+  request_count_bound: assert property (@(posedge clk) disable iff (reset) open |-> request_used <= USED_W'(FIFO_DEPTH));
+
 endmodule

@@ -354,4 +354,8 @@ module hle_walker
   assign cw_nodes = nodes;
   assign cw_data = (status == ST_OK && (op == OP_LOOKUP || op == OP_PROBE)) ? xlat : '0;
 
+  // Only an INSERT that matched no entry writes its translation
+  result_write_after_miss: assert property (@(posedge clk) disable iff (rst)
+    ub_req && ub_op == UB_WRITE |-> op == OP_INSERT && status == ST_OK);
+
 endmodule
