@@ -42,3 +42,11 @@ $(UNIT_COUNTS): $(BUILD_DIR)/synth/inputs.sha256 tools/unit_counts.tcl
 # Netlists run without specify blocks, from unknown state, on the kit's cell models.
 SIM_RUN = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ps/1ps --top
 SIM_NETLIST_RUN = $(POPPY) sim -nospecify --threads 4 --build-threads 4 --timescale 1ps/1ps --top
+
+# Proof that the sign-off's mutant 99, the reset inverted in a bank's compare gate enable, changes no
+# bank output that its valid qualifies, and the same job on an enable that never opens out of reset
+.PHONY: mutant-proof
+mutant-proof:
+	@tools/bank_mutant_proof.sh $(BUILD_DIR)/mutant_proof/inverted 'mem_access != ACCESS_NONE || !rst' equal
+	@tools/bank_mutant_proof.sh $(BUILD_DIR)/mutant_proof/closed 'rst' different
+
