@@ -168,7 +168,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks scan-sim xcheck throughput check-views fail-views-corner hold-classes memory-leads \
-	    pointer-paths || status=1; \
+	    pointer-paths mutant-proof || status=1; \
 	exit $$status
 
 # Remove this flow's build folders
