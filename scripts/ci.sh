@@ -42,6 +42,9 @@ step throughput make throughput
 # See every own check fail on its bad input
 step checks-fail make -k checks-fail
 
+# Prove the bank's compare gate mutant equal to the RTL, and see the proof fail on a closed gate
+step mutant-proof make mutant-proof
+
 if [ $failed -ne 0 ]; then
     echo "ci: failed steps:$failed_steps"
 fi
