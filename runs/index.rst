@@ -172,5 +172,16 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 55,920 (516 spare)
      - 27,693 (9,903 cells, 17,790 macros)
 
+   * - :doc:`016-signing-off-2-0`
+     - d6ad6f4, the layout of 7b8e1d7 with the corrected lock run
+     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed
+     - +90.6 / +225.8; shift +365.4
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - 55,920 (516 spare)
+     - 27,693 (9,903 cells, 17,790 macros)
+
 runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing 2.0", written by ``make
-signoff SIGNOFF_ARGS=--record``. The sign-off compares later runs with it.
+signoff SIGNOFF_ARGS=--record``; the run "Signing off 2.0" recorded the same figures. The sign-off compares later runs with it.
