@@ -212,8 +212,10 @@ puts "cts: clock tree before repair"
 report_insertion cts [file join $stage_dir insertion_tree.rpt]
 report_clock_skew > [file join $stage_dir skew_tree.rpt]
 report_clock_latency > [file join $stage_dir latency_tree.rpt]
-report_worst_slack -max
-report_worst_slack -min
+set summary [file join $stage_dir slack_tree.rpt]
+file delete $summary
+report_slack_groups cts $summary max
+report_slack_groups cts $summary min
 
 # Report each memory clock against its bank registers at both corners
 report_memory_lead cts [file join $stage_dir memory_lead_tree.rpt] {slow max fast min}

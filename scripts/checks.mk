@@ -58,6 +58,16 @@ hold-classes: $(PLACED_DB)
 	@$(NEWEST_DB); HOLD_DB=$$db $(call LAYOUT_RUN,scripts/hold_classes.tcl,$(CHECKS_DIR)/hold/classes.log) > /dev/null
 	@grep "^hold_classes:" $(CHECKS_DIR)/hold/classes.log
 
+# Clock gates against their registers, and hold buffers by the gate of the register that each serves
+# GATES_TRACE names registers whose neighbours the report lists, such as 'u_core.g_node_bank\[7\].u_bank.mem_tag*'.
+GATES_TRACE ?=
+.PHONY: clock-gates
+clock-gates: $(PLACED_DB)
+	@mkdir -p $(CHECKS_DIR)/gates
+	@$(NEWEST_DB); GATES_DB=$$db GATES_STAGE=$$stage GATES_REPORT=$(CHECKS_DIR)/gates/gates.rpt GATES_TRACE='$(GATES_TRACE)' \
+	    $(call LAYOUT_RUN,scripts/clock_gates.tcl,$(CHECKS_DIR)/gates/gates.log) > /dev/null
+	@grep "^clock_gates:" $(CHECKS_DIR)/gates/gates.log
+
 # Clock insertion and memory clock leads of the newest database, one corner a session
 .PHONY: memory-leads
 memory-leads: $(PLACED_DB)
