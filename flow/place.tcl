@@ -60,6 +60,30 @@ repair_design
 puts "place: adding spare cells"
 source flow/spares.tcl
 
+# Move each clock gate to the centre of the registers that it clocks
+# The placer leaves a gate where its enable logic pulls it, up to 41 um from its registers in release 2.0,
+# and the gated branch then runs out to the gate and back. The tree builder copies a gate whose
+# registers stand in two places.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set box [[$sink getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {!$count} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    incr moved_gates
+}
+puts "place: moved $moved_gates clock gates to their registers"
+
 # Remove the channel blockages and legalize
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
