@@ -134,6 +134,49 @@ foreach mode {flow func} {
         puts "eco: after round $round: $misses"
     }
 }
+
+# Put one delay cell in front of each endpoint that stays below the functional margin
+# The flow read the scan input path to the dispatch's s_data[21] 0.6 ps under its 5 ps margin after
+# routing, and the sign-off read it at -0.4 ps. Repair over the whole design with that margin inserted
+# 610 buffers for it.
+set eco_delay_cell HB1xp67_ASAP7_75t_L
+set weak {}
+foreach end [timing_violations min $eco_hold_margin] {
+    set pin [$end pin]
+    if {[get_property $pin is_port]} {
+        puts "eco: hold at port [get_full_name $pin] is left to the repair rounds"
+        continue
+    }
+    lappend weak [get_full_name $pin]
+}
+if {[llength $weak]} {
+    incr round
+    puts "eco: round $round, a delay cell in front of each of [llength $weak] endpoints"
+    set pins_before [net_pins $block]
+    remove_fillers
+    global_route -start_incremental
+    set placed [$block getInsts]
+    set index 0
+    foreach pin_name $weak {
+        insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $pin_name] -buffer_name hold_eco_$index \
+            -net_name hold_eco_net_$index
+        puts "eco: delay cell $eco_delay_cell in front of $pin_name"
+        incr index
+    }
+
+    # Legalize the delay cells alone
+    set locked {}
+    foreach inst $placed {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    route_changed_nets $block $pins_before [file join $stage_dir drc_round$round.rpt]
+    puts "eco: after round $round: [count_misses]"
+}
 if {$round == 0} {
     puts "eco: nothing to mend, the routed design is kept as it is"
 }

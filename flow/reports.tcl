@@ -180,7 +180,7 @@ proc count_markers {report_file} {
     return $count
 }
 
-# Return the failing setup or hold endpoints
-proc timing_violations {min_max} {
-    return [find_timing_paths -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+# Return the setup or hold endpoints whose slack lies below a margin in ps, by default the failing ones
+proc timing_violations {min_max {margin 0}} {
+    return [find_timing_paths -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
 }
