@@ -96,7 +96,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 
 cts: $(BUILD_DIR)/cts/$(DESIGN).odb
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/place/$(DESIGN).odb flow/cts.tcl flow/restitch.tcl $(CTS_HOOK) $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD_DIR)/place/$(DESIGN).odb flow/cts.tcl flow/restitch.tcl $(STAGE_COMMON)
 $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call LAYOUT_RUN,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log) > /dev/null
 	@grep -E "^(cts|restitch):" $(BUILD_DIR)/cts/cts.log | grep -v " fed from "

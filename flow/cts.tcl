@@ -31,14 +31,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $memory_clock_pins] memory clock pins off the tree"
 
-# Build one tree per clock, with the layout tool's own options from its hook
+# Build one tree per clock
 puts "cts: building the clock trees"
-set cts_tool_options {}
-if {[info exists ::env(CTS_HOOK)]} {
-    source $::env(CTS_HOOK)
-}
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters \
-    {*}$cts_tool_options
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
 
 # List the ungated clock nets from a register up to the root, each with the late arrival at its driver at SS
 # A net below a clock gate is left out, because a memory hung there would be gated with the registers. The

@@ -62,8 +62,7 @@ source flow/spares.tcl
 
 # Move each clock gate to the centre of the registers that it clocks
 # The placer leaves a gate where its enable logic pulls it, up to 41 um from its registers in release 2.0,
-# and the gated branch then runs out to the gate and back. The tree builder copies a gate whose
-# registers stand in two places.
+# and the gated branch then runs out to the gate and back.
 set moved_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
