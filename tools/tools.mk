@@ -12,10 +12,6 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 # Layout stage run: $(call LAYOUT_RUN,script,log)
 LAYOUT_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(2) $(1)
 
-# Clock tree options of the layout tool, sourced by flow/cts.tcl
-CTS_HOOK := tools/cts_hook.tcl
-export CTS_HOOK
-
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links, so it runs in the real folder with its inputs one level down.
 EQ_DIR = $(BUILD_DIR)/eqcheck
