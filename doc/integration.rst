@@ -11,12 +11,14 @@ and takes its core clock, core reset and scan signals on the south edge. The
 behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
-Release 2.0 is the 1.0 GHz core speed grade of the block. The chain lengths
-and timing figures in this guide come from its closing build (commit
-7b8e1d7, run "Closing 2.0"), whose views ``make check-views`` compared with
-the block in the same run. Section `What changed for you in release 2.0`_
-gives what differs from release 1.2. Other figures name the run that made
-them, and the pin positions are those of the pin plan.
+Release 2.1 is the 1.0 GHz core speed grade of the block, with the hold
+buffers of release 2.0 recovered. The chain lengths and timing figures in
+this guide come from its sign-off build (commit e0f6718, run "Hold
+recovery"), whose views ``make check-views`` compared with the block in the
+same run. Sections `What changed for you in release 2.1`_ and `What changed
+for you in release 2.0`_ give what differs from the releases before. Other
+figures name the run that made them, and the pin positions are those of the
+pin plan.
 
 Hand-off views
 ==============
@@ -60,6 +62,31 @@ files come from ``make kit`` (see `Seven-layer kit`_).
 ``make check-views`` times the abstract and each model in an empty top and
 compares them with the block's netlist and parasitics (see `Timing models and
 parasitics`_).
+
+What changed for you in release 2.1
+===================================
+
+Release 2.1 has the function, ports, timing targets, outline and pin plan of
+release 2.0, and its abstract is the same file byte for byte. The layout is
+new, so every layer of the GDS changes, and you take all views of release
+2.1. Inside the block each clock gate now stands at the registers that it
+clocks, which took the hold buffers from 2,352 to 926 and the standard
+cells from 55,920 to 54,418.
+
+* Take the timing models, parasitics and netlists of release 2.1. clk_pkt
+  now reaches the registers 149.5 ps after its pin at SS and 96.9 ps
+  at FF, against 149.1 and 98.0 ps in release 2.0, and clk_core's latest
+  register sees its clock 318.3 ps after the pin at SS, against 333.2
+  ps. The worst input hold at FF, with the external edge at the clock pin, is
+  -77.3 ps against -78.3 ps (section `Timing models and parasitics`_).
+* The block draws 135.98 mW at TT on the workload run, against 136.11 mW.
+  Its static drop stays 17.6 mV on VDD and 18.6 mV on VSS (section
+  `Power`_).
+* Every scan chain has a new order, with the same lengths, and 138 links
+  between leaves have a lock-up latch, against 171. Take the chain order of
+  release 2.1 for test patterns (section `Scan`_).
+* The spare cells stand in the same 43 groups, placed again, and none is
+  used.
 
 What changed for you in release 2.0
 ===================================
@@ -244,19 +271,19 @@ Clocks
      - 1000 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 333.2 ps measured
+     - at most 350 ps, 318.3 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 172.9 ps measured
+     - at most 350 ps, 173.9 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Closing 2.0", as the latest register on either clock edge. At TT they are
-275.4 and 132.4 ps, and at FF 245.4 and 111.2 ps. The two clocks are
+"Hold recovery", as the latest register on either clock edge. At TT they are
+250.4 and 132.7 ps, and at FF 214.8 and 111.5 ps. The two clocks are
 asynchronous to each other, and you may deliver them with any phase. In shift
 mode both run at 100 MHz. Inside the block the memory clock pins are driven
-ahead of their bank registers, by 86.1 ps at SS, 55.6 ps at TT and 48.0 ps at
+ahead of their bank registers, by 75.5 ps at SS, 48.1 ps at TT and 41.0 ps at
 FF on average, to keep hold at the memory inputs.
 
 On average clk_pkt reaches the block's registers this long after its pin.
@@ -265,9 +292,9 @@ The port budgets count from this arrival.
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      149.1 ps
-TT      115.8 ps
-FF      98.0 ps
+SS      149.5 ps
+TT      115.1 ps
+FF      96.9 ps
 ======  ========
 
 Resets
@@ -381,8 +408,8 @@ from the abstract and each model, applies the block's functional constraints
 with the clocks counted at the block's pins, and compares the slack of every
 stream port with the block's own netlist and parasitics, one corner to a
 session. A model fails when it is more than 5 ps from the block. On this
-build every figure agreed within 1.2 ps, and the model was never more than
-0.7 ps optimistic. The block's figures were these.
+build every figure agreed within 1.5 ps, and the model was never more than
+0.8 ps optimistic. The block's figures were these.
 
 .. list-table::
    :header-rows: 1
@@ -394,20 +421,20 @@ build every figure agreed within 1.2 ps, and the model was never more than
      - Output setup
      - Output hold
    * - SS
-     - +386.5 ps (resp_ready)
-     - -95.3 ps (req_data)
-     - +135.4 ps (resp_valid)
-     - +232.4 ps (resp_data)
+     - +384.7 ps (resp_ready)
+     - -96.9 ps (resp_ready)
+     - +125.9 ps (resp_data)
+     - +234.4 ps (resp_valid)
    * - TT
-     - +418.0 ps (resp_ready)
-     - -83.1 ps (req_data)
-     - +220.6 ps (resp_valid)
-     - +170.5 ps (resp_data)
+     - +416.4 ps (resp_ready)
+     - -84.1 ps (resp_ready)
+     - +218.8 ps (resp_valid)
+     - +172.8 ps (resp_valid)
    * - FF
-     - +434.0 ps (resp_ready)
-     - -78.3 ps (req_data)
-     - +269.2 ps (resp_valid)
-     - +135.8 ps (resp_data)
+     - +432.8 ps (resp_ready)
+     - -77.3 ps (req_data)
+     - +267.7 ps (resp_valid)
+     - +138.2 ps (resp_data)
 
 Each figure is the worst slack against the budgets above, with the external
 clock edge at the block's clock pin rather than at the mean register arrival.
@@ -415,9 +442,9 @@ When the neighbours' registers are clocked at that arrival, as the budgets
 assume, the input hold slack and the output setup slack rise by it, and the
 input setup slack and the output hold slack fall by it. The hold margin that
 the boundary keeps is therefore smallest at FF, about 20 ps at the inputs
-(-78.3 + 98.0) and about 38 ps at the outputs (135.8 - 98.0). The sign-off of
-the run "Closing 2.0", on the same layout, read +45.3 ps of output hold at FF
-(resp_data[23]) and +8.9 ps as the worst hold of the whole block.
+(-77.3 + 96.9) and about 41 ps at the outputs (138.2 - 96.9). The sign-off of
+the run "Hold recovery", on the same layout, read +48.8 ps of output hold at FF
+(resp_data[23]) and +8.7 ps as the worst hold of the whole block.
 
 The model leaves out the bounds on clock-to-clock crossings, which are
 exceptions with ``-to``. No port path crosses between the clocks, and the
@@ -434,7 +461,7 @@ Power
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
 and M7 vertical straps. The M6 and M7 straps are 0.544 um wide, in VDD and VSS
 pairs seven times in 40 um on M6 and six times on M7, so that a pair of each
-layer crosses at every feed point. In the run "Closing 2.0" the straps took
+layer crosses at every feed point. In the run "Hold recovery" the straps took
 23.68% of the M6 tracks and 21.86% of the M7 tracks over the standard cells,
 within the 25% allowed.
 
@@ -453,9 +480,9 @@ The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
 the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
-In the run "Closing 2.0" the sign-off's static analysis, fed at these points,
+In the run "Hold recovery" the sign-off's static analysis, fed at these points,
 read 17.6 mV (2.51%) on VDD and 18.6 mV (2.66%) on VSS, both at the result
-memory of bank N3 near the east edge, with 136.1 mW drawn at TT on the
+memory of bank N3 near the east edge, with 135.98 mW drawn at TT on the
 workload run at 1.0 GHz. The block's own drop is therefore about 19 mV of
 its 21 mV, and the chip's drop to the feed points comes on top of it.
 
@@ -464,7 +491,7 @@ Scan
 
 The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0
 to 13 are on clk_core and chains 14 and 15 on clk_pkt, and no chain crosses a
-clock domain. Traced from the routed layout of the run "Closing 2.0", chains
+clock domain. Traced from the routed layout of the run "Hold recovery", chains
 0 to 5 and 7 to 12 hold 788 flops, chains 6 and 13 hold 789, chain 14 holds
 1535 and chain 15 holds 1536. The 67 synchronizer and reset synchronizer
 flops are not scanned.
@@ -476,7 +503,7 @@ chain share a leaf wherever the stripe allows. Where a link between two leaves
 has less than 10 ps of hold slack, a lock-up latch (DLLx1_ASAP7_75t_L, named
 scan_lockup_N, open while its clock is low) clocked from the launching leaf
 sits between the two flops. The latches add no bit to the chains. In the
-run "Closing 2.0" 171 of the 806 links between leaves have a latch.
+run "Hold recovery" 138 links between leaves have a latch.
 ``make scan-sim`` writes the traced order, in shift order with each flop's
 polarity against scan_in, to build/checks/scan/chains.txt, and shifts every
 chain of the routed netlist end to end. The scan flops pass their inverted
@@ -515,7 +542,7 @@ spare_07_flop_0, and the tie nets spare_G_tielow_net and spare_G_tiehigh_net.
 lists each one with its cell, place, orientation and nets. The cells are
 FIRM, and the gates, tie cells and tie nets are dont_touch.
 
-In the run "Closing 2.0" all 516 were still where placement put them, with
+In the run "Hold recovery" all 516 were still where placement put them, with
 their tie nets, and none was in use.
 
 For a metal-only change you take the cells of the groups nearest the fix.
@@ -581,23 +608,9 @@ signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
 rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
-The run "Closing 2.0" ended SIGNOFF FAIL. 24 checks passed, gate-level
-simulation failed, and the bench, coverage and mutants stayed open. These
-failed:
-
-* The lock run of the locked testbench stopped on its watchdog with 60
-  requests outstanding, on the RTL and on the synthesized and routed
-  netlists. The bench and gate-level simulation checks failed on it, and
-  coverage and mutants, which need every run to pass, were not judged. At
-  its second core reset the run holds resp_ready low and waits for 63
-  accepted requests, more than the 60 that the slice can buffer, so the
-  stop lies in the testbench and not in the block. Every other run passed,
-  the workload at 1,000 M lookups/s among them.
-* ``make scan-sim`` failed the order of chains 14 and 15 in that run,
-  because the check coded each flop's position in 10 passes, which tell
-  apart 1,024 positions only. The check now codes as many passes as the
-  longest chain needs, and on the same build's routed netlist it then shifted
-  all 16 chains with every flop in its place.
+The run "Hold recovery" of release 2.1 ended SIGNOFF PASS with 28 checks,
+and its release run on the same build too, as did the run "Signing off 2.0"
+of release 2.0. No item of the sign-off is open.
 
 These figures rest on estimates:
 
@@ -614,7 +627,7 @@ These figures rest on estimates:
 These were not checked:
 
 * The sign-off's DRC ran on 120 of the die's 600 windows in the run
-  "Closing 2.0", and no further draw was run on this build, so most of the
+  "Hold recovery", and no further draw was run on this build, so most of the
   die has not been checked.
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.

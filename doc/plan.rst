@@ -1800,15 +1800,17 @@ hle_clock_gate on context, reorder entry, FIFO word and bank request
 registers, with scan_en on the test enable.
 
 After global placement each clock gate moves to the centre of the registers
-that it clocks, and the tree builder copies a gate whose registers stand in
-two places, so that each copy drives one group from beside it. The RTL keeps
-one gate per enable. Without this, release 2.0 hung the compare-stage gates
-of B3 and N0 to N3 below one branch net that read up to 26 ps later routed
-than when the tree was balanced, and 1,687 hold cells were added after
-routing (run record "Clock gates at their registers"). The memory-stage
-registers of each bank copy their key, row, tag and refresh straight into
-the compare-stage registers, so the two gated branches of a bank must arrive
-together.
+that it clocks, so that its gated branch does not run out to the gate and
+back. The memory-stage registers of each bank copy their key, row, tag and
+refresh straight into the compare-stage registers, so the request and compare
+gates' branches of a bank must arrive together. In release 2.0 the compare
+gates of B3 and N0 to N3 stood up to 29 um from their registers below one
+branch net that read up to 26 ps later routed than when the tree was
+balanced, and 1,687 hold cells were added after routing. With the gates at
+their registers the routed design missed hold at one endpoint (run record
+"Clock gates at their registers"). The tree builder can also copy a gate
+whose registers stand in two places, but its 395 copies raised the clock
+network's power by 1.1 mW, so the flow makes none.
 
 The trees are built of SLVT BUFx12 and BUFx16f buffers and routed on M4 to
 M7. With BUFx8 allowed too, the tree put it on branch nets of about 34 fF,

@@ -183,5 +183,40 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 55,920 (516 spare)
      - 27,693 (9,903 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Closing 2.0", written by ``make
-signoff SIGNOFF_ARGS=--record``; the run "Signing off 2.0" recorded the same figures. The sign-off compares later runs with it.
+   * - :doc:`017-clock-gates-at-their-registers`
+     - 62619e6, clock gates moved to their registers and copied by the tree builder
+     - GDS and views; the sign-off's equivalence, slack and electrical checks alone, which read hold at
+       -0.4 ps before the ECO stage's delay cell
+     - +57.4 / +80.1 (flow, after routing)
+     - 0
+     - +0.6 after routing (flow), -0.4 at FF (sign-off); +6.9 (flow) with the delay cell
+     - 0
+     - 0
+     - 54,500 (516 spare)
+     - 27,707, the layout of the next run
+
+   * - :doc:`018-copies-of-clock-gates`
+     - c34d489, and two layouts beside it through the ECO stage
+     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed; 137.18 mW against the 136.11 allowed
+     - +62.6 / +217.9; shift +347.1
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0
+     - 54,500 (516 spare)
+     - 27,707 (9,917 cells, 17,790 macros)
+
+   * - :doc:`019-hold-recovery`
+     - e0f6718
+     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed
+     - +74.6 / +212.4; shift +363.6
+     - 0
+     - +8.7 at FF
+     - 0
+     - 0
+     - 54,418 (516 spare)
+     - 27,597 (9,807 cells, 17,790 macros)
+
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Hold recovery", written by
+``make signoff SIGNOFF_ARGS=--record``. The run "Signing off 2.0" recorded those of the run "Closing 2.0"
+for release 2.0, and the run "Copies of clock gates" recorded its own in its clone only. The sign-off compares later runs with it.
