@@ -46,6 +46,6 @@ Only the second met all three targets, so commit 1b7db79 builds the tree without
 e0f6718 drops the hook that asked for them. The run "Hold recovery" signs that layout off.
 
 In both attempts the ECO stage's repair over the whole design inserted several hundred buffers for
-three or fewer endpoints (``RSZ-0046 Found 3 endpoints with hold violations``, ``RSZ-0032 Inserted 430
-hold buffers``). A delay cell for each such endpoint, as the stage already gives to endpoints left
+three or fewer endpoints: in the second, the repair reported three endpoints under hold and inserted
+430 hold buffers. A delay cell for each such endpoint, as the stage already gives to endpoints left
 under its margin, would have served with a handful. That change was not made for release 2.1.
