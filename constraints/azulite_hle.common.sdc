@@ -92,11 +92,11 @@ set_output_delay {*}$pkt_clock -min 0 $response_outputs
 set_input_delay {*}$pkt_clock -max $response_in_max [get_ports resp_ready]
 set_input_delay {*}$pkt_clock -min 0 [get_ports resp_ready]
 
-# Scan chains, 0 to 13 on the core clock and 14 and 15 on the packet clock
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set pkt_scan_in [get_ports {scan_in[14] scan_in[15]}]
-set pkt_scan_out [get_ports {scan_out[14] scan_out[15]}]
+# Scan chains, 2 to 13 on the core clock and 0, 1, 14 and 15 on the packet clock
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set pkt_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[14] scan_in[15]}]
+set pkt_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_clock -max [expr {0.2 * $core_period}] $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max [expr {0.2 * $core_period}] $core_scan_out

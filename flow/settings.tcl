@@ -60,9 +60,10 @@ set pin_groups {
     packet_clock west M4 91.500 0.576 {clk_pkt rst_pkt_n}
     response west M4 128.124 0.288 {resp_valid resp_ready resp_data}
     packet_test south M5 2.988 4.320 {test_mode scan_in[14] scan_out[14] scan_in[15] scan_out[15]}
-    core_scan_west south M5 24.012 7.200 {
-        scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
-        scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6]
+    packet_scan south M5 24.012 7.200 {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+    core_scan_west south M5 52.812 7.200 {
+        scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5]
+        scan_in[6] scan_out[6]
     }
     core_clock south M5 143.388 2.016 {scan_en clk_core rst_core_n}
     core_scan_east south M5 149.964 9.120 {
@@ -108,7 +109,11 @@ set free_list_strap_pitch 1.536
 # Synchronizer flops keep their plain cells and stay out of the chains.
 set synchronizer_flops {*_sync.stage* *_seen.stage* *_echo.stage*}
 set scan_chains 16
-set pkt_scan_chains {14 15}
+# The packet clock's chains are listed from west to east, since each takes the next stripe of its flops.
+# Chains 0 and 1 moved to clk_pkt in release 2.2, so that its 3,071 flops make four chains of 768 at
+# most and the core's 11,034 twelve of 920 at most.
+set pkt_scan_chains {14 15 0 1}
+set scan_chain_limit 920
 
 # Placement
 set place_density 0.55
