@@ -11,6 +11,24 @@ puts "bad_layouts: making $bad_case from $source"
 read_db $source
 set block [ord::get_db_block]
 
+# Move the first flop of one chain into another, behind that chain's first flop
+proc splice_first_flop {block from to} {
+    set donor [lindex [trace_chain $block $from] 0]
+    set host [lindex [trace_chain $block $to] 0]
+    set moved [lindex $donor 0]
+    set links [list [[lindex $donor 1] findITerm SI] [[$moved findITerm SI] getNet] \
+                   [$moved findITerm SI] [[[lindex $host 0] findITerm QN] getNet] \
+                   [[lindex $host 1] findITerm SI] [[$moved findITerm QN] getNet]]
+    foreach {pin net} $links {
+        $pin disconnect
+        $pin connect $net
+    }
+    puts "bad_layouts: [instance_name $moved] of chain $from now follows [instance_name [lindex $host 0]] in chain $to"
+    foreach chain [list $from $to] {
+        puts "bad_layouts: chain $chain now has [llength [lindex [trace_chain $block $chain] 0]] flops"
+    }
+}
+
 switch $bad_case {
     memory_turned {
         # Turn the first memory a quarter turn
@@ -119,6 +137,14 @@ switch $bad_case {
         [$capture findITerm SI] disconnect
         [$capture findITerm SI] connect $latch_net
         puts "bad_layouts: chain 0 has a lock-up latch clocked from [$other getName]"
+    }
+    chain_long {
+        # Give chain 2, which holds 920 flops after placement, the first flop of chain 3
+        splice_first_flop $block 3 2
+    }
+    chain_clocks {
+        # Give chain 1 of clk_pkt the first flop of chain 2 of clk_core
+        splice_first_flop $block 2 1
     }
     spare_chained {
         # Put the first spare flop into chain 0, after its first flop

@@ -261,6 +261,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "targets: chain $chain, [llength $flops] flops on [join $domain_names {, }]"
 }
 report scan_chains_complete [expr {$scan_chains - $broken}] 16 [expr {$scan_chains == 16 && $broken == 0}]
+set longest [tcl::mathfunc::max {*}$lengths]
+report scan_chain_longest $longest $scan_chain_limit [expr {$longest <= $scan_chain_limit}]
 report chains_across_domains $mixed 0 [expr {$mixed == 0}]
 report chains_on_wrong_clock $pkt_chains_wrong 0 [expr {$pkt_chains_wrong == 0}]
 report chain_synchronizer_flops $synchronizers 0 [expr {$synchronizers == 0}]
