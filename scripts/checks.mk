@@ -214,9 +214,9 @@ fail-spare-resized: $(BAD_DIR)/spare_resized.odb
 	    $(CHECK_RUN) --expect-fail '^check: spare_cells_changed 1 0 FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(call LAYOUT_RUN,scripts/check_limits.tcl,$(BAD_DIR)/$@.log)
 
-# Scan chains over the length limit or on both clocks
-.PHONY: fail-chain-long fail-chain-clocks
-checks-fail: fail-chain-long fail-chain-clocks
+# Scan chains over the length limit or on both clocks, at placement and in the scan shift check's trace
+.PHONY: fail-chain-long fail-chain-clocks fail-scan-chain-long fail-scan-chain-clocks
+checks-fail: fail-chain-long fail-chain-clocks fail-scan-chain-long fail-scan-chain-clocks
 
 fail-chain-long: $(BAD_DIR)/chain_long.odb
 	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: scan_chain_longest [0-9]+ 920 FAIL' $@ $(BAD_DIR)/$@.log \
@@ -225,6 +225,18 @@ fail-chain-long: $(BAD_DIR)/chain_long.odb
 fail-chain-clocks: $(BAD_DIR)/chain_clocks.odb
 	@TARGETS_DB=$< $(CHECK_RUN) --expect-fail '^check: chains_across_domains [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
 	    $(call LAYOUT_RUN,scripts/check_targets.tcl,$(BAD_DIR)/$@.log)
+
+fail-scan-chain-long: $(BAD_DIR)/chain_long.odb
+	@mkdir -p $(BAD_DIR)/$@
+	@SCAN_DB=$< SCAN_ORDER=$(BAD_DIR)/$@/chains.txt SCAN_NETLIST=$(BAD_DIR)/$@/netlist.v \
+	    $(CHECK_RUN) --expect-fail '^check: scan_chain_longest [0-9]+ 920 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/scan_order.tcl,$(BAD_DIR)/$@.log)
+
+fail-scan-chain-clocks: $(BAD_DIR)/chain_clocks.odb
+	@mkdir -p $(BAD_DIR)/$@
+	@SCAN_DB=$< SCAN_ORDER=$(BAD_DIR)/$@/chains.txt SCAN_NETLIST=$(BAD_DIR)/$@/netlist.v \
+	    $(CHECK_RUN) --expect-fail '^check: chains_across_domains [1-9][0-9]* 0 FAIL' $@ $(BAD_DIR)/$@.log \
+	    $(call LAYOUT_RUN,scripts/scan_order.tcl,$(BAD_DIR)/$@.log)
 
 # Lookup rate on a packet interface whose output register loads only while empty
 # The response FIFO is then read at most every other clk_pkt cycle.
