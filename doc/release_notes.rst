@@ -1,0 +1,225 @@
+=========================
+Azulite-HLE Release Notes
+=========================
+
+Azulite-HLE is delivered as the hard block ``azulite_hle``. A release is one commit that builds from a
+clean clone with ``make signoff`` and is judged by the limits of that commit. Each section below gives
+what changed from the release before, the targets of the change and the figures of the run that signed
+it off. Runs are named by the titles of their run records in runs/.
+
+Release 2.2
+===========
+
+Release 2.2 balances the scan chains of release 2.1 and hands off constraints that read on their own. It
+is being built and is not signed off, so no figure has been measured for it.
+
+What changes from release 2.1:
+
+* Scan chains 0 and 1 move to clk_pkt. clk_pkt then has four chains (14, 15, 0 and 1 from west to east)
+  of 767 and 768 flops, and clk_core has twelve (2 to 13) of 919 and 920. The longest chain holds at most
+  920 flops, so a load takes 9.2 us at 100 MHz against 15.4 us. No chain crosses a clock domain.
+* The pins of chains 0 and 1 keep their names, edges, layers and positions (x 24.0 to 45.6 um on the
+  south edge, next to chains 14 and 15), so the abstract stays the file of release 2.1. scan_in[0],
+  scan_in[1], scan_out[0] and scan_out[1] are timed against clk_pkt in every mode, and the timing models
+  change at those four pins.
+* The ECO stage mends only the endpoints that miss their hold margin after routing, one delay cell each,
+  instead of the repair over the whole design that inserted 430 buffers in release 2.1.
+* One hand-off constraint file is written for each mode and corner (func and shift at SS, TT and FF), and
+  each reads without the sign-off command. Every port budget is a number against the clock edge at the
+  block's clock pin, with that corner's mean clock arrival at the port registers folded in. A comment in
+  the file names the corner and the registers that the arrival was taken from.
+* The view comparison times the block at each corner once with the project's constraints and once with
+  that corner's hand-off file, and the port slacks must agree within 1 ps.
+* The RTL, the locked bench and the limits of release 2.0 apply unchanged.
+
+The targets against release 2.1 are these, and every 1.0 GHz target, the outline, the pin plan and the
+abstract must hold. The hold buffer target is release 2.1's 926 less the 430 of the repair over the whole
+design, plus 150 for the restitched links and their lock-up latches, which are decided again. That gives
+646, rounded up to 650. The cell target is 54,418 less the same 430 plus the same 150, which gives 54,138,
+rounded up to 54,150.
+
+================================  ====================================  ========================================
+Target                            Release 2.1 ("Hold recovery")         Release 2.2
+================================  ====================================  ========================================
+longest scan chain                1,536 flops                           at most 920, at placement in CI and
+                                                                        after the restitch in the sign-off build
+scan chains shifted end to end    16 of 16                              16 of 16
+hold buffers                      926                                   at most 650
+standard cells                    54,418                                at most 54,150
+power at TT on the workload       135.98 mW                             not above 135.98 mW
+hand-off port budgets             one file per mode, which needs the    within 1 ps of the project's
+                                  sign-off command's script             constraints at SS, TT and FF
+1.0 GHz targets, outline, pins    held, abstract of release 2.0         held, abstract of release 2.1
+================================  ====================================  ========================================
+
+The change review is in the Azulite-HLE Design Review, section Release 2.2 change review (R28 to R31).
+
+Release 2.1
+===========
+
+Release 2.1 is commit d31cf55, the 1.0 GHz core speed grade with the hold buffers of release 2.0
+recovered. Its layout is that of commit e0f6718, which the run "Hold recovery" rebuilt from a clean clone
+with ``make signoff SIGNOFF_ARGS=--record``. That run ended in SIGNOFF PASS with 28 checks and every own
+check passed, and ``signoff run signoff/azulite_hle.toml --release`` on the same build ended in SIGNOFF
+PASS with 29. Later commits add the run records and documents and change no stage of the flow. CI
+(``.ci/run``) passed all eight steps on e0f6718 in a clean clone with an empty HOME, in 23.2 minutes with
+a sign-off run beside it.
+
+What changed from release 2.0:
+
+* After global placement each clock gate moves to the centre of the registers that it clocks
+  (flow/place.tcl). In release 2.0 the compare-stage gates of B3 and N0 to N3 stood up to 29 um from
+  their registers, below one branch net of clk_core that read up to 26 ps later routed than when the
+  tree was balanced, and 318 paths missed hold after routing.
+* The ECO stage gives each endpoint that stays under its 2 ps hold margin one delay cell in front of its
+  pin, and legalizes only the new cell.
+* The clock tree stage reports setup and hold before any repair, and ``make clock-gates`` lists the
+  clock gates against their registers and the hold buffers by the gate of the register that each serves.
+* The RTL, testbench, limits, constraints, outline, pin plan and abstract are those of release 2.0.
+
+Release 2.1 met its three targets against release 2.0:
+
+======================================  ======================  ======================  =================
+Figure                                  Release 2.0             Release 2.1             Target
+======================================  ======================  ======================  =================
+hold buffers                            2,352                   926                     at most 1,100
+on scan inputs, data, memories, other   181, 1,852, 168, 151    133, 666, 98, 29
+standard cells                          55,920                  54,418                  at most 54,700
+power at TT on the workload             136.11 mW               135.98 mW               at most 136.11 mW
+clock network                           5.49 mW                 5.42 mW
+registers                               7.21 mW                 7.21 mW
+combinational                           4.21 mW                 4.15 mW
+memories                                119.20 mW               119.20 mW
+leakage, over all groups                2.73 mW                 2.74 mW
+======================================  ======================  ======================  =================
+
+A first layout also let the tree builder copy gates whose registers stand in two places. It signed off
+with 569 hold buffers and 54,500 cells but drew 137.18 mW, because each copy brings the clock ungated to
+a gate of its own, so the copies were dropped (run records "Clock gates at their registers" and "Copies
+of clock gates"). Every other figure of release 2.1 is in the run record "Hold recovery".
+
+Open at release 2.1: the ECO stage's repair over the whole design inserted 430 of the 926 hold buffers
+for three endpoints, the clk_pkt chains stayed 1,535 and 1,536 flops long, and the power target was met
+by 0.13 mW, less than the memory power estimate and the missing glitch power leave uncertain. The seven
+mutant survivors are those of release 2.0.
+
+Release 2.0
+===========
+
+Release 2.0 is commit 40ce905, the 1.0 GHz core speed grade. It was signed off in the run "Signing off
+2.0", which rebuilt commit d6ad6f4 from a clean clone: ``make signoff SIGNOFF_ARGS=--record`` ended in
+SIGNOFF PASS with 28 checks and every own check passed, and the release run on the same build in SIGNOFF
+PASS with 29. Its layout is that of commit 7b8e1d7 of the run "Closing 2.0", cell for cell. Later commits
+add the bank mutant proof and its wrapper, run it in CI, and add the run records and documents, and none
+changes a stage of the flow. CI (``.ci/run``) passed all eight steps on fb4ae7c in a clean clone with an
+empty HOME, in 22.4 minutes with a sign-off run beside it. To build it, check out 40ce905 in a clean clone
+and run ``make signoff``. Its clock gates stay where the placer puts them.
+
+What changed from release 1.2:
+
+* clk_core runs at 1.0 GHz (1000 ps) in the functional mode. The sign-off limits, the bench's period and
+  the sustained rate of 1,000 M lookups/s follow it. The function, ports, formats, registers and cycle
+  counts are those of release 1.2.
+* The memory power for the drop analysis is 3.53, 2.36 and 1.18 mW per key, result and free-list memory,
+  the 850 MHz estimate scaled by 1000/850.
+* The update lock is part of rtl/, model/ and tb/, and eco/ and the ECO's rules left the main line.
+* The request FIFO has 16 words instead of 8, so that its loop is covered at the worst phase of the two
+  clocks with a late synchronizer (Azulite-HLE Design Specification, section FIFO loops at a 1:1 clock
+  ratio). The own throughput check runs the workload at 0.99 and 1.01 ns, and at 1.00 ns with one more
+  synchronizer stage.
+* The end of an age epoch is computed a cycle ahead, and the update bus selects its winner by the
+  arbiter's pick before the enable. Both keep the behaviour cycle for cycle, and both cut the worst paths
+  of the 1.0 GHz trial (run record "Trial at 1.0 GHz").
+* Each Gray pointer crossing is bounded to 500 ps from its launching clock pin.
+* The locked testbench's lock run waits for the stall at its second core reset with the lock set, as its
+  reset_core run does, and three assertions in the packet interface and the walkers hold out the states
+  in which three surviving mutants would show. Synthesis ignores them.
+* The layout is new, in the same outline and pin plan, and the abstract is the same file as release
+  1.2's rebuilt from its commit. The spare cells are placed again and none is used.
+
+The RTL of release 2.0 is frozen at commit 81a7d5d. Placed at that commit, the worst clk_core slack at SS
+with ideal clocks was -36.0 ps, within 5% of the period (run record "Trial at 1.0 GHz"). Commit d6ad6f4
+later added the three assertions, which synthesis ignores, so the synthesized netlist is the same. The
+outline stays that of the RTL freeze of release 1.0, and the starting utilization is 49.0% with the
+16-word request FIFO.
+
+=========================================  ==========================================
+Figure ("Closing 2.0", "Signing off 2.0")  Release 2.0
+=========================================  ==========================================
+setup at SS, clk_core / clk_pkt            +90.6 / +225.8 ps
+shift setup                                +365.4 ps
+hold at FF                                 +8.9 ps
+static drop, VDD / VSS                     2.51% / 2.66%
+power at TT on the workload                136.11 mW
+standard cells                             55,920, 516 spare, 2,352 hold buffers
+bench, gate-level runs                     12 of 12, 24 of 24
+coverage, lines / branches                 99.76% / 98.49%
+mutants, all / control                     26 of 30 / 17 of 20
+=========================================  ==========================================
+
+Open at release 2.0: the hold buffers doubled against release 1.1, 1,687 of them added after routing for
+bank N3's compare stage, the clk_pkt chains grew to 1,535 and 1,536 flops, and the cells stood over
+50,000. Release 2.1 addressed the hold buffers.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 7de928f, the 850 MHz grade with the update lock, made as a metal-only ECO on the
+layout of release 1.1. It was signed off in the run "Update lock ECO" on the build files of commit
+f577d56: the sign-off of release 1.1's rebuilt layout ended in SIGNOFF PASS with 28 checks, that of the
+ECO's configuration (azulite_hle_eco1) with 29, frozen among them, and the ECO's release run with 30.
+
+What changed from release 1.1:
+
+* The update lock, the configuration register UPDATE_LOCK at address 3 and the status LOCKED (6), as the
+  Azulite-HLE Interface gives them in its section Update lock.
+* The change lives in eco/ of commit 7de928f, which holds patches of the RTL, the reference model and the
+  testbench that make applies to a copy, and the ECO's scripts. rtl/, tb/ and model/ are those of release
+  1.1.
+* The layout is release 1.1's with 30 spare cells connected and 68 nets rerouted. Twelve metal and via
+  masks differ, and M1, V0 and every base layer are equal. The abstract is the same file, and scan chain
+  5 holds one flop more (789), the lock.
+* Setup at SS on clk_core fell by 0.6 ps, to +119.5 ps, with clk_pkt at +135.4 ps. Hold is unchanged.
+
+To build it, check out 7de928f in a clean clone and run ``make signoff``, which builds release 1.1 and
+then the ECO. It is judged by the limits of its own commit, not by the 1.0 GHz limits of release 2.0. In
+the run "Closing 2.0" it was rebuilt this way to GDS and views. The ECO's register comparison stopped
+twice while other runs shared the machine, because the equivalence checker left points undecided after
+the expected difference, and it passed on the third try with less beside it. Give the build a quiet
+machine.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 37e036b, signed off in the run "Closing 1.1" on the build files of commit e34cfb2
+with SIGNOFF PASS and 28 checks. Its release run on the same build ended in SIGNOFF PASS with 29.
+
+What changed from release 1.0:
+
+* Every signal pin stands at a fixed place of the pin plan, in bit order, and holds from release to
+  release. The placement check of CI fails on a pin off its edge, layer, order or position.
+* 516 spare cells in 43 groups (gates, a scan flop and tie cells each) allow a fix in the metal layers
+  only.
+* Each memory clock is fed so that it leads its bank registers at FF as well as at SS, and the memory
+  pins take 48 hold buffers instead of 526. ``make memory-leads`` prints the leads at SS, TT and FF.
+* The RTL holds the assertion one_free_at_a_time beside the release arbiter. It adds no logic, and the
+  synthesized netlist is the same as in release 1.0.
+* Timing moved with the new placement: setup at SS fell from +177.4 to +120.1 ps on clk_core and from
+  +153.2 to +135.4 ps on clk_pkt, and hold at FF rose from +8.5 to +9.0 ps. The timing models changed
+  with it.
+
+It builds from a clean clone of its commit with ``make signoff``, as its closing run did. No later run
+record repeats that build.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 8d82567, signed off in the run "Closing" on commit 3f9056c, whose release run also
+ended in SIGNOFF PASS (29 checks). Setup at SS was +177.4 ps on clk_core and +153.2 ps on clk_pkt, and
+hold at FF +8.5 ps. Its pins were placed by the pin placer from each placement, and it has no spare
+cells. It builds from a clean clone of its commit with ``make signoff``, and no later run record
+repeats that build.
+
+The RTL of release 1.0 was frozen at commit 59641f6, which also fixed the outline that every later release
+keeps: a die of 290.79 x 193.86 um (56,372.5 um2), a 3:2 outline, with a core of 286.47 x 189.54 um and a
+starting utilization of 47.9%.
