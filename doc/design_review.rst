@@ -393,3 +393,89 @@ The runs named here are the trial "Trial at 1.0 GHz" and the closing run
      - the pointer report on release 1.2's ECO layout rebuilt from its
        commit (run record "Closing 2.0")
      - passes
+
+Release 2.2 change review
+=========================
+
+Release 2.2 moves scan chains 0 and 1 to clk_pkt and hands off one
+constraint file for each mode and corner, with every port budget written as
+a number. Its change plan was read against the requirements by reviewers
+who had no part in the change, and worked through at its limits and against
+its budgets. The chain arithmetic (twelve clk_core chains of 919 and 920
+flops and four clk_pkt chains of 767 and 768, the best split of the two
+domains), the pin positions, the lock-up latches, none of which sees two
+clocks, and the scan port budgets held. Four faults were found, and all
+four stand.
+
+Release 2.2 is not yet signed off. Its sign-off build will be recorded in
+the run record "Balanced scan chains", and none of the tests or runs named
+here has yet been made for this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R28
+     - A port budget counts from the mean clock arrival at the port
+       registers, about 273.6 ps at SS and about 146 ps at FF on clk_core.
+       With one hand-off file per mode and the SS arrival written in, the
+       minimum input delay of 0 reads 273.6 ps, so at FF every input's hold
+       is judged with data about 127 ps later than its budget allows, and
+       every output shows a false hold miss of 80 to 120 ps. A comparison of
+       the block with its model can't see it, because both read the same
+       wrong file.
+     - serious
+     - One hand-off file for each mode and corner, with that corner's mean
+       arrival, read from the signed-off database, folded into every budget
+       and named in a comment.
+     - ``make check-views``, which times the block at each corner with the
+       project's constraints and with that corner's hand-off file (port
+       slacks within 1 ps at SS, TT and FF), and its fail case with another
+       corner's file, in the run record "Balanced scan chains"
+     - not yet run
+   * - R29
+     - The timing model has boundary pins only, so a ``-reference_pin`` on
+       an internal clock pin matches nothing when the model is loaded, and
+       the budgets are dropped on that side. One reference pin also can't
+       stand for the mean arrival at the registers of scan_en and
+       test_mode, which reach every scan flop, and the choice of register
+       moves it by up to 38 ps at SS.
+     - serious
+     - The numeric files of R28 serve both the netlist and the model, and
+       name no internal pin.
+     - ``make check-views`` on the model side, which fails on a constraint
+       that matches nothing, in the run record "Balanced scan chains"
+     - not yet run
+   * - R30
+     - A request FIFO word holds 155 bits, because the tag stays in the
+       packet domain, so the 16 words hold 2,480 flops, not the 2,560 that
+       the change plan gave. Only 2,480 reproduces the 9.2 us load of release
+       1.x from the 3,071 clk_pkt flops of release 2.1.
+     - minor
+     - The change plan gives 2,480. The Azulite-HLE Design Specification
+       already gives 16 words of 155 bits (section Units).
+     - none needed, because the chain lengths traced from the sign-off
+       build give the real counts (run record "Balanced scan chains")
+     - not yet run
+   * - R31
+     - The change plan said that the chains are stitched after the first
+       global placement, while the flow stitches there and again by clock
+       tree leaf after the tree is built. CI stops at global placement, so
+       a check in CI alone can't see the final lengths, which sit at
+       exactly the limit of 920 flops.
+     - minor
+     - The change plan states both stitches, as the Azulite-HLE Design
+       Specification does (section Scan). The chain length target is held at
+       placement in CI and after the restitch in the sign-off build, and
+       the hold buffer and cell targets keep 150 for the restitched links
+       and latches instead of about 100.
+     - the project's scan checks in CI and in ``make signoff``, each with
+       the longest chain at most 920 flops, in the run record "Balanced
+       scan chains"
+     - not yet run
