@@ -80,9 +80,60 @@ proc marker_places {block report_file} {
     return $places
 }
 
-# Repair in rounds, first with the flow constraints and then with the functional mode's on top
-# Hold at the ports counts from the mean clock arrival of the mode's own port registers, so a
-# scan input can pass in the flow and miss by a picosecond in functional mode.
+# Class of the pin that a delay cell serves: scan input, flop data input, memory pin, port or other logic
+proc pin_class {pin} {
+    if {[get_property $pin is_port]} { return port }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return memory }
+    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]] || [string match DLL* [$master getName]]} {
+        return [expr {[get_property $pin lib_pin_name] eq "SI" || [string match DLL* [$master getName]] ? "scan" : "data"}]
+    }
+    return logic
+}
+
+# Put one delay cell in front of each endpoint below the margin, and legalize the new cells alone
+# The router's own hold repair is not used here. In release 2.1 it was asked to mend three endpoints
+# and inserted 430 buffers on nets whose pins had 5 to 25 ps of hold slack on extracted wires.
+set eco_delay_cell HB1xp67_ASAP7_75t_L
+set delay_cells 0
+set added_by_class [dict create scan 0 data 0 memory 0 logic 0 port 0]
+proc add_delay_cells {block stage_dir round ends} {
+    global eco_delay_cell delay_cells added_by_class
+    set pins_before [net_pins $block]
+    remove_fillers
+    global_route -start_incremental
+    set placed [$block getInsts]
+    foreach pin $ends {
+        set class [pin_class $pin]
+        set pin_name [get_full_name $pin]
+        if {$class eq "port"} {
+            set net [get_nets -of_objects $pin]
+            insert_buffer -buffer_cell $eco_delay_cell -net $net -buffer_name hold_eco_$delay_cells -net_name hold_eco_net_$delay_cells
+        } else {
+            insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $pin_name] -buffer_name hold_eco_$delay_cells \
+                -net_name hold_eco_net_$delay_cells
+        }
+        puts "eco: delay cell $eco_delay_cell in front of $pin_name, $class"
+        dict incr added_by_class $class
+        incr delay_cells
+    }
+    set locked {}
+    foreach inst $placed {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    route_changed_nets $block $pins_before [file join $stage_dir drc_round$round.rpt]
+}
+
+# Mend in rounds, first with the flow constraints and then with the functional mode's on top
+# Hold at the ports counts from the mean clock arrival of the mode's own port registers, so a scan
+# input can pass in the flow and miss by a picosecond in functional mode. Setup, slew, capacitance
+# and fanout misses, which none of the last runs had, still go to the router's repair.
 set round 0
 foreach mode {flow func} {
     if {$mode eq "func"} {
@@ -97,86 +148,50 @@ foreach mode {flow func} {
         report_slack_groups eco $summary min
     }
     for {set mode_round 1} {$mode_round <= $eco_rounds} {incr mode_round} {
-        if {![tcl::mathfunc::max {*}[dict values $misses]]} break
-        incr round
-        puts "eco: round $round, $mode constraints"
-        set pins_before [net_pins $block]
-        set cells_before {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
-        }
-        remove_fillers
-        global_route -start_incremental
-        if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
-            repair_design
-        }
-        if {[dict get $misses setup]} {
-            repair_timing -setup
-        }
-        if {[dict get $misses hold]} {
-            repair_timing -hold -hold_margin [expr {$mode eq "flow" ? $hold_margin : $eco_hold_margin}]
-        }
-
-        # Legalize only new and resized cells, keeping the others where they are
-        set locked {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
+        set ends [lmap end [timing_violations min $eco_hold_margin] { $end pin }]
+        set others [expr {[dict get $misses setup] + [dict get $misses slew] + [dict get $misses capacitance] + [dict get $misses fanout]}]
+        if {!$others && ![llength $ends]} break
+        if {$others} {
+            incr round
+            puts "eco: round $round, $mode constraints, repair of setup and electrical misses"
+            set pins_before [net_pins $block]
+            set cells_before {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED"} { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
             }
+            remove_fillers
+            global_route -start_incremental
+            if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
+                repair_design
+            }
+            if {[dict get $misses setup]} {
+                repair_timing -setup
+            }
+            set locked {}
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            detailed_placement
+            foreach inst $locked { $inst setPlacementStatus PLACED }
+            route_changed_nets $block $pins_before [file join $stage_dir drc_round$round.rpt]
+            set misses [count_misses]
+            set ends [lmap end [timing_violations min $eco_hold_margin] { $end pin }]
         }
-        detailed_placement
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-
-        route_changed_nets $block $pins_before [file join $stage_dir drc_round$round.rpt]
-        set misses [count_misses]
+        if {[llength $ends]} {
+            incr round
+            puts "eco: round $round, $mode constraints, a delay cell in front of each of [llength $ends] endpoints under $eco_hold_margin ps"
+            add_delay_cells $block $stage_dir $round $ends
+            set misses [count_misses]
+        }
         puts "eco: after round $round: $misses"
     }
 }
-
-# Put one delay cell in front of each endpoint that stays below the functional margin
-# The flow read the scan input path to the dispatch's s_data[21] 0.6 ps under its 5 ps margin after
-# routing, and the sign-off read it at -0.4 ps. Repair over the whole design with that margin inserted
-# 610 buffers for it.
-set eco_delay_cell HB1xp67_ASAP7_75t_L
-set weak {}
-foreach end [timing_violations min $eco_hold_margin] {
-    set pin [$end pin]
-    if {[get_property $pin is_port]} {
-        puts "eco: hold at port [get_full_name $pin] is left to the repair rounds"
-        continue
-    }
-    lappend weak [get_full_name $pin]
-}
-if {[llength $weak]} {
-    incr round
-    puts "eco: round $round, a delay cell in front of each of [llength $weak] endpoints"
-    set pins_before [net_pins $block]
-    remove_fillers
-    global_route -start_incremental
-    set placed [$block getInsts]
-    set index 0
-    foreach pin_name $weak {
-        insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $pin_name] -buffer_name hold_eco_$index \
-            -net_name hold_eco_net_$index
-        puts "eco: delay cell $eco_delay_cell in front of $pin_name"
-        incr index
-    }
-
-    # Legalize the delay cells alone
-    set locked {}
-    foreach inst $placed {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    route_changed_nets $block $pins_before [file join $stage_dir drc_round$round.rpt]
-    puts "eco: after round $round: [count_misses]"
-}
+set class_counts [join [lmap {class count} $added_by_class { format "%s %d" $class $count }] {, }]
+puts "eco: $delay_cells delay cells added, by the pin they serve: $class_counts"
 if {$round == 0} {
     puts "eco: nothing to mend, the routed design is kept as it is"
 }

@@ -174,9 +174,9 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # ECO
 set eco_rounds 2
 set eco_route_rounds 3
-# The ECO mends hold misses that only the functional mode shows with a small margin, since the flow's
-# margin would resize thousands of paths that pass at a few picoseconds.
-set eco_hold_margin 2
+# The ECO gives each endpoint under this margin, in the flow's constraints or the functional mode's, a
+# delay cell of its own. The flow read one scan input path 4.8 ps better than the sign-off did.
+set eco_hold_margin 5
 
 # Hand-off
 set handoff_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
