@@ -183,11 +183,18 @@ of every build fails when a pin leaves its edge, layer, order or position.
      - 2.988
      - 20.268
      - 4.320
-   * - core scan west
-     - scan_in[0], scan_out[0], scan_in[1], and so on to scan_out[6]
+   * - packet scan
+     - scan_in[0], scan_out[0], scan_in[1], scan_out[1]
      - south
      - M5
      - 24.012
+     - 45.612
+     - 7.200
+   * - core scan west
+     - scan_in[2], scan_out[2], scan_in[3], and so on to scan_out[6]
+     - south
+     - M5
+     - 52.812
      - 117.612
      - 7.200
    * - core clock
@@ -378,7 +385,9 @@ output drives 10 fF. The block keeps what is left of the 1000 ps clk_pkt
 cycle after the 30 ps setup uncertainty and the budget, 520 ps on the
 request ports and 470 ps on the response ports. The response budget is the
 larger because the rewrite stage sits farther away.
-In shift mode every port gets 20% of the 10 ns period on each side.
+In shift mode every port gets 20% of the 10 ns period on each side. The
+scan ports get 20% of the period in every mode, on the clock of their chain
+(section `Scan`_), and test_mode and scan_en on clk_pkt.
 
 Timing models and parasitics
 ============================
@@ -489,28 +498,121 @@ its 21 mV, and the chip's drop to the feed points comes on top of it.
 Scan
 ====
 
-The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0
-to 13 are on clk_core and chains 14 and 15 on clk_pkt, and no chain crosses a
-clock domain. Traced from the routed layout of the run "Hold recovery", chains
-0 to 5 and 7 to 12 hold 788 flops, chains 6 and 13 hold 789, chain 14 holds
-1535 and chain 15 holds 1536. The 67 synchronizer and reset synchronizer
-flops are not scanned.
+The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0,
+1, 14 and 15 are on clk_pkt and chains 2 to 13 on clk_core, and no chain
+crosses a clock domain. The table gives each chain as traced from the routed
+layout of the run "Balanced scan chains". A chain of odd length inverts from
+scan_in to scan_out, and one of even length does not. The 67 synchronizer
+and reset synchronizer flops are not scanned.
 
-The chains are stitched in the layout after the clock tree is built. Each
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Lock-up latches
+     - scan_out against scan_in
+   * - 0
+     - clk_pkt
+     - 768
+     - 12
+     - same
+   * - 1
+     - clk_pkt
+     - 768
+     - 17
+     - same
+   * - 2
+     - clk_core
+     - 919
+     - 9
+     - inverted
+   * - 3
+     - clk_core
+     - 920
+     - 13
+     - same
+   * - 4
+     - clk_core
+     - 919
+     - 17
+     - inverted
+   * - 5
+     - clk_core
+     - 920
+     - 10
+     - same
+   * - 6
+     - clk_core
+     - 919
+     - 3
+     - inverted
+   * - 7
+     - clk_core
+     - 920
+     - 12
+     - same
+   * - 8
+     - clk_core
+     - 919
+     - 8
+     - inverted
+   * - 9
+     - clk_core
+     - 920
+     - 5
+     - same
+   * - 10
+     - clk_core
+     - 919
+     - 13
+     - inverted
+   * - 11
+     - clk_core
+     - 920
+     - 8
+     - same
+   * - 12
+     - clk_core
+     - 919
+     - 10
+     - inverted
+   * - 13
+     - clk_core
+     - 920
+     - 8
+     - same
+   * - 14
+     - clk_pkt
+     - 767
+     - 6
+     - inverted
+   * - 15
+     - clk_pkt
+     - 768
+     - 14
+     - same
+
+The chains are stitched in the layout, first by place after global
+placement and again by clock leaf after the clock tree is built. Each
 chain takes whole leaves of the clock tree in one vertical stripe of its
 clock domain, and follows the tree from leaf to leaf, so that neighbours in a
 chain share a leaf wherever the stripe allows. Where a link between two leaves
 has less than 10 ps of hold slack, a lock-up latch (DLLx1_ASAP7_75t_L, named
 scan_lockup_N, open while its clock is low) clocked from the launching leaf
 sits between the two flops. The latches add no bit to the chains. In the
-run "Hold recovery" 138 links between leaves have a latch.
+run "Balanced scan chains" 165 of the 756 links between leaves have a latch.
 ``make scan-sim`` writes the traced order, in shift order with each flop's
 polarity against scan_in, to build/checks/scan/chains.txt, and shifts every
 chain of the routed netlist end to end. The scan flops pass their inverted
 output on, so the data is inverted at every stage.
 
 For shift you set scan_en and test_mode to 1 and run both clocks at 100 MHz.
-A load of the longest chain takes 1536 cycles, about 15.4 us. With test_mode
+A load of the longest chain takes 920 cycles, 9.2 us, against 1536 cycles
+and 15.4 us in releases 2.0 and 2.1. The pins of chains 0 and 1 stay where
+they were, but you now shift them with clk_pkt, and their ports are timed
+against clk_pkt in every mode. With test_mode
 at 1 the reset pins drive the registers directly, so you must hold rst_core_n
 and rst_pkt_n high during shift, or a reset clears the chains. In functional
 operation you tie scan_en and test_mode to 0. The RTL ties scan_out to 0,

@@ -1664,9 +1664,12 @@ South edge
    * - packet test
      - test_mode, scan_in[14], scan_out[14], scan_in[15], scan_out[15]
      - x 2.988 to 20.268 um, 4.320 um pitch
+   * - packet scan
+     - scan_in[0], scan_out[0], scan_in[1], scan_out[1]
+     - x 24.012 to 45.612 um, 7.200 um pitch
    * - core scan west
-     - scan_in[0], scan_out[0] to scan_in[6], scan_out[6]
-     - x 24.012 to 117.612 um, 7.200 um pitch
+     - scan_in[2], scan_out[2] to scan_in[6], scan_out[6]
+     - x 52.812 to 117.612 um, 7.200 um pitch
    * - core clock
      - scan_en, clk_core, rst_core_n
      - x 143.388 to 147.420 um, 2.016 um pitch
@@ -1689,7 +1692,10 @@ Scan), scan_in to the west. The stripes hold equal flop counts, and the west
 strip is dense with the FIFOs and the reorder buffer, so the stripes of
 chains 0 to 6 are narrower than those of chains 7 to 13 and their pins
 stand closer together. Chains 14 and 15 belong to the packet side and stand
-at the west end.
+at the west end. From release 2.2 chains 0 and 1 belong to the packet side
+too, and their pins keep their places beside those of chains 14 and 15, at
+the foot of the west strip. The pin groups packet scan and core scan west
+were one group before, at the same positions.
 
 Distances in the layout
 -----------------------
@@ -2038,8 +2044,15 @@ reset-synchronizer flops are not scanned, and no chain ends on a
 synchronizer. Chain i always runs from scan_in[i] to scan_out[i], both on the
 south edge.
 
-The chains are first stitched by location after the first global placement,
-in vertical stripes of equal count, and CI checks them on the placed design.
+The request FIFO holds 16 words of 155 bits from release 2.0, 2,480 storage
+flops, so clk_pkt clocks 3,071 scan flops and clk_core 11,034. Release 2.2
+gives clk_pkt four chains (14, 15, 0 and 1, from west to east) and clk_core
+twelve (2 to 13), which is the split that makes the longest chain shortest,
+at most 920 flops.
+
+The chains are stitched twice. They are first stitched by location after the
+first global placement, in vertical stripes of equal count, and CI holds them
+on the placed design to one clock each and to at most 920 flops.
 Each chain runs north through the west half of its stripe and back south
 through the east half, so that it starts and ends near its own pins (section
 Pins). The clock tree does not exist yet at that point, so
@@ -2076,18 +2089,23 @@ arrives later still takes the old bit. The latch adds no bit to the chain.
      - Flops per chain, after the tree
      - Lock-up latches
    * - clk_core
-     - 14, index 0 to 13
-     - 787 to 788
-     - 172
+     - 12, index 2 to 13
+     - 919 and 920
+     - 116
    * - clk_pkt
-     - 2, index 14 and 15
-     - 914 and 915
-     - 12
+     - 4, index 14, 15, 0 and 1
+     - 767 and 768
+     - 49
 
-The figures are from the run "Closing 1.1", in which 749 links ran between
-leaves and 184 of them got a lock-up latch, against 120 in the run "Closing",
-because the chains now start and end at their own pins. Its routed database
-held 1,003 hold buffers, 111 of them on scan links, where the run "Grid and ports", stitched at
-placement only, held 9,580 with 6,681 on scan links. A load of the longest
-chain takes about 9.2 us at the 100 MHz shift clock. The shift simulation of
-that run passed through all 16 chains of its routed database.
+The figures are from the run "Balanced scan chains" (release 2.2), in which
+756 links ran between leaves and 165 of them got a lock-up latch. After the
+restitch the own scan checks of the sign-off build hold the traced chains to
+one clock each and to at most 920 flops, and shift every chain end to end.
+In the run "Closing 1.1" (release 1.1), 749 links ran between leaves and 184
+of them got a lock-up latch, against 120 in the run "Closing", because the
+chains then began to start and end at their own pins. That run's routed
+database held 1,003 hold buffers, 111 of them on scan links, where the run
+"Grid and ports", stitched at placement only, held 9,580 with 6,681 on scan
+links. A load of the longest chain of release 2.2 takes 920 cycles, 9.2 us at
+the 100 MHz shift clock, as in release 1.1, against 15.4 us in releases 2.0
+and 2.1.
