@@ -167,8 +167,8 @@ signoff:
 	$(MAKE) flow
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks scan-sim xcheck throughput check-views fail-views-corner hold-classes clock-gates memory-leads \
-	    pointer-paths mutant-proof || status=1; \
+	$(MAKE) -k checks scan-sim xcheck throughput check-views fail-views-corner fail-handoff-corner fail-views-internal \
+	    hold-classes clock-gates memory-leads pointer-paths mutant-proof || status=1; \
 	exit $$status
 
 # Remove this flow's build folders

@@ -1,7 +1,7 @@
 # Azulite-HLE hand-off views
 
 VIEW_CORNERS := slow typical fast
-VIEW_MODES := common func shift
+VIEW_MODES := func shift
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_WORK = $(VIEW_DIR)/work
 VIEW_GDS = $(VIEW_DIR)/$(DESIGN).gds
@@ -9,11 +9,12 @@ VIEW_LEF = $(VIEW_DIR)/$(DESIGN).lef
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).spef)
 VIEW_NETLISTS = $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).pg.v
-VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN).$(mode).sdc)
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(mode).$(corner).sdc \
+    $(VIEW_DIR)/$(DESIGN).$(mode).$(corner).internal.sdc))
 VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW=$(1) $(call LAYOUT_RUN,flow/views.tcl,$(VIEW_WORK)/$(1).log) > /dev/null \
     || { grep "^views:" $(VIEW_WORK)/$(1).log; exit 1; }
 
-.PHONY: handoff views check-views fail-views-corner
+.PHONY: handoff views check-views fail-views-corner fail-handoff-corner fail-views-internal
 
 handoff: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_NETLISTS) $(VIEW_SDC)
 	@echo "handoff: every view is in $(VIEW_DIR)"
@@ -50,39 +51,81 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).%
 	$(call VIEW_RUN,$*)
 	@grep "^views:" $(VIEW_WORK)/$*.log
 
-# Netlists, parasitics and constraints as the final stage and the repository hold them
+# Netlists and parasitics as the final stage holds them
 $(VIEW_SPEF) $(VIEW_NETLISTS): $(VIEW_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
-$(VIEW_DIR)/$(DESIGN).%.sdc: constraints/azulite_hle.%.sdc
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+
+# Constraints of one mode and corner with the mean arrivals folded in, and the block's internal ones,
+# in a session of their own
+# The stem is MODE.CORNER.
+VIEW_STEM_MODE = $(word 1,$(subst ., ,$*))
+VIEW_STEM_CORNER = $(word 2,$(subst ., ,$*))
+$(VIEW_DIR)/$(DESIGN).%.internal.sdc $(VIEW_DIR)/$(DESIGN).%.sdc: $(FINAL_DIR)/$(DESIGN).odb \
+    $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN).$(corner).spef) flow/handoff_sdc.tcl flow/settings.tcl \
+    $(wildcard constraints/azulite_hle.*.sdc)
+	@mkdir -p $(VIEW_WORK)
+	HANDOFF_MODE=$(VIEW_STEM_MODE) HANDOFF_CORNER=$(VIEW_STEM_CORNER) HANDOFF_DIR=$(VIEW_DIR) \
+	    $(call LAYOUT_RUN,flow/handoff_sdc.tcl,$(VIEW_WORK)/sdc_$*.log) > /dev/null \
+	    || { grep "^handoff:" $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	@grep "^handoff:" $(VIEW_WORK)/sdc_$*.log
 
 # Views against the block, as the chip will time them
-# Each corner is timed twice, the block from its netlist and parasitics and a top around the abstract and
-# the timing model, each in a session of its own, and the figures are then compared.
+# Each corner and mode is timed on the block's netlist and parasitics twice, with the project's
+# constraints and with the hand-off file, and at each corner a top around the abstract and the timing
+# model is timed with the functional hand-off file. Every timing has a session of its own, and the
+# figures are then compared.
 VIEW_CHECK = $(VIEW_WORK)/check
-VIEW_CHECK_ENV = VIEWS_STEP=$(1) VIEWS_CORNERS="$(2)" VIEWS_DIR=$(VIEW_DIR) VIEWS_OUT=$(3)
+VIEW_CHECK_ENV = VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_MODE=$(3) VIEWS_SDC="$(4)" VIEWS_DIR=$(VIEW_DIR) VIEWS_OUT=$(5)
+VIEW_COMPARE_ENV = VIEWS_STEP=compare VIEWS_CORNERS="$(1)" VIEWS_MODES="$(2)" VIEWS_MODEL_CORNERS="$(3)" \
+    VIEWS_DIR=$(VIEW_DIR) VIEWS_OUT=$(4)
 VIEW_CHECK_RUN = $(call LAYOUT_RUN,scripts/check_views.tcl,$(1))
-VIEW_CHECK_INPUTS = scripts/check_views.tcl $(VIEW_DIR)/$(DESIGN).func.sdc $(VIEW_DIR)/$(DESIGN).common.sdc
+VIEW_HANDOFF_SDC = $(VIEW_DIR)/$(DESIGN).$(1).$(2).sdc $(VIEW_DIR)/$(DESIGN).$(1).$(2).internal.sdc
 
-$(VIEW_CHECK)/block_%.txt: $(VIEW_NETLISTS) $(VIEW_DIR)/$(DESIGN).%.spef $(VIEW_CHECK_INPUTS)
+$(VIEW_CHECK)/project_%.txt: $(VIEW_NETLISTS) $(VIEW_SPEF) scripts/check_views.tcl $(wildcard constraints/azulite_hle.*.sdc)
 	@mkdir -p $(VIEW_CHECK)
-	@$(call VIEW_CHECK_ENV,block,$*,$@) $(CHECK_RUN) check-views-block $@.log $(call VIEW_CHECK_RUN,$@.log)
-$(VIEW_CHECK)/model_%.txt: $(VIEW_LEF) $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_CHECK_INPUTS)
+	@$(call VIEW_CHECK_ENV,project,$(VIEW_STEM_CORNER),$(VIEW_STEM_MODE),constraints/azulite_hle.$(VIEW_STEM_MODE).sdc,$@) \
+	    $(CHECK_RUN) check-views-project $@.log $(call VIEW_CHECK_RUN,$@.log)
+$(VIEW_CHECK)/handoff_%.txt: $(VIEW_NETLISTS) $(VIEW_SPEF) scripts/check_views.tcl $(VIEW_SDC)
 	@mkdir -p $(VIEW_CHECK)
-	@$(call VIEW_CHECK_ENV,model,$*,$@) $(CHECK_RUN) check-views-model $@.log $(call VIEW_CHECK_RUN,$@.log)
+	@$(call VIEW_CHECK_ENV,handoff,$(VIEW_STEM_CORNER),$(VIEW_STEM_MODE),$(call VIEW_HANDOFF_SDC,$(VIEW_STEM_MODE),$(VIEW_STEM_CORNER)),$@) \
+	    $(CHECK_RUN) check-views-handoff $@.log $(call VIEW_CHECK_RUN,$@.log)
+$(VIEW_CHECK)/model_%.txt: $(VIEW_LEF) $(VIEW_DIR)/$(DESIGN)_%.lib scripts/check_views.tcl $(VIEW_SDC)
+	@mkdir -p $(VIEW_CHECK)
+	@$(call VIEW_CHECK_ENV,model,$*,func,$(VIEW_DIR)/$(DESIGN).func.$*.sdc,$@) \
+	    $(CHECK_RUN) check-views-model $@.log $(call VIEW_CHECK_RUN,$@.log)
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block_$(corner).txt $(VIEW_CHECK)/model_$(corner).txt)
-	@$(call VIEW_CHECK_ENV,compare,$(VIEW_CORNERS),$(VIEW_CHECK)) $(CHECK_RUN) check-views $(VIEW_CHECK)/compare.log \
-	    $(call VIEW_CHECK_RUN,$(VIEW_CHECK)/compare.log)
+VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode).$(corner)))
+check-views: $(foreach case,$(VIEW_CASES),$(VIEW_CHECK)/project_$(case).txt $(VIEW_CHECK)/handoff_$(case).txt) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/model_$(corner).txt)
+	@$(call VIEW_COMPARE_ENV,$(VIEW_CORNERS),$(VIEW_MODES),$(VIEW_CORNERS),$(VIEW_CHECK)) \
+	    $(CHECK_RUN) check-views $(VIEW_CHECK)/compare.log $(call VIEW_CHECK_RUN,$(VIEW_CHECK)/compare.log)
 
 # The fast corner's model against the slow block must fail
 VIEW_BAD = $(VIEW_WORK)/bad
-fail-views-corner: $(VIEW_CHECK)/block_slow.txt $(VIEW_LEF) $(VIEW_DIR)/$(DESIGN)_fast.lib
-	@mkdir -p $(VIEW_BAD)
-	@cp $(VIEW_CHECK)/block_slow.txt $(VIEW_BAD)/block_slow.txt
-	@$(call VIEW_CHECK_ENV,model,slow,$(VIEW_BAD)/model_slow.txt) VIEWS_MODEL=$(VIEW_DIR)/$(DESIGN)_fast.lib \
-	    $(CHECK_RUN) check-views-model $(VIEW_BAD)/model_slow.txt.log $(call VIEW_CHECK_RUN,$(VIEW_BAD)/model_slow.txt.log)
-	@$(call VIEW_CHECK_ENV,compare,slow,$(VIEW_BAD)) $(CHECK_RUN) --expect-fail '^check: views_slow_[a-z_]+ [0-9.]+ 5 FAIL' \
-	    $@ $(VIEW_BAD)/compare.log $(call VIEW_CHECK_RUN,$(VIEW_BAD)/compare.log)
+fail-views-corner: $(VIEW_CHECK)/handoff_func.slow.txt $(VIEW_LEF) $(VIEW_DIR)/$(DESIGN)_fast.lib
+	@mkdir -p $(VIEW_BAD)/model_corner
+	@cp $(VIEW_CHECK)/handoff_func.slow.txt $(VIEW_BAD)/model_corner/
+	@$(call VIEW_CHECK_ENV,model,slow,func,$(VIEW_DIR)/$(DESIGN).func.slow.sdc,$(VIEW_BAD)/model_corner/model_slow.txt) \
+	    VIEWS_MODEL=$(VIEW_DIR)/$(DESIGN)_fast.lib $(CHECK_RUN) check-views-model $(VIEW_BAD)/model_corner/model_slow.txt.log \
+	    $(call VIEW_CHECK_RUN,$(VIEW_BAD)/model_corner/model_slow.txt.log)
+	@$(call VIEW_COMPARE_ENV,slow,,slow,$(VIEW_BAD)/model_corner) $(CHECK_RUN) --expect-fail '^check: views_slow_[a-z_]+ [0-9.]+ 5 FAIL' \
+	    $@ $(VIEW_BAD)/model_corner/compare.log $(call VIEW_CHECK_RUN,$(VIEW_BAD)/model_corner/compare.log)
+
+# The slow corner's hand-off file on the fast block must fail against the project's constraints
+fail-handoff-corner: $(VIEW_CHECK)/project_func.fast.txt $(call VIEW_HANDOFF_SDC,func,slow)
+	@mkdir -p $(VIEW_BAD)/handoff_corner
+	@cp $(VIEW_CHECK)/project_func.fast.txt $(VIEW_BAD)/handoff_corner/
+	@$(call VIEW_CHECK_ENV,handoff,fast,func,$(call VIEW_HANDOFF_SDC,func,slow),$(VIEW_BAD)/handoff_corner/handoff_func.fast.txt) \
+	    $(CHECK_RUN) check-views-handoff $(VIEW_BAD)/handoff_corner/handoff_func.fast.txt.log \
+	    $(call VIEW_CHECK_RUN,$(VIEW_BAD)/handoff_corner/handoff_func.fast.txt.log)
+	@$(call VIEW_COMPARE_ENV,fast,func,,$(VIEW_BAD)/handoff_corner) \
+	    $(CHECK_RUN) --expect-fail '^check: handoff_fast_func_[a-z_]+ [0-9.]+ 1 FAIL' \
+	    $@ $(VIEW_BAD)/handoff_corner/compare.log $(call VIEW_CHECK_RUN,$(VIEW_BAD)/handoff_corner/compare.log)
+
+# The model read with the block's internal constraints must fail on the cells that it doesn't have
+fail-views-internal: $(VIEW_LEF) $(VIEW_DIR)/$(DESIGN)_slow.lib $(call VIEW_HANDOFF_SDC,func,slow)
+	@mkdir -p $(VIEW_BAD)/internal
+	@$(call VIEW_CHECK_ENV,model,slow,func,$(call VIEW_HANDOFF_SDC,func,slow),$(VIEW_BAD)/internal/model_slow.txt) \
+	    $(CHECK_RUN) --expect-fail '^check: views_slow_model_unmatched [1-9][0-9]* 0 FAIL' \
+	    $@ $(VIEW_BAD)/internal/model_slow.txt.log $(call VIEW_CHECK_RUN,$(VIEW_BAD)/internal/model_slow.txt.log)
