@@ -50,18 +50,24 @@ build/azulite_hle/views. None of them is committed.
    * - azulite_hle.v, azulite_hle.pg.v
      - Routed netlist with the scan chains, without taps and fill, and the
        same with supply connections.
-   * - azulite_hle.func.sdc, azulite_hle.shift.sdc, azulite_hle.common.sdc
-     - The block's constraints of the functional and shift modes, which both
-       read the common part.
+   * - azulite_hle.func.slow.sdc, and so on for each mode (func, shift) and
+       corner (slow, typical, fast)
+     - Constraints of one mode at one corner in plain SDC, which read on
+       their own. Every port budget is a number against the clock edge at
+       the block's clock pin, with that corner's clock arrival at the
+       block's registers folded in.
+   * - azulite_hle.func.slow.internal.sdc, and so on
+     - The block's exceptions and derates on its own cells and memories, for
+       flat timing of the netlist together with the file above.
 
 Release 1.2, the 850 MHz grade, is not built from this checkout. You build
 it from a clean clone of its commit 7de928f with ``make signoff``, which
 rebuilds release 1.1's layout, applies the update lock ECO and writes its
 views, and it is judged by the limits of that commit. The seven-layer kit
 files come from ``make kit`` (see `Seven-layer kit`_).
-``make check-views`` times the abstract and each model in an empty top and
-compares them with the block's netlist and parasitics (see `Timing models and
-parasitics`_).
+``make check-views`` times the block with the project's constraints and with
+each hand-off file, and the abstract and each model in an empty top (see
+`Timing models and parasitics`_).
 
 What changed for you in release 2.1
 ===================================
@@ -403,13 +409,130 @@ corner for that instance (``read_spef -path``). The kit has one set of
 extraction rules, so the three SPEF files are the same extraction, and the
 corners differ in their cell libraries only.
 
-``make check-views`` builds an empty top around one instance of the block
-from the abstract and each model, applies the block's functional constraints
-with the clocks counted at the block's pins, and compares the slack of every
-stream port with the block's own netlist and parasitics, one corner to a
-session. A model fails when it is more than 5 ps from the block. On this
-build every figure agreed within 1.5 ps, and the model was never more than
-0.8 ps optimistic. The block's figures were these.
+Constraints
+-----------
+
+Take the constraint files of the corner that you time. Each set reads on its
+own, with no script of the project or of its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Timing
+     - Views
+     - Constraints, in this order
+   * - The model at a top, functional mode
+     - azulite_hle.lef, azulite_hle_slow.lib (or _typical, _fast)
+     - azulite_hle.func.slow.sdc (or .typical, .fast)
+   * - The block flat, functional mode
+     - azulite_hle.v, azulite_hle.slow.spef (or .typical, .fast)
+     - azulite_hle.func.slow.sdc, then azulite_hle.func.slow.internal.sdc
+   * - The block flat, scan shift
+     - azulite_hle.v, azulite_hle.slow.spef (or .typical, .fast)
+     - azulite_hle.shift.slow.sdc, then azulite_hle.shift.slow.internal.sdc
+
+The project's constraints count each budget from the clock arrival at one
+register of the block, the one nearest the mean arrival of its clock, which
+they name as a reference pin. A model has no such pin, and the arrival
+differs between corners, so each hand-off file holds the budgets as plain
+numbers for its own corner. An input takes that register's late arrival into
+its -max delay and the early one into its -min delay. The 450 ps request
+budget at SS, for example, reads as an input delay of 612.312 ps, because
+the register sees clk_pkt 162.312 ps after the pin at its latest. An output
+takes the early arrival into its -max delay and the late one into its -min
+delay, each less the part of the clock tree that its launching register
+shares with that register, so its values differ by a few picoseconds from
+port to port. The head of each file names the corner and, for each clock, the
+mean arrival, the number of rising-edge flops that it was taken over, and the
+register with its early and late arrival. The arrivals of the functional mode
+on the routed layout of release 2.1 were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 16 16 26
+
+   * - Corner
+     - Clock
+     - Mean arrival
+     - Early
+     - Late
+     - Flops
+   * - SS
+     - clk_pkt
+     - 149.5 ps
+     - 136.7 ps
+     - 162.3 ps
+     - 3,105
+   * - SS
+     - clk_core
+     - 251.4 ps
+     - 232.6 ps
+     - 270.1 ps
+     - 11,087
+   * - TT
+     - clk_pkt
+     - 115.1 ps
+     - 106.4 ps
+     - 123.8 ps
+     - 3,105
+   * - TT
+     - clk_core
+     - 194.8 ps
+     - 180.8 ps
+     - 208.7 ps
+     - 11,087
+   * - FF
+     - clk_pkt
+     - 96.9 ps
+     - 89.6 ps
+     - 104.1 ps
+     - 3,105
+   * - FF
+     - clk_core
+     - 165.1 ps
+     - 153.5 ps
+     - 176.6 ps
+     - 11,087
+
+A file of another corner misjudges every port by the difference of these
+arrivals. The SS file on the FF block moves the port slacks by 44 to 94 ps.
+
+The Gray pointer bounds of the clock crossings and the 10% derates of the
+memories name cells and library cells inside the block. They stand in the
+internal file, which you read after the main one for flat timing only. The
+model has none of these cells, and the crossings are signed off inside the
+block, so the main file names nothing that the model lacks. Both files are
+written by ``make handoff`` from the project's constraints and the final
+database, one mode and corner to a session, so they can't drift from what
+the sign-off reads.
+
+The main file also sets the drive and load that the budgets assume,
+BUFx4_ASAP7_75t_L on every input, the clocks included, and 10 fF on every
+output. The models count no driver, so in an empty top these lines stand in
+front of the model as they stand in front of the netlist. At the chip level
+your own drivers and loads take their place.
+
+View comparison
+---------------
+
+``make check-views`` times the block's netlist and parasitics at each corner
+in both modes, once with the project's constraints as the sign-off reads them
+and once with that mode and corner's hand-off files, and requires the setup
+and hold slack of every stream, scan and test port to agree within 1 ps. It
+also builds an empty top around one instance of the block from the abstract
+and each model, times it with the functional hand-off file of that corner,
+and compares the stream ports with the block under the same file. A model
+fails when it is more than 5 ps from the block. The hand-off files fail
+when any name in them matches nothing, on the model or on the netlist. Every
+timing runs in a session of its own.
+
+On the routed layout of release 2.1, timed with the constraints of release
+2.2, every hand-off file agreed with the project's constraints within
+0.001 ps on all 516 figures of each mode and corner, and every model was
+within 1.5 ps of the block. scan_en and test_mode have no timed path in
+either mode, because case analysis holds them. The block's worst stream port
+slacks with the functional files were these.
 
 .. list-table::
    :header-rows: 1
@@ -421,39 +544,45 @@ build every figure agreed within 1.5 ps, and the model was never more than
      - Output setup
      - Output hold
    * - SS
-     - +384.7 ps (resp_ready)
-     - -96.9 ps (resp_ready)
-     - +125.9 ps (resp_data)
-     - +234.4 ps (resp_valid)
+     - +222.4 ps (resp_ready)
+     - +39.8 ps (resp_ready)
+     - +268.4 ps (resp_data)
+     - +77.9 ps (resp_valid)
    * - TT
-     - +416.4 ps (resp_ready)
-     - -84.1 ps (resp_ready)
-     - +218.8 ps (resp_valid)
-     - +172.8 ps (resp_valid)
+     - +292.6 ps (resp_ready)
+     - +22.3 ps (resp_ready)
+     - +329.4 ps (resp_valid)
+     - +53.2 ps (resp_valid)
    * - FF
-     - +432.8 ps (resp_ready)
-     - -77.3 ps (req_data)
-     - +267.7 ps (resp_valid)
-     - +138.2 ps (resp_data)
+     - +328.7 ps (resp_ready)
+     - +12.3 ps (req_data)
+     - +366.2 ps (resp_valid)
+     - +39.4 ps (resp_data)
 
-Each figure is the worst slack against the budgets above, with the external
-clock edge at the block's clock pin rather than at the mean register arrival.
-When the neighbours' registers are clocked at that arrival, as the budgets
-assume, the input hold slack and the output setup slack rise by it, and the
-input setup slack and the output hold slack fall by it. The hold margin that
-the boundary keeps is therefore smallest at FF, about 20 ps at the inputs
-(-77.3 + 96.9) and about 41 ps at the outputs (138.2 - 96.9). The sign-off of
-the run "Hold recovery", on the same layout, read +48.8 ps of output hold at FF
-(resp_data[23]) and +8.7 ps as the worst hold of the whole block.
+The hold margin that the boundary keeps is therefore smallest at FF, 12.3 ps
+at the inputs and 39.4 ps at the outputs, with the neighbours' registers
+clocked when the block's registers are, as the budgets assume.
+
+The comparison runs in the project's layout tool. OpenROAD's timer, which
+the sign-off uses, reads a reference pin differently at the outputs. It
+counts an output's -max delay from the register's late arrival and its -min
+delay from the early one, with no credit for a shared clock path. Read by
+OpenROAD on the SS block, the functional hand-off file gave input slacks
+within 2.1 ps of the project's constraints, because each tool's budget script
+picks a slightly different register, and output slacks 18.1 ps lower on the
+streams and up to 29.4 ps lower on the scan outputs. The hand-off files are
+therefore the stricter of the two readings at the outputs. OpenSTA read the
+SS functional file around the model without a warning.
+
+Three cases show the comparison failing: ``make fail-handoff-corner`` times
+the FF block with the SS hand-off file, ``make fail-views-corner`` puts the
+FF model in place of the SS one, and ``make fail-views-internal`` reads the
+internal file with the model.
 
 The model leaves out the bounds on clock-to-clock crossings, which are
 exceptions with ``-to``. No port path crosses between the clocks, and the
 crossings are signed off inside the block. Scan shift has no model: time it
-with the block's shift constraints.
-
-The common constraints source the sign-off command's port budget script
-(/opt/signoff/sdc.tcl), which places each budget at the mean clock arrival.
-Without that script they can't be read.
+flat with the shift files.
 
 Power
 =====
@@ -632,8 +761,9 @@ These were not checked:
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.
 * The memories have no layout in the GDS, so neither DRC nor LVS saw them.
-* The views were read by the project's layout tool and timer only. The GDS in
-  the views folder is streamed by the same script from the same layout as the
-  one that the sign-off reads, but with the memories written as empty cells
-  rather than as bare references, and the sign-off has not yet read such a
-  GDS.
+* Apart from the hand-off constraints, which OpenROAD and OpenSTA also read
+  (section `View comparison`_), the views were read by the project's layout
+  tool and timer only. The GDS in the views folder is streamed by the same
+  script from the same layout as the one that the sign-off reads, but with
+  the memories written as empty cells rather than as bare references, and
+  the sign-off has not yet read such a GDS.
