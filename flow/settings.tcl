@@ -175,8 +175,10 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set eco_rounds 2
 set eco_route_rounds 3
 # The ECO gives each endpoint under this margin, in the flow's constraints or the functional mode's, a
-# delay cell of its own. The flow read one scan input path 4.8 ps better than the sign-off did.
-set eco_hold_margin 5
+# delay cell of its own. The sign-off reads hold up to 5 ps worse than the flow: with a margin of 5 ps
+# its worst hold at FF was 3.8 ps, and with 8 ps it is 7.3 ps, which leaves the chip's flat timing
+# about what release 2.1 left it.
+set eco_hold_margin 8
 
 # Hand-off
 set handoff_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
