@@ -11,12 +11,14 @@ and takes its core clock, core reset and scan signals on the south edge. The
 behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
-Release 2.1 is the 1.0 GHz core speed grade of the block, with the hold
-buffers of release 2.0 recovered. The chain lengths and timing figures in
-this guide come from its sign-off build (commit e0f6718, run "Hold
-recovery"), whose views ``make check-views`` compared with the block in the
-same run. Sections `What changed for you in release 2.1`_ and `What changed
-for you in release 2.0`_ give what differs from the releases before. Other
+Release 2.2 is the 1.0 GHz core speed grade of the block, with balanced
+scan chains and hand-off constraints for each mode and corner. The chain
+lengths and timing figures in this guide come from its sign-off build
+(commit b360fa3, run "Balanced scan chains"), whose views ``make
+check-views`` compared with the block in the same run. Sections `What
+changed for you in release 2.2`_, `What changed for you in release 2.1`_
+and `What changed for you in release 2.0`_ give what differs from the
+releases before. Other
 figures name the run that made them, and the pin positions are those of the
 pin plan.
 
@@ -68,6 +70,37 @@ files come from ``make kit`` (see `Seven-layer kit`_).
 ``make check-views`` times the block with the project's constraints and with
 each hand-off file, and the abstract and each model in an empty top (see
 `Timing models and parasitics`_).
+
+What changed for you in release 2.2
+===================================
+
+Release 2.2 has the function, ports, timing targets, outline and pin plan of
+release 2.1, and its abstract is the same file byte for byte. The layout is
+new from the same netlist, so every layer of the GDS changes, and you take
+all views of release 2.2.
+
+* Scan chains 0 and 1 now shift on clk_pkt, so clk_pkt has four chains and
+  clk_core twelve, and the longest chain holds 920 flops. A load takes 9.2 us
+  at 100 MHz against 15.4 us. Their pins stay where they were, and their
+  ports are timed against clk_pkt in every mode, so the timing models change
+  at scan_in[0], scan_in[1], scan_out[0] and scan_out[1]. Every chain has a
+  new order: take the chain order of release 2.2 for test patterns (section
+  `Scan`_).
+* The constraints are handed off as one file for each mode and corner, with
+  every port budget as a number, and an internal file of each for flat
+  timing. The files of release 2.1 named the sign-off command's script and
+  one reference register, which neither a model nor another tool can read
+  (section `Constraints`_).
+* clk_pkt now reaches its registers 133.8 ps after its pin at SS and 88.3 ps
+  at FF on average, and clk_core's latest register sees its clock 314.0 ps
+  after the pin at SS, against 318.3 ps. The block's worst input hold at FF
+  under the functional file is +8.3 ps (section `View comparison`_).
+* The block draws 135.89 mW at TT on the workload run, against 135.98 mW,
+  and its static drop stays 17.6 mV on VDD and 18.6 mV on VSS (section
+  `Power`_).
+* The block holds 54,102 standard cells, of which 516 are spare and 592 are
+  hold buffers, against 54,418 and 926. The spare cells stand in the same 43
+  groups, placed again, and none is used.
 
 What changed for you in release 2.1
 ===================================
@@ -284,19 +317,19 @@ Clocks
      - 1000 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 318.3 ps measured
+     - at most 350 ps, 314.0 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 173.9 ps measured
+     - at most 350 ps, 158.8 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Hold recovery", as the latest register on either clock edge. At TT they are
-250.4 and 132.7 ps, and at FF 214.8 and 111.5 ps. The two clocks are
+"Balanced scan chains", as the latest register on either clock edge. At TT
+they are 242.9 and 122.8 ps, and at FF 207.1 and 105.1 ps. The two clocks are
 asynchronous to each other, and you may deliver them with any phase. In shift
 mode both run at 100 MHz. Inside the block the memory clock pins are driven
-ahead of their bank registers, by 75.5 ps at SS, 48.1 ps at TT and 41.0 ps at
+ahead of their bank registers, by 73.4 ps at SS, 46.0 ps at TT and 39.1 ps at
 FF on average, to keep hold at the memory inputs.
 
 On average clk_pkt reaches the block's registers this long after its pin.
@@ -305,9 +338,9 @@ The port budgets count from this arrival.
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      149.5 ps
-TT      115.1 ps
-FF      96.9 ps
+SS      133.8 ps
+TT      103.8 ps
+FF      88.3 ps
 ======  ========
 
 Resets
@@ -447,15 +480,15 @@ they name as a reference pin. A model has no such pin, and the arrival
 differs between corners, so each hand-off file holds the budgets as plain
 numbers for its own corner. An input takes that register's late arrival into
 its -max delay and the early one into its -min delay. The 450 ps request
-budget at SS, for example, reads as an input delay of 612.312 ps, because
-the register sees clk_pkt 162.312 ps after the pin at its latest. An output
+budget at SS, for example, reads as an input delay of 596.14 ps, because
+the register sees clk_pkt 146.14 ps after the pin at its latest. An output
 takes the early arrival into its -max delay and the late one into its -min
 delay, each less the part of the clock tree that its launching register
 shares with that register, so its values differ by a few picoseconds from
 port to port. The head of each file names the corner and, for each clock, the
 mean arrival, the number of rising-edge flops that it was taken over, and the
 register with its early and late arrival. The arrivals of the functional mode
-on the routed layout of release 2.1 were these.
+on the routed layout of release 2.2 (run "Balanced scan chains") are these.
 
 .. list-table::
    :header-rows: 1
@@ -469,43 +502,43 @@ on the routed layout of release 2.1 were these.
      - Flops
    * - SS
      - clk_pkt
-     - 149.5 ps
-     - 136.7 ps
-     - 162.3 ps
+     - 133.8 ps
+     - 121.4 ps
+     - 146.1 ps
      - 3,105
    * - SS
      - clk_core
-     - 251.4 ps
-     - 232.6 ps
-     - 270.1 ps
+     - 253.8 ps
+     - 235.2 ps
+     - 272.5 ps
      - 11,087
    * - TT
      - clk_pkt
-     - 115.1 ps
-     - 106.4 ps
-     - 123.8 ps
+     - 103.8 ps
+     - 94.6 ps
+     - 113.1 ps
      - 3,105
    * - TT
      - clk_core
-     - 194.8 ps
-     - 180.8 ps
-     - 208.7 ps
+     - 195.6 ps
+     - 181.9 ps
+     - 209.3 ps
      - 11,087
    * - FF
      - clk_pkt
-     - 96.9 ps
-     - 89.6 ps
-     - 104.1 ps
+     - 88.3 ps
+     - 80.8 ps
+     - 95.9 ps
      - 3,105
    * - FF
      - clk_core
-     - 165.1 ps
-     - 153.5 ps
-     - 176.6 ps
+     - 165.0 ps
+     - 152.7 ps
+     - 177.3 ps
      - 11,087
 
 A file of another corner misjudges every port by the difference of these
-arrivals. The SS file on the FF block moves the port slacks by 44 to 94 ps.
+arrivals. The SS file on the FF block moves the port slacks by up to 95 ps.
 
 The Gray pointer bounds of the clock crossings and the 10% derates of the
 memories name cells and library cells inside the block. They stand in the
@@ -536,10 +569,9 @@ fails when it is more than 5 ps from the block. The hand-off files fail
 when any name in them matches nothing, on the model or on the netlist. Every
 timing runs in a session of its own.
 
-On the routed layout of release 2.1, timed with the constraints of release
-2.2, every hand-off file agreed with the project's constraints within
-0.001 ps on all 516 figures of each mode and corner, and every model was
-within 1.5 ps of the block. scan_en and test_mode have no timed path in
+In the run "Balanced scan chains" every hand-off file agreed with the
+project's constraints within 0.001 ps on all 3,144 figures of the six modes
+and corners, and every model was within 1.3 ps of the block. scan_en and test_mode have no timed path in
 either mode, because case analysis holds them. The block's worst stream port
 slacks with the functional files were these.
 
@@ -553,27 +585,28 @@ slacks with the functional files were these.
      - Output setup
      - Output hold
    * - SS
-     - +222.4 ps (resp_ready)
-     - +39.8 ps (resp_ready)
-     - +268.4 ps (resp_data)
-     - +77.9 ps (resp_valid)
+     - +225.8 ps (resp_ready)
+     - +32.5 ps (req_data)
+     - +274.5 ps (resp_valid)
+     - +78.7 ps (resp_valid)
    * - TT
-     - +292.6 ps (resp_ready)
-     - +22.3 ps (resp_ready)
-     - +329.4 ps (resp_valid)
-     - +53.2 ps (resp_valid)
+     - +295.0 ps (resp_ready)
+     - +16.9 ps (req_data)
+     - +329.2 ps (resp_valid)
+     - +53.1 ps (resp_valid)
    * - FF
-     - +328.7 ps (resp_ready)
-     - +12.3 ps (req_data)
-     - +366.2 ps (resp_valid)
-     - +39.4 ps (resp_data)
+     - +329.7 ps (resp_ready)
+     - +8.3 ps (req_data)
+     - +361.5 ps (resp_valid)
+     - +36.8 ps (resp_data)
 
-The hold margin that the boundary keeps is therefore smallest at FF, 12.3 ps
-at the inputs and 39.4 ps at the outputs, with the neighbours' registers
+The hold margin that the boundary keeps is therefore smallest at FF, 8.3 ps
+at the inputs and 36.8 ps at the outputs, with the neighbours' registers
 clocked when the block's registers are, as the budgets assume.
 
 The comparison runs in the project's layout tool. OpenROAD's timer, which
-the sign-off uses, reads a reference pin differently at the outputs. It
+the sign-off uses, reads a reference pin differently at the outputs, which
+was measured on the layout of release 2.1. It
 counts an output's -max delay from the register's late arrival and its -min
 delay from the early one, with no credit for a shared clock path. Read by
 OpenROAD on the SS block, the functional hand-off file gave input slacks
@@ -599,7 +632,7 @@ Power
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
 and M7 vertical straps. The M6 and M7 straps are 0.544 um wide, in VDD and VSS
 pairs seven times in 40 um on M6 and six times on M7, so that a pair of each
-layer crosses at every feed point. In the run "Hold recovery" the straps took
+layer crosses at every feed point. In the run "Balanced scan chains" the straps took
 23.68% of the M6 tracks and 21.86% of the M7 tracks over the standard cells,
 within the 25% allowed.
 
@@ -618,9 +651,9 @@ The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
 the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
-In the run "Hold recovery" the sign-off's static analysis, fed at these points,
-read 17.6 mV (2.51%) on VDD and 18.6 mV (2.66%) on VSS, both at the result
-memory of bank N3 near the east edge, with 135.98 mW drawn at TT on the
+In the run "Balanced scan chains" the sign-off's static analysis, fed at these
+points, read 17.6 mV (2.51%) on VDD and 18.6 mV (2.66%) on VSS, with
+135.89 mW drawn at TT on the
 workload run at 1.0 GHz. The block's own drop is therefore about 19 mV of
 its 21 mV, and the chip's drop to the feed points comes on top of it.
 
@@ -773,7 +806,7 @@ spare_07_flop_0, and the tie nets spare_G_tielow_net and spare_G_tiehigh_net.
 lists each one with its cell, place, orientation and nets. The cells are
 FIRM, and the gates, tie cells and tie nets are dont_touch.
 
-In the run "Hold recovery" all 516 were still where placement put them, with
+In the run "Balanced scan chains" all 516 were still where placement put them, with
 their tie nets, and none was in use.
 
 For a metal-only change you take the cells of the groups nearest the fix.
@@ -839,9 +872,10 @@ signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
 rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
-The run "Hold recovery" of release 2.1 ended SIGNOFF PASS with 28 checks,
-and its release run on the same build too, as did the run "Signing off 2.0"
-of release 2.0. No item of the sign-off is open.
+The run "Balanced scan chains" of release 2.2 ended SIGNOFF PASS with 28
+checks, and its release run on the same build passed 29, as did the
+runs "Hold recovery" of release 2.1 and "Signing off 2.0" of release 2.0. No
+item of the sign-off is open.
 
 These figures rest on estimates:
 
@@ -858,7 +892,7 @@ These figures rest on estimates:
 These were not checked:
 
 * The sign-off's DRC ran on 120 of the die's 600 windows in the run
-  "Hold recovery", and no further draw was run on this build, so most of the
+  "Balanced scan chains", and no further draw was run on this build, so most of the
   die has not been checked.
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.

@@ -10,47 +10,66 @@ it off. Runs are named by the titles of their run records in runs/.
 Release 2.2
 ===========
 
-Release 2.2 balances the scan chains of release 2.1 and hands off constraints that read on their own. It
-is being built and is not signed off, so no figure has been measured for it.
+Release 2.2 balances the scan chains of release 2.1 and hands off constraints that read on their own.
+Its layout is that of commit b360fa3, which the run "Balanced scan chains" rebuilt from a clean clone
+with ``make signoff SIGNOFF_ARGS=--record``. That run ended in SIGNOFF PASS with 28 checks and every own
+check passed, and ``signoff run signoff/azulite_hle.toml --release`` on the same build ended in SIGNOFF PASS
+with 29, the record among them.
+The release commit adds the run records and documents and changes no stage of the flow. CI
+(``.ci/run``) passed all eight steps on c689d6b, which has the scan chains, the own scan checks and the
+first form of the ECO stage, in a clean clone with an empty HOME, in 23.0 minutes with a sign-off run
+beside it.
 
-What changes from release 2.1:
+What changed from release 2.1:
 
 * Scan chains 0 and 1 move to clk_pkt. clk_pkt then has four chains (14, 15, 0 and 1 from west to east)
-  of 767 and 768 flops, and clk_core has twelve (2 to 13) of 919 and 920. The longest chain holds at most
-  920 flops, so a load takes 9.2 us at 100 MHz against 15.4 us. No chain crosses a clock domain.
+  of 767 and 768 flops, and clk_core has twelve (2 to 13) of 919 and 920. The longest chain holds 920
+  flops, so a load takes 9.2 us at 100 MHz against 15.4 us. No chain crosses a clock domain, and 165
+  links between leaves have a lock-up latch (138 before).
 * The pins of chains 0 and 1 keep their names, edges, layers and positions (x 24.0 to 45.6 um on the
-  south edge, next to chains 14 and 15), so the abstract stays the file of release 2.1. scan_in[0],
-  scan_in[1], scan_out[0] and scan_out[1] are timed against clk_pkt in every mode, and the timing models
-  change at those four pins.
-* The ECO stage mends only the endpoints that miss their hold margin after routing, one delay cell each,
-  instead of the repair over the whole design that inserted 430 buffers in release 2.1.
-* One hand-off constraint file is written for each mode and corner (func and shift at SS, TT and FF), and
-  each reads without the sign-off command. Every port budget is a number against the clock edge at the
-  block's clock pin, with that corner's mean clock arrival at the port registers folded in. A comment in
-  the file names the corner and the registers that the arrival was taken from.
-* The view comparison times the block at each corner once with the project's constraints and once with
-  that corner's hand-off file, and the port slacks must agree within 1 ps.
-* The RTL, the locked bench and the limits of release 2.0 apply unchanged.
+  south edge, next to chains 14 and 15), and the pin plan names them as a group of their own, so the
+  abstract is the file of release 2.1, byte for byte. scan_in[0], scan_in[1], scan_out[0] and scan_out[1]
+  are timed against clk_pkt in every mode, and the timing models change at those four pins.
+* The own scan checks hold the longest chain to 920 flops and each chain to one clock, at placement in
+  CI and after the restitch in the sign-off build, and each fails on a bad input.
+* The ECO stage mends only the endpoints under its 8 ps hold margin after routing, with one delay cell
+  each, in place of the repair over the whole design that inserted 430 buffers in release 2.1. It added
+  81 cells (16 on scan inputs, 65 on flop data inputs), run records "Delay cells at the missing
+  endpoints" and "Balanced scan chains".
+* One hand-off constraint file is written for each mode and corner (func and shift at SS, TT and FF),
+  with a second file of the block's internal exceptions for flat timing, and each reads without the
+  sign-off command. Every port budget is a number against the clock edge at the block's clock pin, with
+  that corner's clock arrival at the register nearest the mean folded in, and the head of the file names
+  the corner, the mean and the register.
+* ``make check-views`` times the block at each corner in both modes with the project's constraints and
+  with the hand-off file, and the port slacks agreed within 0.001 ps. It fails on a file of another
+  corner and on a name that matches nothing.
+* The RTL, the synthesized netlist, the locked bench and the limits of release 2.0 apply unchanged.
 
-The targets against release 2.1 are these, and every 1.0 GHz target, the outline, the pin plan and the
+The targets against release 2.1 were these, and every 1.0 GHz target, the outline, the pin plan and the
 abstract must hold. The hold buffer target is release 2.1's 926 less the 430 of the repair over the whole
 design, plus 150 for the restitched links and their lock-up latches, which are decided again. That gives
 646, rounded up to 650. The cell target is 54,418 less the same 430 plus the same 150, which gives 54,138,
 rounded up to 54,150.
 
-================================  ====================================  ========================================
-Target                            Release 2.1 ("Hold recovery")         Release 2.2
-================================  ====================================  ========================================
-longest scan chain                1,536 flops                           at most 920, at placement in CI and
-                                                                        after the restitch in the sign-off build
-scan chains shifted end to end    16 of 16                              16 of 16
-hold buffers                      926                                   at most 650
-standard cells                    54,418                                at most 54,150
-power at TT on the workload       135.98 mW                             not above 135.98 mW
-hand-off port budgets             one file per mode, which needs the    within 1 ps of the project's
-                                  sign-off command's script             constraints at SS, TT and FF
-1.0 GHz targets, outline, pins    held, abstract of release 2.0         held, abstract of release 2.1
-================================  ====================================  ========================================
+================================  ====================================  ====================  ========================================
+Target                            Release 2.1 ("Hold recovery")         Release 2.2           Limit of release 2.2
+================================  ====================================  ====================  ========================================
+longest scan chain                1,536 flops                           920 flops             at most 920, at placement in CI and
+                                                                                              after the restitch in the sign-off build
+scan chains shifted end to end    16 of 16                              16 of 16              16 of 16
+hold buffers                      926                                   592                   at most 650
+standard cells                    54,418                                54,102                at most 54,150
+power at TT on the workload       135.98 mW                             135.89 mW             not above 135.98 mW
+clock network                     5.42 mW                               5.35 mW
+registers                         7.21 mW                               7.21 mW
+combinational                     4.15 mW                               4.13 mW
+memories                          119.20 mW                             119.20 mW
+leakage, over all groups          2.74 mW                               2.74 mW
+hand-off port budgets             one file per mode, which needs the    within 0.001 ps       within 1 ps of the project's
+                                  sign-off command's script                                   constraints at SS, TT and FF
+1.0 GHz targets, outline, pins    held, abstract of release 2.0         held, same abstract   held, abstract of release 2.1
+================================  ====================================  ====================  ========================================
 
 The change review is in the Azulite-HLE Design Review, section Release 2.2 change review (R28 to R31).
 

@@ -217,6 +217,29 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 54,418 (516 spare)
      - 27,597 (9,807 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Hold recovery", written by
-``make signoff SIGNOFF_ARGS=--record``. The run "Signing off 2.0" recorded those of the run "Closing 2.0"
+   * - :doc:`020-delay-cells-at-the-missing-endpoints`
+     - ae38e44 (margin 5 ps), and the ECO and final stages again with 8 ps
+     - GDS and the whole sign-off at 5 ps: SIGNOFF PASS, 29 passed; timing group alone at 8 ps
+     - +84.8 / +218.8 at both margins
+     - 0
+     - +3.8 at FF (5 ps), +7.3 at FF (8 ps)
+     - 0
+     - 0
+     - 54,032 (5 ps), 54,102 (8 ps), 516 spare
+     - 27,564 (9,774 cells, 17,790 macros) at 5 ps
+
+   * - :doc:`021-balanced-scan-chains`
+     - b360fa3
+     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed
+     - +84.8 / +218.8; shift +361.4
+     - 0
+     - +7.3 at FF
+     - 0
+     - 0
+     - 54,102 (516 spare)
+     - 27,568 (9,778 cells, 17,790 macros)
+
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Balanced scan chains", written
+by ``make signoff SIGNOFF_ARGS=--record``. The run "Hold recovery" recorded those of release 2.1 before
+it, and the run "Signing off 2.0" those of the run "Closing 2.0"
 for release 2.0, and the run "Copies of clock gates" recorded its own in its clone only. The sign-off compares later runs with it.
