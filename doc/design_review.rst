@@ -438,7 +438,7 @@ scan chains", and every test and run named below was made in it or in CI.
        slacks within 1 ps at SS, TT and FF), and its fail case with another
        corner's file, in the run record "Balanced scan chains"
      - passes: every hand-off file within 0.001 ps of the project's
-       constraints over 3,144 figures; the SS file on the FF block failed
+       constraints over 3,120 timed figures; the SS file on the FF block failed
        by up to 95.2 ps
    * - R29
      - The timing model has boundary pins only, so a ``-reference_pin`` on

@@ -570,8 +570,8 @@ when any name in them matches nothing, on the model or on the netlist. Every
 timing runs in a session of its own.
 
 In the run "Balanced scan chains" every hand-off file agreed with the
-project's constraints within 0.001 ps on all 3,144 figures of the six modes
-and corners, and every model was within 1.3 ps of the block. scan_en and test_mode have no timed path in
+project's constraints within 0.001 ps on all 3,120 timed figures of the six
+modes and corners, and every model was within 1.3 ps of the block. scan_en and test_mode have no timed path in
 either mode, because case analysis holds them. The block's worst stream port
 slacks with the functional files were these.
 

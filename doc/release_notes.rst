@@ -15,10 +15,10 @@ Its layout is that of commit b360fa3, which the run "Balanced scan chains" rebui
 with ``make signoff SIGNOFF_ARGS=--record``. That run ended in SIGNOFF PASS with 28 checks and every own
 check passed, and ``signoff run signoff/azulite_hle.toml --release`` on the same build ended in SIGNOFF PASS
 with 29, the record among them.
-The release commit adds the run records and documents and changes no stage of the flow. CI
-(``.ci/run``) passed all eight steps on c689d6b, which has the scan chains, the own scan checks and the
-first form of the ECO stage, in a clean clone with an empty HOME, in 23.0 minutes with a sign-off run
-beside it.
+Release 2.2 is commit 9589e21, which adds the run records and documents and changes no stage of the
+flow. CI (``.ci/run``) passed all eight steps on 9589e21 in a clean clone with an empty HOME, in 12.5
+minutes, and before that on c689d6b, which has the scan chains, the own scan checks and the first form of
+the ECO stage, in 23.0 minutes with a sign-off run beside it.
 
 What changed from release 2.1:
 

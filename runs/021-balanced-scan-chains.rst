@@ -121,10 +121,23 @@ Hand-off constraints
 --------------------
 
 ``make check-views`` timed the block at SS, TT and FF in both modes, once with the project's constraints
-and once with that mode and corner's hand-off file. Over 3,144 figures (setup and hold of every stream,
-scan and test port bit) the largest difference was 0.001 ps. scan_en and test_mode have no timed path in
-either mode, because case analysis holds them. The models, read with the functional file of their corner
-in an empty top, were within 1.27 ps of the block (resp_valid and resp_data setup at TT). The three bad
+and once with that mode and corner's hand-off file, 524 figures each (setup and hold of every stream,
+scan and test port bit). scan_en and test_mode have no timed path in either mode, because case analysis
+holds them, so 520 figures of each were compared:
+
+=====  =======  ================  ==================  ====================================
+Mode   Corner   Figures compared  Largest difference  Models against the block (func file)
+=====  =======  ================  ==================  ====================================
+func   SS       520               0.001 ps            1.18 ps
+func   TT       520               0.001 ps            1.27 ps
+func   FF       520               0.001 ps            1.18 ps
+shift  SS       520               0.001 ps            no model in shift
+shift  TT       520               0.001 ps            no model in shift
+shift  FF       520               0.001 ps            no model in shift
+=====  =======  ================  ==================  ====================================
+
+The models, read with the functional file of their corner in an empty top, were within 1.27 ps of the
+block (resp_valid and resp_data setup at TT), and only the stream ports are compared there. The three bad
 cases failed as they must: the SS file on the FF block moved port slacks by up to 95.2 ps, the FF model in
 place of the SS one by up to 135.3 ps, and the internal file read with the model matched nothing 7 times.
 
