@@ -12,6 +12,7 @@
     "rtl/hle_free_list.sv",
     "rtl/hle_front_end.sv",
     "rtl/hle_init_seq.sv",
+    "rtl/hle_memory_clock_gate.sv",
     "rtl/hle_node_alloc.sv",
     "rtl/hle_node_xbar.sv",
     "rtl/hle_pkt_if.sv",

@@ -20,6 +20,26 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
+module ICGx4_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // Latch the enable while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
 module INVx1_ASAP7_75t_L (
   input  A,
   output Y

@@ -231,21 +231,23 @@ module hle_bank
 
   // Key and result macros
   hle_sram_key u_key_sram (
-    .clk   (clk),
-    .ce    (key_ce),
-    .we    (key_we),
-    .addr  (mem_row),
-    .wdata (key_wdata),
-    .rdata (key_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (key_ce),
+    .we          (key_we),
+    .addr        (mem_row),
+    .wdata       (key_wdata),
+    .rdata       (key_rdata)
   );
 
   hle_sram_result u_result_sram (
-    .clk   (clk),
-    .ce    (result_ce),
-    .we    (result_we),
-    .addr  (mem_row),
-    .wdata (result_wdata),
-    .rdata (result_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (result_ce),
+    .we          (result_we),
+    .addr        (mem_row),
+    .wdata       (result_wdata),
+    .rdata       (result_rdata)
   );
 
   // Follow the access into CMP

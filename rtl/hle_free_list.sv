@@ -131,14 +131,15 @@ module hle_free_list
   assign wmask = filling ? '1 : (WORD_BITS'(16'hFFFF) << {tail[1:0], 4'b0000});
 
   hle_sram_free u_sram (
-    .clk   (clk),
-    .wen   (wen),
-    .waddr (waddr),
-    .wdata (wdata),
-    .wmask (wmask),
-    .ren   (read_issue),
-    .raddr (head[ROW_W-1:2]),
-    .rdata (rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .wen         (wen),
+    .waddr       (waddr),
+    .wdata       (wdata),
+    .wmask       (wmask),
+    .ren         (read_issue),
+    .raddr       (head[ROW_W-1:2]),
+    .rdata       (rdata)
   );
 
   for (genvar i = 0; i < 4; i++) begin : g_fetched_slot

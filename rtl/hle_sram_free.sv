@@ -2,6 +2,7 @@
 
 module hle_sram_free (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
@@ -11,17 +12,48 @@ module hle_sram_free (
   output logic [63:0] rdata
 );
 
-  // Run both ports on the core clock
+  logic write_clk;
+  logic read_clk;
+
+  // Clock each port only in the cycles that it is enabled
+  // Both ports run on the core clock. Unlike every other gate, the enables leave the reset out, because
+  // the macro has no reset state and both enables are low while the free list is in reset.
+  hle_memory_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  hle_memory_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  (wmask),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata)
   );
+
+  // Check for a port clock edge in exactly the enabled cycles
+  // An edge must find its enable high, and an enable must give an edge before the clock falls. Both hold
+  // from the first cycle whose enable is known, which the first reset ensures.
+  write_edge_only_when_enabled: assert property (@(posedge write_clk)
+      !$isunknown(wen || test_enable) |-> wen || test_enable);
+  write_edge_when_enabled: assert property (@(negedge clk)
+      $past(wen || test_enable) |-> write_clk);
+  read_edge_only_when_enabled: assert property (@(posedge read_clk)
+      !$isunknown(ren || test_enable) |-> ren || test_enable);
+  read_edge_when_enabled: assert property (@(negedge clk)
+      $past(ren || test_enable) |-> read_clk);
 
 endmodule

@@ -4,6 +4,7 @@ module hle_sram_result
   import hle_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  ce,
   input  logic                  we,
   input  logic [ROW_W-1:0]      addr,
@@ -11,13 +12,33 @@ module hle_sram_result
   output logic [RES_WORD_W-1:0] rdata
 );
 
+  logic gated_clk;
+
+  // Clock the macro only in the cycles that it is enabled
+  // Unlike every other gate, the enable leaves the reset out. The macro has no reset state, and ce is a
+  // register that the reset clears on the free-running clock, so the macro is not clocked in reset.
+  hle_memory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  // Check for a macro clock edge in exactly the enabled cycles
+  // An edge must find the enable high, and an enable must give an edge before the clock falls. Both hold
+  // from the first cycle whose enable is known, which the first reset ensures.
+  macro_edge_only_when_enabled: assert property (@(posedge gated_clk)
+      !$isunknown(ce || test_enable) |-> ce || test_enable);
+  macro_edge_when_enabled: assert property (@(negedge clk)
+      $past(ce || test_enable) |-> gated_clk);
 
 endmodule
