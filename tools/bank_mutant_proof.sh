@@ -10,7 +10,7 @@ set -u
 work=$1
 enable=$2
 expect=$3
-files="hle_pkg.sv hle_bank.sv hle_clock_gate.sv hle_sram_key.sv hle_sram_result.sv"
+files="hle_pkg.sv hle_bank.sv hle_clock_gate.sv hle_memory_clock_gate.sv hle_sram_key.sv hle_sram_result.sv"
 line='assign compare_enable = mem_access != ACCESS_NONE || rst;'
 fail() {
     echo "mutant_proof: FAIL $1"
