@@ -17,19 +17,33 @@ set_dont_use $cts_dont_use
 unset_dont_use $hold_buffers
 estimate_parasitics -placement
 
-# Take the memory clock pins off the tree before it is built
-# The tree builder would balance the memories against the registers. Each memory gets its own
-# buffer on the register tree afterwards, early enough that hold at its pins needs no delay cells.
-set memory_clock_pins {}
+# Take the memory clock gates off the tree before it is built
+# The tree builder would balance the memories against the registers. Each memory clock pin has a gate of
+# its own beside it, whose clock input is fed from the register tree afterwards, early enough that hold
+# at the memory pins needs no delay cells.
+set memory_gates {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-        lappend memory_clock_pins [list $inst [[$iterm getMTerm] getName]]
-        $iterm disconnect
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![[[$sink getInst] getMaster] isBlock] || [[$sink getMTerm] getName] ni {clk wclk rclk}} continue
+        lappend memory_gates [list $inst $sink]
+        [$inst findITerm CLK] disconnect
+        break
     }
 }
-puts "cts: took [llength $memory_clock_pins] memory clock pins off the tree"
+puts "cts: took [llength $memory_gates] memory clock gates off the tree"
+
+# Give each memory clock gate the SLVT flavour of its size
+# With LVT an ICGx4 took 77 ps at SS to drive a node bank's macro pin from a long feed, and the feed
+# could then not reach release 2.2's lead at the memory from any level of the tree.
+foreach entry $memory_gates {
+    set gate [lindex $entry 0]
+    set fast_master [[ord::get_db] findMaster [regsub {_L$} [[$gate getMaster] getName] _SL]]
+    if {$fast_master eq "NULL"} {
+        error "cts: no SLVT flavour of [[$gate getMaster] getName]"
+    }
+    $gate swapMaster $fast_master
+}
 
 # Build one tree per clock
 puts "cts: building the clock trees"
@@ -96,17 +110,17 @@ proc outside_macros {x y master} {
     return [list $x $y]
 }
 
-# Connect a memory's clock buffer to a tree net, through a repeater halfway if the net's driver is far away
+# Connect a memory's clock gate to a tree net, through a repeater halfway if the net's driver is far away
 # Unbuffered feed wires of 135 to 240 um from the root took 44 to 69 ps of RC at SS on the routed layout
 # of release 1.0, and 85% of that at FF, while the registers' clock, mostly cell delay, came about 40%
 # earlier at FF. Those memories kept their lead at SS and lost most of it at FF. Once placed, a repeater
 # stays and moves with its feed.
 proc connect_feed {feed tree_net} {
-    set buffer [dict get $feed buffer]
-    set input [$buffer findITerm A]
+    set gate [dict get $feed gate]
+    set input [$gate findITerm CLK]
     set repeater [dict get $feed repeater]
     lassign [driver_point $tree_net] driver_x driver_y
-    lassign [$buffer getLocation] x y
+    lassign [$gate getLocation] x y
     if {$repeater eq "" && abs($x - $driver_x) + abs($y - $driver_y) > $::memory_feed_length * $::dbu} {
         set repeater [odb::dbInst_create $::block $::buffer_master "memory_clock_repeater_[dict get $feed index]"]
         set feed_net [odb::dbNet_create $::block "memory_feed_net_[dict get $feed index]"]
@@ -125,55 +139,33 @@ proc connect_feed {feed tree_net} {
     return [dict replace $feed repeater $repeater]
 }
 
-# Give each memory a clock buffer of its own beside its clock pins, fed from the register tree
-puts "cts: hanging the memories on the register tree"
-set memories [dict create]
-foreach entry $memory_clock_pins {
-    lassign $entry inst pin_name
-    dict lappend memories $inst $pin_name
-}
+# Feed each memory clock gate from the register tree
+puts "cts: hanging the memory clock gates on the register tree"
 set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set feeds {}
 set index 0
-dict for {inst pin_names} $memories {
-    set registers [bank_registers $inst]
+foreach entry $memory_gates {
+    lassign $entry gate memory_pin
+    set registers [bank_registers [$memory_pin getInst]]
     set register_arrival [mean_arrival $registers max slow]
 
-    # Place the buffer just outside the memory edge that holds the clock pin
-    set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
-    set memory_box [$inst getBBox]
-    if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
-        set x [expr {[$memory_box xMin] - $halo - [$buffer_master getWidth]}]
-    } else {
-        set x [expr {[$memory_box xMax] + $halo}]
-    }
-    set buffer [odb::dbInst_create $block $buffer_master "memory_clock_buffer_$index"]
-    $buffer setLocation $x [expr {[$pin_box yMin] - [$buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set memory_net [odb::dbNet_create $block "memory_clock_net_$index"]
-    $memory_net setSigType CLOCK
-    [$buffer findITerm Y] connect $memory_net
-    foreach pin_name $pin_names {
-        [$inst findITerm $pin_name] connect $memory_net
-    }
-
-    # Feed it from the deepest ungated tree net that is early enough, for a start
+    # Start from the deepest ungated tree net that is early enough
     set candidates {}
     foreach ancestor [tree_ancestors [lindex $registers 0]] {
         lassign $ancestor tree_net driver_arrival
         if {$driver_arrival <= $register_arrival - $memory_clock_lead} { lappend candidates $tree_net }
     }
-    set feed [dict create memory $inst buffer $buffer repeater "" index $index registers $registers \
-                  candidates $candidates level 0 pin [sta::db_to_sta_pin [$inst findITerm [lindex $pin_names 0]]]]
+    set feed [dict create memory [$memory_pin getInst] gate $gate repeater "" index $index registers $registers \
+                  candidates $candidates level 0 pin [sta::db_to_sta_pin $memory_pin]]
     lappend feeds [connect_feed $feed [lindex $candidates 0]]
     incr index
 }
 
-# Move each feed up the tree until its memory clock leads the bank registers by memory_clock_lead at SS
-# and by at least memory_clock_lead_fast at FF
-# The fast corner is judged on early arrivals, as hold at the memory pins is. Feeds share tree nets and
+# Move each feed up the tree until its memory clock pin leads the bank registers by memory_clock_lead at
+# SS and by at least memory_clock_lead_fast at FF
+# The lead is measured at the memory pin, so it counts the gate's delay. The fast corner is judged on early arrivals, as hold at the memory pins is. Feeds share tree nets and
 # load each other, so every round times all memories again.
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
@@ -197,9 +189,9 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 foreach feed $feeds {
     set repeated [expr {[dict get $feed repeater] eq "" ? "" : " through a repeater"}]
-    set tap [expr {[dict get $feed repeater] eq "" ? [dict get $feed buffer] : [dict get $feed repeater]}]
-    puts [format "cts: %s fed from %s%s, lead %.1f ps at SS and %.1f ps at FF" [[dict get $feed memory] getName] \
-              [[[$tap findITerm A] getNet] getName] $repeated [dict get $feed slow_lead] [dict get $feed fast_lead]]
+    set tap [expr {[dict get $feed repeater] eq "" ? [[dict get $feed gate] findITerm CLK] : [[dict get $feed repeater] findITerm A]}]
+    puts [format "cts: %s fed from %s%s, lead %.1f ps at SS and %.1f ps at FF" [get_full_name [dict get $feed pin]] \
+              [[$tap getNet] getName] $repeated [dict get $feed slow_lead] [dict get $feed fast_lead]]
 }
 
 # Propagate the clocks and read the constraints again, so port budgets count from the built tree

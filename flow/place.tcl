@@ -63,24 +63,43 @@ source flow/spares.tcl
 # Move each clock gate to the centre of the registers that it clocks
 # The placer leaves a gate where its enable logic pulls it, up to 41 um from its registers in release 2.0,
 # and the gated branch then runs out to the gate and back.
+set halo [expr {round($macro_halo * $dbu)}]
 set moved_gates 0
+set memory_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
     set sum_x 0
     set sum_y 0
     set count 0
+    set memory_pin ""
     foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
         if {![$sink isInputSignal]} continue
+        if {[[[$sink getInst] getMaster] isBlock]} { set memory_pin $sink }
         set box [[$sink getInst] getBBox]
         incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
         incr count
     }
+
+    # Put a memory's gate just outside the macro edge that holds its clock pin, level with the pin
+    if {$memory_pin ne ""} {
+        set pin_box [$memory_pin getBBox]
+        set memory_box [[$memory_pin getInst] getBBox]
+        if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
+            set x [expr {[$memory_box xMin] - $halo - [$master getWidth]}]
+        } else {
+            set x [expr {[$memory_box xMax] + $halo}]
+        }
+        $inst setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+        incr memory_gates
+        continue
+    }
     if {!$count} continue
-    set master [$inst getMaster]
     $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
     incr moved_gates
 }
+puts "place: moved $memory_gates clock gates beside their memory clock pins"
 puts "place: moved $moved_gates clock gates to their registers"
 
 # Remove the channel blockages and legalize

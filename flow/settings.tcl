@@ -154,11 +154,11 @@ set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_max_skew 40
-# A memory's clock buffer, and the repeater of a long feed, are BUFx12: a BUFx4 took 60 to 97 ps at SS
-# to drive a memory's clock pins, where a BUFx12 takes 33 to 48 ps.
+# The repeater of a long memory clock feed is a BUFx12: a BUFx4 took 60 to 97 ps at SS to drive a
+# memory's clock pins, where a BUFx12 takes 33 to 48 ps.
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set memory_clock_lead 60
-set memory_clock_lead_tolerance 15
+set memory_clock_lead_tolerance 0
 # The memories hold their inputs 50 ps after the clock at every corner, from their typical-only view,
 # while a bank register's clock-to-output falls to about 32 ps at FF. Their clocks must lead the bank
 # registers' by 30 ps at FF or more, or their input pins need delay cells.
