@@ -56,4 +56,43 @@ foreach {label direction min_max_check} {compare_cycle -from max request_to_memo
               [expr {$min_max_check eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [$end slack]] $tag \
               [get_full_name [[lindex [$end points] 0] pin]] [get_full_name [$end pin]]]
 }
+
+# List each memory clock gate with its distance to the macro clock pin and its enable's setup or hold check
+# The check is timed at the gate's clock input, which the macro pin follows by the gate's delay.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_report [open [file join $report_dir memory_gates_$tag.rpt] w]
+set gate_count 0
+set worst_gate {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set memory_pin ""
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} { set memory_pin $sink }
+    }
+    if {$memory_pin eq ""} continue
+    set gate_box [$inst getBBox]
+    set pin_box [$memory_pin getBBox]
+    set distance [expr {(abs(([$gate_box xMin] + [$gate_box xMax]) - ([$pin_box xMin] + [$pin_box xMax])) +
+                         abs(([$gate_box yMin] + [$gate_box yMax]) - ([$pin_box yMin] + [$pin_box yMax]))) / 2.0 / $dbu}]
+    set enable_pin [get_pins [$inst getName]/ENA]
+    set ends [find_timing_paths -to $enable_pin -path_delay $min_max -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "leads: no gating check at [$inst getName]/ENA at $tag"
+    }
+    set end [lindex $ends 0]
+    set slack [sta::time_sta_ui [$end slack]]
+    set start [get_full_name [[lindex [$end points] 0] pin]]
+    set pin_name "[[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]"
+    puts $gate_report [format "%-52s %-14s %5.1f um  %s %7.1f ps  from %s" $pin_name [[$inst getMaster] getName] $distance \
+                           [expr {$min_max eq "max" ? "setup" : "hold"}] $slack $start]
+    if {$worst_gate eq {} || $slack < [lindex $worst_gate 0]} { set worst_gate [list $slack $pin_name $start] }
+    incr gate_count
+}
+close $gate_report
+if {!$gate_count} {
+    error "leads: no memory clock gate found"
+}
+puts [format "leads: %s memory_gate worst gating %s slack %.1f ps at %s over %d gates, at %s from %s" $tag \
+          [expr {$min_max eq "max" ? "setup" : "hold"}] {*}[lrange $worst_gate 0 0] [lindex $worst_gate 1] $gate_count $tag [lindex $worst_gate 2]]
 puts "leads: done at $tag"
