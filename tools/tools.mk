@@ -43,6 +43,9 @@ $(UNIT_COUNTS): $(BUILD_DIR)/synth/inputs.sha256 tools/unit_counts.tcl
 SIM_RUN = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ps/1ps --top
 SIM_NETLIST_RUN = $(POPPY) sim -nospecify --threads 4 --build-threads 4 --timescale 1ps/1ps --top
 
+# Simulator option that records every signal of the design as VCD, to which the file is added
+SIM_RECORD = -vcd
+
 # Proof that the sign-off's mutant 99, the reset inverted in a bank's compare gate enable, changes no
 # bank output that its valid qualifies, and the same job on an enable that never opens out of reset
 .PHONY: mutant-proof
