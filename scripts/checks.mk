@@ -266,3 +266,23 @@ fail-short-request-fifo: $(BAD_DIR)/short_request_fifo/azulite_hle.sv $(LATE_SYN
 	    $(THROUGHPUT) --work $(BAD_DIR)/short_request_fifo/runs \
 	    --rtl models/cells_sim.v $(filter-out rtl/azulite_hle.sv,$(RTL_FILES)) $< \
 	    --late-rtl models/cells_sim.v $(filter-out rtl/azulite_hle.sv rtl/hle_sync.sv,$(RTL_FILES)) $< $(LATE_SYNC)
+
+# Memory enable duties of the workload on the RTL, over the whole run that gives the activity for power
+MEMORY_DUTY = python3 scripts/memory_duty.py --models $(MEMORY_MODELS) --simulator "$(SIM_RUN)" --record-option="$(SIM_RECORD)"
+
+.PHONY: memory-duty
+memory-duty:
+	@$(MEMORY_DUTY) --work $(CHECKS_DIR)/duty --rtl models/cells_sim.v $(RTL_FILES)
+
+# Bank with its key enable renamed, so the record lacks the enable that the duty script looks up
+$(BAD_DIR)/renamed_enable/hle_bank.sv: rtl/hle_bank.sv
+	@mkdir -p $(dir $@)
+	sed 's/\bkey_ce\b/key_enable/g' $< > $@
+	@! grep -q '\bkey_ce\b' $@ && ! cmp -s $< $@ || { echo "fail-memory-duty: the key enable was not renamed in $@"; rm -f $@; exit 1; }
+
+.PHONY: fail-memory-duty
+checks-fail: fail-memory-duty
+
+fail-memory-duty: $(BAD_DIR)/renamed_enable/hle_bank.sv
+	@$(CHECK_RUN) --expect-fail '^check: ERROR 8 of 50 signals are not in the record .*g_bucket_bank\[0\]\.u_bank\.key_ce' $@ $(BAD_DIR)/$@.log \
+	    $(MEMORY_DUTY) --work $(BAD_DIR)/renamed_enable/runs --rtl models/cells_sim.v $(filter-out rtl/hle_bank.sv,$(RTL_FILES)) $<
