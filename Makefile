@@ -138,11 +138,15 @@ $(FINAL_DIR)/final.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
 	@echo "picture: $@"
 
 # Small picture of the routed layout for the README, committed with this rule as its generator
-readme-picture: doc/layout.png
-doc/layout.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/readme_picture.log 2>&1
-	@echo "picture: $@"
+# README_PICTURE_DEF and README_PICTURE draw another routed layout into another file, leaving doc/ as it is.
+README_PICTURE_DEF ?= $(FINAL_DEF)
+README_PICTURE ?= doc/layout.png
+readme-picture: $(README_PICTURE)
+$(README_PICTURE): $(README_PICTURE_DEF) flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(BUILD_DIR)
+	PICTURE_DEF=$(README_PICTURE_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/readme_picture.log 2>&1 || { tail -5 $(BUILD_DIR)/readme_picture.log; exit 1; }
+	@grep "^picture:" $(BUILD_DIR)/readme_picture.log
 
 # Small picture of the routed layout with the memories filled and named, committed with this rule as its generator
 .PHONY: memory-picture
