@@ -286,3 +286,9 @@ checks-fail: fail-memory-duty
 fail-memory-duty: $(BAD_DIR)/renamed_enable/hle_bank.sv
 	@$(CHECK_RUN) --expect-fail '^check: ERROR 8 of 50 signals are not in the record .*g_bucket_bank\[0\]\.u_bank\.key_ce' $@ $(BAD_DIR)/$@.log \
 	    $(MEMORY_DUTY) --work $(BAD_DIR)/renamed_enable/runs --rtl models/cells_sim.v $(filter-out rtl/hle_bank.sv,$(RTL_FILES)) $<
+
+# Power of a sign-off run by group, and the memories by kind with their estimates
+POWER_RUN ?= build/signoff/$(DESIGN)
+.PHONY: power-kinds
+power-kinds:
+	@python3 scripts/power_kinds.py $(POWER_RUN)
