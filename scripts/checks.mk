@@ -286,3 +286,26 @@ checks-fail: fail-memory-duty
 fail-memory-duty: $(BAD_DIR)/renamed_enable/hle_bank.sv
 	@$(CHECK_RUN) --expect-fail '^check: ERROR 8 of 50 signals are not in the record .*g_bucket_bank\[0\]\.u_bank\.key_ce' $@ $(BAD_DIR)/$@.log \
 	    $(MEMORY_DUTY) --work $(BAD_DIR)/renamed_enable/runs --rtl models/cells_sim.v $(filter-out rtl/hle_bank.sv,$(RTL_FILES)) $<
+
+# Key wrapper whose memory clock gate is held open, so the macro is clocked in every cycle
+$(BAD_DIR)/gate_open/hle_sram_key.sv: rtl/hle_sram_key.sv
+	@mkdir -p $(dir $@)
+	sed "s/^\( *\.enable *\)(ce),/\1(1'b1),/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 && grep -q "^ *\.enable *(1'b1)," $@ || \
+	    { echo "fail-memory-gate-open: the gate enable was not tied high in $@"; rm -f $@; exit 1; }
+
+# Take the locked testbench from the design description
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: fail-memory-gate-open
+checks-fail: fail-memory-gate-open
+
+# Run the short misc test on the RTL with the open gate
+# The assertion fires in the first cycles, so the bench's closing verdict is also required to keep a run
+# cut off by the time limit from passing.
+fail-memory-gate-open: $(BAD_DIR)/gate_open/hle_sram_key.sv
+	@$(CHECK_RUN) --expect-fail 'u_key_sram\.macro_edge_only_when_enabled' $@ $(BAD_DIR)/$@.log \
+	    timeout 300 $(SIM_RUN) $(BENCH_TOP) $(MEMORY_MODELS) models/cells_sim.v \
+	    $(filter-out rtl/hle_sram_key.sv,$(RTL_FILES)) $< $(BENCH_FILES) +test=misc +period_ns=1
+	@grep -q '^BENCH ' $(BAD_DIR)/$@.log.out || { echo "$@: FAIL the run ended without the bench's verdict"; exit 1; }
