@@ -163,10 +163,23 @@ foreach entry $memory_gates {
     incr index
 }
 
+# Return the worst hold slack at FF into a memory's input pins, in ps
+proc memory_hold_slack {memory} {
+    set ends [find_timing_paths -to [get_cells [$memory getName]] -path_delay min -corner fast \
+                  -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { return 1e9 }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
 # Move each feed up the tree until its memory clock pin leads the bank registers by memory_clock_lead at
-# SS and by at least memory_clock_lead_fast at FF
-# The lead is measured at the memory pin, so it counts the gate's delay. The fast corner is judged on early arrivals, as hold at the memory pins is. Feeds share tree nets and
-# load each other, so every round times all memories again.
+# SS and by at least memory_clock_lead_fast at FF, and the memory's input pins keep memory_hold_margin of
+# hold slack at FF
+# The lead is measured at the memory pin, so it counts the gate's delay. The fast corner is judged on
+# early arrivals, as hold at the memory pins is. The lead is taken over the mean of the bank registers,
+# and the registers that write a result memory can come earlier than that mean: in the first routed
+# trial of release 2.3 all 59 hold buffers on memory pins stood on two node result memories that led
+# their banks by 34 and 36 ps at FF. Feeds share tree nets and load each other, so every round times
+# all memories again.
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set moved 0
@@ -174,13 +187,15 @@ for {set round 1} {$round <= 6} {incr round} {
         set registers [dict get $feed registers]
         set slow_lead [expr {[mean_arrival $registers max slow] - [clock_arrival [dict get $feed pin] max slow]}]
         set fast_lead [expr {[mean_arrival $registers min fast] - [clock_arrival [dict get $feed pin] min fast]}]
+        set hold_slack [memory_hold_slack [dict get $feed memory]]
         set level [dict get $feed level]
-        set short [expr {$slow_lead < $memory_clock_lead - $memory_clock_lead_tolerance || $fast_lead < $memory_clock_lead_fast}]
+        set short [expr {$slow_lead < $memory_clock_lead - $memory_clock_lead_tolerance ||
+                         $fast_lead < $memory_clock_lead_fast || $hold_slack < $memory_hold_margin}]
         if {$short && $level + 1 < [llength [dict get $feed candidates]]} {
             set feed [connect_feed $feed [lindex [dict get $feed candidates] [incr level]]]
             incr moved
         }
-        lappend next_feeds [dict replace $feed level $level slow_lead $slow_lead fast_lead $fast_lead]
+        lappend next_feeds [dict replace $feed level $level slow_lead $slow_lead fast_lead $fast_lead hold_slack $hold_slack]
     }
     set feeds $next_feeds
     unset next_feeds
@@ -190,8 +205,9 @@ for {set round 1} {$round <= 6} {incr round} {
 foreach feed $feeds {
     set repeated [expr {[dict get $feed repeater] eq "" ? "" : " through a repeater"}]
     set tap [expr {[dict get $feed repeater] eq "" ? [[dict get $feed gate] findITerm CLK] : [[dict get $feed repeater] findITerm A]}]
-    puts [format "cts: %s fed from %s%s, lead %.1f ps at SS and %.1f ps at FF" [get_full_name [dict get $feed pin]] \
-              [[$tap getNet] getName] $repeated [dict get $feed slow_lead] [dict get $feed fast_lead]]
+    puts [format "cts: %s fed from %s%s, lead %.1f ps at SS and %.1f ps at FF, memory pin hold %.1f ps at FF" \
+              [get_full_name [dict get $feed pin]] [[$tap getNet] getName] $repeated [dict get $feed slow_lead] \
+              [dict get $feed fast_lead] [dict get $feed hold_slack]]
 }
 
 # Propagate the clocks and read the constraints again, so port budgets count from the built tree

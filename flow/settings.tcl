@@ -164,6 +164,10 @@ set memory_clock_lead_tolerance 0
 # registers' by 30 ps at FF or more, or their input pins need delay cells.
 set memory_clock_lead_fast 30
 set memory_feed_length 100
+# A feed also moves up while a memory's input pins keep less than this hold slack at FF. The feeds are
+# timed before setup repair, which took N4's result memory from 9.1 ps to 5.7 ps in the first trial of
+# release 2.3, after which hold repair put delay cells on 38 of its pins.
+set memory_hold_margin 15
 set hold_margin 5
 
 # Routing

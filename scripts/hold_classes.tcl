@@ -48,6 +48,7 @@ proc pin_class {pin} {
 # Count hold buffers by the class of the first pin that they serve, and by cell
 set classes [dict create scan 0 data 0 memory 0 logic 0 port 0]
 set cells [dict create]
+set memories [dict create]
 set total 0
 foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]]} continue
@@ -56,6 +57,7 @@ foreach inst [$block getInsts] {
     set pins [served_pins $inst]
     set class [expr {[llength $pins] ? [pin_class [lindex $pins 0]] : "logic"}]
     dict incr classes $class
+    if {$class eq "memory"} { dict incr memories [[[lindex $pins 0] getInst] getName] }
 }
 set instances 0
 set spares 0
@@ -68,3 +70,4 @@ foreach inst [$block getInsts] {
 puts "hold_classes: $total hold buffers in $instances standard cells, of which $spares are spare"
 dict for {class count} $classes { puts "hold_classes: class $class $count" }
 dict for {cell count} $cells { puts "hold_classes: cell $cell $count" }
+foreach memory [lsort [dict keys $memories]] { puts "hold_classes: memory $memory [dict get $memories $memory]" }
