@@ -484,3 +484,74 @@ scan chains", and every test and run named below was made in it or in CI.
        scan chains"
      - passes: 920 at placement in CI and 920 after the restitch; each
        check failed on a chain of 921 and on a chain of both clocks
+
+Release 2.3 change review
+=========================
+
+Release 2.3 gates each memory clock pin with the enable that the macro
+samples at that edge, to recover the clock pin energy that the memories'
+timing views charge on every cycle. Its change plan was read against the
+requirements by a reviewer who had no part in the change, and worked through
+in ordinary operation, at resets, scan and power-up, and against its budgets.
+Reads, both halves of a read-modify-write, age write-backs, update bus writes,
+the clear and fill after reset, and the free-list pushes and prefetch reads
+keep their cycles with a gate on the macro's own enable. The power arithmetic,
+the cell target, the gating hold and the insertion delay limit held. Three
+faults were found, and all three stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R32
+     - The reset rule puts the domain's reset into every gate enable. In
+       the memory gates it would clock all 24 macro pins in every reset
+       cycle with their enables low, so an assertion that fails on an edge
+       without an access fails in the first cycle of the locked bench's
+       core reset runs. The same assertion fails whenever scan_en is high,
+       and at power-up, where the gate's latch is unknown until the enable
+       register is reset.
+     - major
+     - The 24 memory gates are the one exception to the reset rule, with
+       the macro's own enable alone (section Resets of the Azulite-HLE
+       Design Specification). The assertions require an edge in exactly the
+       cycles in which the enable or scan_en is high, from the first cycle
+       whose enable is known.
+     - the assertions in every run of the locked bench, the reset_core and
+       lock runs included, and ``make fail-memory-gate-open``, which holds
+       a key gate's enable high
+     - passes: 12 of 12 runs with every assertion holding; the held-open
+       gate fails its assertion
+   * - R33
+     - A macro clock pin is 25 fF with a 227 ps transition limit. At SS
+       ICGx1 takes about 141 ps into it with a 291 ps edge, ICGx2 about
+       81 ps and ICGx4 about 55 ps, against the 20 to 30 ps that the plan
+       assumed. The lead step would hang each gate too low in the tree, and
+       with ICGx1 the gating setup would keep about 109 ps.
+     - major
+     - The memory wrappers use ICGx4, which the tree stage swaps to SLVT.
+       Each feed moves up the tree until the lead at the macro pin, gate
+       delay included, reaches 60 ps at SS and 30 ps at FF. All 24 gating
+       checks are listed, and an enable with less than 50 ps would be
+       loaded a cycle earlier.
+     - ``make memory-leads`` after the tree and on the routed database, at
+       SS, TT and FF
+     - passes at the tree: mean lead 73.4 ps at SS, worst gating setup
+       195.1 ps at SS, so no enable moved
+   * - R34
+     - Each gate stands beside its macro pin, so the tree still toggles
+       every cycle up to the gate, and only the 24 macro pins of 25 fF
+       (about 0.29 mW at 1.0 GHz) are gated. The plan's claim of a clock
+       network saving can't hold, and the gates add clock pins of their own.
+     - minor
+     - The clock network group is expected to stay as in release 2.2, and
+       the claim is removed. The expected block figure does not rest on it.
+     - the sign-off's power by group before and after, in the run record
+       "Memory clock gating"
+     - to be read from the sign-off run

@@ -508,6 +508,15 @@ reset synchronizer flops use DFFASRHQNx1_ASAP7_75t_L. Each clock gate enable
 of a reset register includes the reset of its domain, so gated registers are
 reset too.
 
+The 24 memory clock gates (section Memories) are the one exception. A macro
+has no reset state to take, and its enable is either a register that the core
+reset clears on the free-running clock (ce of the key and result macros) or
+logic of such registers that is low in reset (ren and wen of the free lists).
+No macro is therefore clocked while the core is in reset, and an enable that
+included the reset would clock all 24 macros in every reset cycle with their
+enables low. Each gate keeps its enable in a latch that is unknown at power-up
+and known from the first reset cycle on.
+
 .. list-table::
    :header-rows: 1
    :widths: 38 12 18 32
@@ -694,6 +703,24 @@ estimates. Read data appears 218 ps after the clock, and the input pins need
 The project has its own simulation models of the three macros, because the
 kit's register file model has the wrong ports and its RAM model ORs writes
 together. Each macro is reached only through its wrapper.
+
+Each macro clock pin has a clock gate of its own, placed behind
+hle_memory_clock_gate inside the wrapper. The key and result wrappers gate clk
+with their registered ce, and the free-list wrapper gates wclk with wen and
+rclk with ren. The test enable is scan_en, so every macro is clocked in shift
+mode. The macro still receives ce, we, ren and wen on its own pins, so it sees
+a rising edge in exactly the cycles in which it was enabled before the gates,
+its reads and writes keep their cycles, and its read data holds between
+accesses as it does with ce low. A macro clock pin loads its gate with 25 fF
+and allows a 227 ps transition. Into that load ICGx1 takes about 141 ps at SS
+with a 291 ps edge, ICGx2 about 81 ps and ICGx4 about 55 ps, so the wrapper
+uses ICGx4, which the clock tree stage swaps to its SLVT flavour.
+
+A gate held open changes only power, so each wrapper asserts that the macro
+clock rises in exactly the cycles in which the enable or scan_en is high: an
+edge must find the enable high, and an enable must give an edge before the
+clock falls. The assertions hold from the first cycle whose enable is known,
+which the first reset ensures, and run in every testbench run.
 
 Internal unit operation
 =======================
@@ -1466,12 +1493,17 @@ driven ahead of the registers, by about 60 ps at SS and at least 30 ps at FF.
 Hold at FF decides whether this holds, because a clock tree's delays shrink at
 FF and the lead shrinks with them.
 
-The clock tree stage takes the memory clock pins off the tree, builds the
-register tree, and gives each memory a BUFx12 of its own beside its clock pin.
-The buffer is fed from the deepest register tree net from which the memory
-leads its bank registers by at least 45 ps at SS (an aim of 60 ps, less 15 ps)
-and at least 30 ps at FF, each lead taken over the registers' mean clock
-arrival. A feed whose tree net
+Each memory clock gate stands just outside the macro edge that holds its
+clock pin, level with the pin, so the gated net is one short wire. The clock
+tree stage takes the gates' clock inputs off the tree, builds the register
+tree, and feeds each gate from the deepest register tree net from which the
+macro pin, gate delay included, leads its bank registers by at least 60 ps at
+SS and at least 30 ps at FF, each lead taken over the registers' mean clock
+arrival. The gate's clock input then leads the bank registers by about 130 ps
+at SS. Release 2.2 drove each memory from a BUFx12 of its own and allowed 45
+ps at SS. With the slower gate that allowance put the mean lead at 64.1 ps
+and 114 hold buffers on memory pins after the tree, against 59 with the 60 ps
+aim and SLVT gates, whose mean lead of 73.4 ps is release 2.2's. A feed whose tree net
 is driven more than 100 um away gets a BUFx12 repeater halfway. An unbuffered
 feed of that length is mostly wire RC, which barely shortens at FF, while the
 registers' clock comes about 40% earlier, so the memory would keep its lead at
@@ -1801,9 +1833,9 @@ Clocking
 
 Each clock is built as one tree with an insertion delay of at most 350 ps, to
 match the neighbouring pipelines. The macro clock pins hang on the register
-tree one level early. Clock gates are placed behind the wrapper
-hle_clock_gate on context, reorder entry, FIFO word and bank request
-registers, with scan_en on the test enable.
+tree one level early, each behind its own clock gate (section Memories).
+Clock gates are placed behind the wrapper hle_clock_gate on context, reorder
+entry, FIFO word and bank request registers, with scan_en on the test enable.
 
 After global placement each clock gate moves to the centre of the registers
 that it clocks, so that its gated branch does not run out to the gate and
@@ -1949,6 +1981,78 @@ and the activity of the workload at 1.0 GHz, drew 119.2 mW in the memories and
 136.1 mW in all, and read 17.6 mV (2.51%) on VDD and 18.6 mV (2.66%) on VSS,
 again at the result memory of N3 (run record "Closing 2.0"). The grid is that
 of release 1.1, unchanged.
+
+Memory clock power
+------------------
+
+Of the 119.2 mW that the analysis of release 2.2 drew in the memories, 51.84
+mW are the estimates and 2.58 mW the timing views' leakage (0.129 mW a
+macro). Nearly all of the rest is clock pin energy: 1.345 pJ on each edge of a
+macro clock pin, 2.69 mW a pin at 1.0 GHz, and 64.56 mW over the 24 pins, paid
+on every cycle while the clocks ran free. With the gates a pin toggles only in
+the cycles in which its macro is enabled, so its power is 2.69 pJ times its
+enabled edges over the run's length.
+
+The duties below are counted on the RTL run of the workload that gives the
+sign-off its activity, over the whole run (9,369 clk_core cycles at 1000 ps),
+by ``make memory-duty``. A bucket bank's macros are enabled by a quarter of
+the lookups and by the age write-backs, a node bank's by the walks that reach
+it, and a free list's ports by the fill after reset (64 writes) and the
+prefetch of the nodes that the workload's inserts take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - Clock pins
+     - Pins
+     - Duty, mean
+     - mW, gated
+     - mW, free-running
+   * - bucket bank key
+     - 4
+     - 0.241
+     - 2.60
+     - 10.76
+   * - bucket bank result
+     - 4
+     - 0.207
+     - 2.23
+     - 10.76
+   * - node bank key
+     - 4
+     - 0.117
+     - 1.25
+     - 10.76
+   * - node bank result
+     - 4
+     - 0.089
+     - 0.96
+     - 10.76
+   * - free list read (rclk)
+     - 4
+     - 0.001
+     - 0.01
+     - 10.76
+   * - free list write (wclk)
+     - 4
+     - 0.007
+     - 0.07
+     - 10.76
+   * - all
+     - 24
+     -
+     - 7.13
+     - 64.56
+
+The memories are therefore expected to draw 33.1 mW in the key macros
+(28.24 mW of estimates, 1.03 mW of leakage and 3.85 mW of clock pin energy),
+23.1 mW in the result macros (18.88, 1.03 and 3.19 mW) and 5.3 mW in the free
+lists (4.72, 0.52 and 0.08 mW), 61.6 mW in all against 119.2 mW. The block is
+expected at about 78.5 mW at TT (135.89 - 64.56 + 7.13 mW). The clock network
+group stays about as it was, because the tree still runs every cycle up to
+each gate and only the 25 fF macro pins behind the gates are gated, about 0.29
+mW at 1.0 GHz. The static drop falls with the memory current.
 
 Spare cells
 ===========
