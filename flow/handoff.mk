@@ -129,3 +129,46 @@ fail-views-internal: $(VIEW_LEF) $(VIEW_DIR)/$(DESIGN)_slow.lib $(call VIEW_HAND
 	@$(call VIEW_CHECK_ENV,model,slow,func,$(call VIEW_HANDOFF_SDC,func,slow),$(VIEW_BAD)/internal/model_slow.txt) \
 	    $(CHECK_RUN) --expect-fail '^check: views_slow_model_unmatched [1-9][0-9]* 0 FAIL' \
 	    $@ $(VIEW_BAD)/internal/model_slow.txt.log $(call VIEW_CHECK_RUN,$(VIEW_BAD)/internal/model_slow.txt.log)
+
+# Hand-off files in the sign-off's timer
+# OpenROAD times each mode and corner twice, with the project's constraints and with the hand-off files,
+# each in a session of its own, and the slacks are compared by port group. The two readings differ at
+# the outputs, so the differences are printed and not judged. TIMER_VIEW_DIR and TIMER_KIT_DIR can name
+# the views and kit of another build, which are only read.
+TIMER := openroad
+TIMER_VIEW_DIR ?= $(VIEW_DIR)
+TIMER_KIT_DIR ?= $(KIT_DIR)
+TIMER_WORK := $(BUILD_DIR)/handoff_timer
+TIMER_INPUTS = $(TIMER_VIEW_DIR)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(TIMER_VIEW_DIR)/$(DESIGN).$(corner).spef) \
+    $(TIMER_KIT_DIR)/kit.done scripts/handoff_timer.tcl
+TIMER_ENV = TIMER_STEP=$(1) TIMER_MODE=$(2) TIMER_CORNER=$(3) TIMER_SDC="$(4)" TIMER_OUT=$(5) \
+    TIMER_VIEW_DIR=$(TIMER_VIEW_DIR) TIMER_KIT_DIR=$(TIMER_KIT_DIR)
+TIMER_RUN = $(TIMER) -no_init -exit -threads $(THREADS) scripts/handoff_timer.tcl
+TIMER_HANDOFF_SDC = $(TIMER_VIEW_DIR)/$(DESIGN).$(1).sdc $(TIMER_VIEW_DIR)/$(DESIGN).$(1).internal.sdc
+
+.PHONY: handoff-timer fail-handoff-timer
+
+$(TIMER_WORK)/project_%.txt: $(TIMER_INPUTS) $(wildcard constraints/azulite_hle.*.sdc)
+	@mkdir -p $(TIMER_WORK)
+	@$(call TIMER_ENV,project,$(VIEW_STEM_MODE),$(VIEW_STEM_CORNER),constraints/$(DESIGN).$(VIEW_STEM_MODE).sdc,$@) \
+	    $(CHECK_RUN) handoff-timer $@.log $(TIMER_RUN)
+$(TIMER_WORK)/handoff_%.txt: $(TIMER_INPUTS) $(call TIMER_HANDOFF_SDC,%)
+	@mkdir -p $(TIMER_WORK)
+	@$(call TIMER_ENV,handoff,$(VIEW_STEM_MODE),$(VIEW_STEM_CORNER),$(call TIMER_HANDOFF_SDC,$*),$@) \
+	    $(CHECK_RUN) handoff-timer $@.log $(TIMER_RUN)
+
+handoff-timer: $(foreach case,$(VIEW_CASES),$(TIMER_WORK)/project_$(case).txt $(TIMER_WORK)/handoff_$(case).txt)
+	@TIMER_STEP=compare TIMER_CASES="$(VIEW_CASES)" TIMER_OUT=$(TIMER_WORK) \
+	    $(CHECK_RUN) handoff-timer $(TIMER_WORK)/compare.log tclsh scripts/handoff_timer.tcl
+
+# A hand-off file that names a port the block lacks must stop its session
+TIMER_BAD = $(TIMER_WORK)/bad
+$(TIMER_BAD)/$(DESIGN).func.slow.sdc: $(TIMER_VIEW_DIR)/$(DESIGN).func.slow.sdc
+	@mkdir -p $(TIMER_BAD)
+	sed 's/\[get_ports resp_ready\]/[get_ports resp_ack]/' $< > $@
+	@! cmp -s $< $@ || { echo "fail-handoff-timer: resp_ready was not found in $<"; rm -f $@; exit 1; }
+
+fail-handoff-timer: $(TIMER_BAD)/$(DESIGN).func.slow.sdc $(TIMER_INPUTS)
+	@$(call TIMER_ENV,handoff,func,slow,$< $(TIMER_VIEW_DIR)/$(DESIGN).func.slow.internal.sdc,$(TIMER_BAD)/handoff_func.slow.txt) \
+	    $(CHECK_RUN) --expect-fail '^handoff_timer: ERROR the constraints name [1-9][0-9]* objects that match nothing' \
+	    $@ $(TIMER_BAD)/handoff_func.slow.txt.log $(TIMER_RUN)
