@@ -180,9 +180,10 @@ set eco_rounds 2
 set eco_route_rounds 3
 # The ECO gives each endpoint under this margin, in the flow's constraints or the functional mode's, a
 # delay cell of its own. The sign-off reads hold up to 5 ps worse than the flow: with a margin of 5 ps
-# its worst hold at FF was 3.8 ps, and with 8 ps it is 7.3 ps, which leaves the chip's flat timing
-# about what release 2.1 left it.
-set eco_hold_margin 8
+# its worst hold at FF was 3.8 ps, and with 8 ps 7.3 ps in release 2.2 but 4.7 ps in the first sign-off
+# build of release 2.3, on a scan link that the flow read at 8.1 ps. 11 ps keeps about 7 ps for the
+# chip's flat timing, for about 70 more delay cells.
+set eco_hold_margin 11
 
 # Hand-off
 set handoff_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
