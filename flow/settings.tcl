@@ -180,9 +180,10 @@ set eco_rounds 2
 set eco_route_rounds 3
 # The ECO gives each endpoint under this margin, in the flow's constraints or the functional mode's, a
 # delay cell of its own. The sign-off reads hold up to 5 ps worse than the flow: with a margin of 5 ps
-# its worst hold at FF was 3.8 ps, and with 8 ps 7.3 ps in release 2.2 but 4.7 ps in the first sign-off
-# build of release 2.3, on a scan link that the flow read at 8.1 ps. 11 ps keeps about 7 ps for the
-# chip's flat timing, for about 70 more delay cells.
+# its worst hold at FF was 3.8 ps, and with 8 ps 7.3 ps in release 2.2. In release 2.3 it read 4.7 ps
+# with 8 ps and with 11 ps, on a scan link from N0 to N1 that the flow reads at 11.4 ps, because the
+# sign-off's extraction makes the capture flop's clock 8 ps later. 11 ps raised the worst hold at SS and
+# TT by 3.9 and 3.5 ps for 72 more delay cells.
 set eco_hold_margin 11
 
 # Hand-off
