@@ -499,6 +499,10 @@ keep their cycles with a gate on the macro's own enable. The power arithmetic,
 the cell target, the gating hold and the insertion delay limit held. Three
 faults were found, and all three stand.
 
+The sign-off build of release 2.3 is recorded in the run record "Memory
+clock gating", and every test and run named below was made in it, in the
+run record "Memory clock gate trials" or in CI.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 28 8 26 21 12
@@ -526,8 +530,9 @@ faults were found, and all three stand.
      - the assertions in every run of the locked bench, the reset_core and
        lock runs included, and ``make fail-memory-gate-open``, which holds
        a key gate's enable high
-     - passes: 12 of 12 runs with every assertion holding; the held-open
-       gate fails its assertion
+     - passes: 16 of 16 bench items in the sign-off and 12 of 12 runs in
+       the simulator with every assertion holding; the held-open gate fails
+       its assertion
    * - R33
      - A macro clock pin is 25 fF with a 227 ps transition limit. At SS
        ICGx1 takes about 141 ps into it with a 291 ps edge, ICGx2 about
@@ -542,8 +547,10 @@ faults were found, and all three stand.
        loaded a cycle earlier.
      - ``make memory-leads`` after the tree and on the routed database, at
        SS, TT and FF
-     - passes at the tree: mean lead 73.4 ps at SS, worst gating setup
-       195.1 ps at SS, so no enable moved
+     - passes: mean lead 76.0 ps at SS and 42.8 ps at FF, worst gating
+       setup +245.9 ps at SS and hold +129.8 ps at FF, so no enable moved;
+       15 hold buffers on memory pins against 57 (run record "Memory clock
+       gating")
    * - R34
      - Each gate stands beside its macro pin, so the tree still toggles
        every cycle up to the gate, and only the 24 macro pins of 25 fF
@@ -554,4 +561,5 @@ faults were found, and all three stand.
        the claim is removed. The expected block figure does not rest on it.
      - the sign-off's power by group before and after, in the run record
        "Memory clock gating"
-     - to be read from the sign-off run
+     - passes: the clock network group 5.23 mW against 5.35 mW, and the
+       block 78.38 mW against the 78.5 mW expected

@@ -11,14 +11,15 @@ and takes its core clock, core reset and scan signals on the south edge. The
 behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
-Release 2.2 is the 1.0 GHz core speed grade of the block, with balanced
-scan chains and hand-off constraints for each mode and corner. The chain
-lengths and timing figures in this guide come from its sign-off build
-(commit b360fa3, run "Balanced scan chains"), whose views ``make
-check-views`` compared with the block in the same run. Sections `What
-changed for you in release 2.2`_, `What changed for you in release 2.1`_
-and `What changed for you in release 2.0`_ give what differs from the
-releases before. Other
+Release 2.3 is the 1.0 GHz core speed grade of the block, with balanced
+scan chains, hand-off constraints for each mode and corner, and a clock gate
+in front of each memory clock pin. The chain lengths and timing figures in
+this guide come from its sign-off build (commit fc18b26, run "Memory clock
+gating"), whose views ``make check-views`` compared with the block in the
+same run. Sections `What changed for you in release 2.3`_, `What changed for
+you in release 2.2`_, `What changed for you in release 2.1`_ and `What
+changed for you in release 2.0`_ give what differs from the releases
+before. Other
 figures name the run that made them, and the pin positions are those of the
 pin plan.
 
@@ -70,6 +71,37 @@ files come from ``make kit`` (see `Seven-layer kit`_).
 ``make check-views`` times the block with the project's constraints and with
 each hand-off file, and the abstract and each model in an empty top (see
 `Timing models and parasitics`_).
+
+What changed for you in release 2.3
+===================================
+
+Release 2.3 has the function, ports, timing targets, outline, pin plan and
+scan chains' pins of release 2.2, and its abstract is the same file byte for
+byte. Inside the block each memory clock pin now has a clock gate of its
+own, which clocks the memory only in the cycles in which it is accessed, so
+the netlist and the layout are new and you take all views of release 2.3.
+
+* The block draws 78.38 mW at TT on the workload run, against 135.89 mW.
+  The memories draw 61.76 mW of it, against 119.20 mW, because their clock
+  pins no longer toggle in the cycles without an access. If your power plan
+  took the figure of release 2.2 for each of the eight slices, it falls by
+  about 460 mW in all (section `Power`_).
+* The static drop inside the block falls to 9.9 mV (1.42%) on VDD and
+  10.4 mV (1.49%) on VSS, from 17.6 and 18.6 mV, so the chip's drop to the
+  feed points may take more of the 3% than before.
+* The timing models change inside only. Every port keeps its arcs and
+  budgets, and the clock tree paths in the models follow the new tree:
+  clk_core's latest register sees its clock 301.0 ps after the pin at SS,
+  against 314.0 ps, and clk_pkt's 157.9 ps, against 158.8 ps.
+* The memory gates' test enable is scan_en, as on every other gate, so every
+  memory is clocked in shift mode as before, and the scan chains and their
+  order are those of release 2.2's pin plan, traced again from the new
+  layout (section `Scan`_).
+* The block holds 54,125 standard cells, of which 516 are spare and 612 are
+  hold buffers, against 54,102 and 592. Of those, 15 stand on memory input
+  pins, against 57.
+* The worst hold inside the block at FF is +4.7 ps, against +7.3 ps, on a
+  scan link between two node banks. Leave room for it in your flat timing.
 
 What changed for you in release 2.2
 ===================================
@@ -317,20 +349,22 @@ Clocks
      - 1000 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 314.0 ps measured
+     - at most 350 ps, 301.0 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 158.8 ps measured
+     - at most 350 ps, 157.9 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Balanced scan chains", as the latest register on either clock edge. At TT
-they are 242.9 and 122.8 ps, and at FF 207.1 and 105.1 ps. The two clocks are
+"Memory clock gating", as the latest register on either clock edge. At TT
+they are 234.5 and 121.7 ps, and at FF 201.8 and 103.2 ps. The two clocks are
 asynchronous to each other, and you may deliver them with any phase. In shift
 mode both run at 100 MHz. Inside the block the memory clock pins are driven
-ahead of their bank registers, by 73.4 ps at SS, 46.0 ps at TT and 39.1 ps at
-FF on average, to keep hold at the memory inputs.
+ahead of their bank registers, by 76.0 ps at SS, 49.5 ps at TT and 42.8 ps at
+FF on average, to keep hold at the memory inputs. Each memory clock pin is
+driven by a clock gate of its own, which passes the clock only in the cycles
+in which the memory is accessed.
 
 On average clk_pkt reaches the block's registers this long after its pin.
 The port budgets count from this arrival.
@@ -480,15 +514,15 @@ they name as a reference pin. A model has no such pin, and the arrival
 differs between corners, so each hand-off file holds the budgets as plain
 numbers for its own corner. An input takes that register's late arrival into
 its -max delay and the early one into its -min delay. The 450 ps request
-budget at SS, for example, reads as an input delay of 596.14 ps, because
-the register sees clk_pkt 146.14 ps after the pin at its latest. An output
+budget at SS, for example, reads as an input delay of 597.64 ps, because
+the register sees clk_pkt 147.64 ps after the pin at its latest. An output
 takes the early arrival into its -max delay and the late one into its -min
 delay, each less the part of the clock tree that its launching register
 shares with that register, so its values differ by a few picoseconds from
 port to port. The head of each file names the corner and, for each clock, the
 mean arrival, the number of rising-edge flops that it was taken over, and the
 register with its early and late arrival. The arrivals of the functional mode
-on the routed layout of release 2.2 (run "Balanced scan chains") are these.
+on the routed layout of release 2.3 (run "Memory clock gating") are these.
 
 .. list-table::
    :header-rows: 1
@@ -502,38 +536,38 @@ on the routed layout of release 2.2 (run "Balanced scan chains") are these.
      - Flops
    * - SS
      - clk_pkt
-     - 133.8 ps
-     - 121.4 ps
-     - 146.1 ps
+     - 135.8 ps
+     - 124.0 ps
+     - 147.6 ps
      - 3,105
    * - SS
      - clk_core
-     - 253.8 ps
-     - 235.2 ps
-     - 272.5 ps
+     - 252.1 ps
+     - 235.3 ps
+     - 268.8 ps
      - 11,087
    * - TT
      - clk_pkt
-     - 103.8 ps
-     - 94.6 ps
-     - 113.1 ps
+     - 104.2 ps
+     - 95.1 ps
+     - 113.3 ps
      - 3,105
    * - TT
      - clk_core
-     - 195.6 ps
-     - 181.9 ps
-     - 209.3 ps
+     - 195.1 ps
+     - 179.3 ps
+     - 210.9 ps
      - 11,087
    * - FF
      - clk_pkt
-     - 88.3 ps
-     - 80.8 ps
-     - 95.9 ps
+     - 87.7 ps
+     - 80.3 ps
+     - 95.2 ps
      - 3,105
    * - FF
      - clk_core
      - 165.0 ps
-     - 152.7 ps
+     - 152.8 ps
      - 177.3 ps
      - 11,087
 
@@ -569,9 +603,10 @@ fails when it is more than 5 ps from the block. The hand-off files fail
 when any name in them matches nothing, on the model or on the netlist. Every
 timing runs in a session of its own.
 
-In the run "Balanced scan chains" every hand-off file agreed with the
-project's constraints within 0.001 ps on all 3,120 timed figures of the six
-modes and corners, and every model was within 1.3 ps of the block. scan_en and test_mode have no timed path in
+In the run "Memory clock gating" every hand-off file agreed with the
+project's constraints within 0.005 ps, the report's last digit, on all timed
+figures of the six modes and corners, and every model was within 1.72 ps of
+the block. scan_en and test_mode have no timed path in
 either mode, because case analysis holds them. The block's worst stream port
 slacks with the functional files were these.
 
@@ -585,36 +620,84 @@ slacks with the functional files were these.
      - Output setup
      - Output hold
    * - SS
-     - +225.8 ps (resp_ready)
-     - +32.5 ps (req_data)
-     - +274.5 ps (resp_valid)
-     - +78.7 ps (resp_valid)
+     - +199.5 ps (resp_ready)
+     - +41.8 ps (req_valid)
+     - +288.4 ps (resp_data)
+     - +86.4 ps (resp_data)
    * - TT
-     - +295.0 ps (resp_ready)
-     - +16.9 ps (req_data)
-     - +329.2 ps (resp_valid)
-     - +53.1 ps (resp_valid)
+     - +275.4 ps (resp_ready)
+     - +21.6 ps (req_valid)
+     - +343.0 ps (resp_data)
+     - +57.8 ps (resp_data)
    * - FF
-     - +329.7 ps (resp_ready)
-     - +8.3 ps (req_data)
-     - +361.5 ps (resp_valid)
-     - +36.8 ps (resp_data)
+     - +312.4 ps (resp_ready)
+     - +11.5 ps (req_data)
+     - +371.6 ps (resp_valid)
+     - +41.2 ps (resp_data)
 
-The hold margin that the boundary keeps is therefore smallest at FF, 8.3 ps
-at the inputs and 36.8 ps at the outputs, with the neighbours' registers
+The hold margin that the boundary keeps is therefore smallest at FF, 11.5 ps
+at the inputs and 41.2 ps at the outputs, with the neighbours' registers
 clocked when the block's registers are, as the budgets assume.
 
-The comparison runs in the project's layout tool. OpenROAD's timer, which
-the sign-off uses, reads a reference pin differently at the outputs, which
-was measured on the layout of release 2.1. It
-counts an output's -max delay from the register's late arrival and its -min
-delay from the early one, with no credit for a shared clock path. Read by
-OpenROAD on the SS block, the functional hand-off file gave input slacks
-within 2.1 ps of the project's constraints, because each tool's budget script
-picks a slightly different register, and output slacks 18.1 ps lower on the
-streams and up to 29.4 ps lower on the scan outputs. The hand-off files are
-therefore the stricter of the two readings at the outputs. OpenSTA read the
-SS functional file around the model without a warning.
+The comparison runs in the project's layout tool. ``make handoff-timer``
+reads the same files with OpenROAD's timer, which the sign-off uses, in a
+session for each mode, corner and set of constraints, on the hand-off
+netlist and SPEF. OpenROAD counts an output's -max delay from the reference
+register's late arrival and its -min delay from the early one, with no
+credit for the clock path that the launching register shares with it, so
+at the outputs it reads the hand-off files as the stricter of the two. On
+the build of the run "Memory clock gating" it gave these differences,
+hand-off file less project constraints, as the largest over the group's
+ports and both checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode, corner
+     - Stream inputs
+     - Stream outputs
+     - Scan inputs
+     - Scan outputs
+   * - func, SS
+     - +0.4 ps
+     - -17.1 ps
+     - +2.9 ps
+     - -28.9 ps
+   * - func, TT
+     - +0.1 ps
+     - -13.4 ps
+     - -2.2 ps
+     - -24.4 ps
+   * - func, FF
+     - -0.2 ps
+     - -11.0 ps
+     - +0.2 ps
+     - -20.3 ps
+   * - shift, SS
+     - -1.5 ps
+     - -15.7 ps
+     - +3.5 ps
+     - -29.5 ps
+   * - shift, TT
+     - -2.5 ps
+     - -13.7 ps
+     - -2.9 ps
+     - -25.5 ps
+   * - shift, FF
+     - -2.6 ps
+     - -12.0 ps
+     - -2.1 ps
+     - -21.0 ps
+
+At the outputs the difference is the reference register's spread between
+its early and late arrival, less the shared clock path that the project's
+layout tool credits, so it shrinks with the tree's delay from SS to FF. At
+the inputs each tool picks its own register nearest the mean, which moves a
+budget by at most 3.5 ps. Paths inside the block agree exactly, so the
+internal files hold the Gray pointer bounds and memory derates as the
+project's constraints do. The measurement on release 2.2 gave up to 18.8 ps
+on the stream outputs and 34.3 ps on the scan outputs.
 
 Three cases show the comparison failing: ``make fail-handoff-corner`` times
 the FF block with the SS hand-off file, ``make fail-views-corner`` puts the
@@ -632,7 +715,7 @@ Power
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
 and M7 vertical straps. The M6 and M7 straps are 0.544 um wide, in VDD and VSS
 pairs seven times in 40 um on M6 and six times on M7, so that a pair of each
-layer crosses at every feed point. In the run "Balanced scan chains" the straps took
+layer crosses at every feed point. In the run "Memory clock gating" the straps took
 23.68% of the M6 tracks and 21.86% of the M7 tracks over the standard cells,
 within the 25% allowed.
 
@@ -651,11 +734,46 @@ The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
 the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
-In the run "Balanced scan chains" the sign-off's static analysis, fed at these
-points, read 17.6 mV (2.51%) on VDD and 18.6 mV (2.66%) on VSS, with
-135.89 mW drawn at TT on the
-workload run at 1.0 GHz. The block's own drop is therefore about 19 mV of
+In the run "Memory clock gating" the sign-off's static analysis, fed at these
+points, read 9.9 mV (1.42%) on VDD and 10.4 mV (1.49%) on VSS, both at the
+result memory of N3 at the east edge, with 78.38 mW drawn at TT on the
+workload run at 1.0 GHz. The block's own drop is therefore about 10 mV of
 its 21 mV, and the chip's drop to the feed points comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power at TT on the workload
+     - Release 2.2
+     - Release 2.3
+   * - clock network
+     - 5.35 mW
+     - 5.23 mW
+   * - registers
+     - 7.21 mW
+     - 7.21 mW
+   * - combinational
+     - 4.13 mW
+     - 4.18 mW
+   * - memories
+     - 119.20 mW
+     - 61.76 mW
+   * - leakage, over all groups
+     - 2.74 mW
+     - 2.74 mW
+   * - total
+     - 135.89 mW
+     - 78.38 mW
+
+The memories' figure is each memory's timing view, driven by the workload's
+activity, plus a fixed estimate for each memory (51.84 mW in all) that the
+specification sets, so it is an estimate. The memory clock gates clock each
+memory only in the cycles in which it is accessed. On the workload a bucket
+bank's memories are accessed in about a fifth to a quarter of the cycles, a
+node bank's in about a tenth, and a free list's ports in fewer than one in
+a hundred, so a traffic mix with more walks or more inserts and deletes
+draws more.
 
 Scan
 ====
@@ -663,7 +781,7 @@ Scan
 The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0,
 1, 14 and 15 are on clk_pkt and chains 2 to 13 on clk_core, and no chain
 crosses a clock domain. The table gives each chain as traced from the routed
-layout of the run "Balanced scan chains". A chain of odd length inverts from
+layout of the run "Memory clock gating". A chain of odd length inverts from
 scan_in to scan_out, and one of even length does not. The 67 synchronizer
 and reset synchronizer flops are not scanned.
 
@@ -683,47 +801,47 @@ and reset synchronizer flops are not scanned.
    * - 1
      - clk_pkt
      - 768
-     - 17
+     - 19
      - same
    * - 2
      - clk_core
      - 919
-     - 9
+     - 6
      - inverted
    * - 3
      - clk_core
      - 920
-     - 13
+     - 12
      - same
    * - 4
      - clk_core
      - 919
-     - 17
+     - 19
      - inverted
    * - 5
      - clk_core
      - 920
-     - 10
+     - 13
      - same
    * - 6
      - clk_core
      - 919
-     - 3
+     - 1
      - inverted
    * - 7
      - clk_core
      - 920
-     - 12
+     - 13
      - same
    * - 8
      - clk_core
      - 919
-     - 8
+     - 7
      - inverted
    * - 9
      - clk_core
      - 920
-     - 5
+     - 12
      - same
    * - 10
      - clk_core
@@ -733,27 +851,27 @@ and reset synchronizer flops are not scanned.
    * - 11
      - clk_core
      - 920
-     - 8
+     - 6
      - same
    * - 12
      - clk_core
      - 919
-     - 10
+     - 4
      - inverted
    * - 13
      - clk_core
      - 920
-     - 8
+     - 5
      - same
    * - 14
      - clk_pkt
      - 767
-     - 6
+     - 5
      - inverted
    * - 15
      - clk_pkt
      - 768
-     - 14
+     - 10
      - same
 
 The chains are stitched in the layout, first by place after global
@@ -764,7 +882,7 @@ chain share a leaf wherever the stripe allows. Where a link between two leaves
 has less than 10 ps of hold slack, a lock-up latch (DLLx1_ASAP7_75t_L, named
 scan_lockup_N, open while its clock is low) clocked from the launching leaf
 sits between the two flops. The latches add no bit to the chains. In the
-run "Balanced scan chains" 165 of the 756 links between leaves have a latch.
+run "Memory clock gating" 157 of the 754 links between leaves have a latch.
 ``make scan-sim`` writes the traced order, in shift order with each flop's
 polarity against scan_in, to build/checks/scan/chains.txt, and shifts every
 chain of the routed netlist end to end. The scan flops pass their inverted
@@ -806,7 +924,7 @@ spare_07_flop_0, and the tie nets spare_G_tielow_net and spare_G_tiehigh_net.
 lists each one with its cell, place, orientation and nets. The cells are
 FIRM, and the gates, tie cells and tie nets are dont_touch.
 
-In the run "Balanced scan chains" all 516 were still where placement put them, with
+In the run "Memory clock gating" all 516 were still where placement put them, with
 their tie nets, and none was in use.
 
 For a metal-only change you take the cells of the groups nearest the fix.
@@ -872,9 +990,10 @@ signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
 rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
-The run "Balanced scan chains" of release 2.2 ended SIGNOFF PASS with 28
-checks, and its release run on the same build passed 29, as did the
-runs "Hold recovery" of release 2.1 and "Signing off 2.0" of release 2.0. No
+The run "Memory clock gating" of release 2.3 ended SIGNOFF PASS with 28
+checks, and its release run on the same build is judged with the record, as
+the runs "Balanced scan chains" of release 2.2, "Hold recovery" of release 2.1
+and "Signing off 2.0" of release 2.0 passed 29. No
 item of the sign-off is open.
 
 These figures rest on estimates:
@@ -884,15 +1003,16 @@ These figures rest on estimates:
   is an estimate. No port path of the models passes through a memory.
 * The drop analysis takes the memories' power at 1.0 GHz as 3.53 mW for each
   256x128, 2.36 mW for each 256x64 and 1.18 mW for each 64x64 macro, which
-  is the 850 MHz estimate scaled by 1000/850. It is added to the 67.4 mW that
-  the kit's memory views state, 119.2 mW in all. The standard cells' power
+  is the 850 MHz estimate scaled by 1000/850. It is added to the 9.9 mW that
+  the kit's memory views state on the workload with the memory clocks gated,
+  61.8 mW in all. The standard cells' power
   comes from a simulation of the workload without cell delays, so glitch
   power is left out.
 
 These were not checked:
 
 * The sign-off's DRC ran on 120 of the die's 600 windows in the run
-  "Balanced scan chains", and no further draw was run on this build, so most of the
+  "Memory clock gating", and no further draw was run on this build, so most of the
   die has not been checked.
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.

@@ -1512,7 +1512,13 @@ hangs the memories' buffers higher in the tree, where they load the nets that
 every register shares: a 90 ps lead took 61 ps of insertion delay over the
 350 ps limit (run record "Hold at its cause").
 
-In the run "Closing 1.1" the memories led their bank registers by 85.8 ps at
+In the run "Memory clock gating" the memory pins behind their gates led their
+bank registers by 76.0 ps at SS, 49.5 ps at TT and 42.8 ps at FF on average,
+and 15 hold buffers sat on memory pins, all added by the tree stage's repair
+on the result memories of N2 and N3 and the key memory of B3, whose feeds
+had reached the top of the tree. Every memory gate's enable met its gating
+check with at least 245.9 ps of setup at SS and 129.8 ps of hold at FF. In
+the run "Closing 1.1" the memories led their bank registers by 85.8 ps at
 SS, 54.5 ps at TT and 46.4 ps at FF on average, and 48 hold buffers sat on
 memory pins, against 526 in the run "Closing" and 191 in the run "Memory
 hold", which was built without the pin plan and the spare cells. You can print the leads of the
@@ -2053,6 +2059,14 @@ expected at about 78.5 mW at TT (135.89 - 64.56 + 7.13 mW). The clock network
 group stays about as it was, because the tree still runs every cycle up to
 each gate and only the 25 fF macro pins behind the gates are gated, about 0.29
 mW at 1.0 GHz. The static drop falls with the memory current.
+
+The sign-off's analysis of release 2.3 (run record "Memory clock gating")
+drew 33.27 mW in the key memories, 23.17 mW in the result memories and 5.32
+mW in the free lists, 61.76 mW in all, within 0.2 mW of each figure above,
+and 78.38 mW in the block. The clock network group fell from 5.35 to 5.23
+mW, because the 20 memory clock buffers of release 2.2 are gone and the 24
+gates draw 0.07 mW. The static drop fell to 9.9 mV (1.42%) on VDD and 10.4
+mV (1.49%) on VSS, still worst at the result memory of N3.
 
 Spare cells
 ===========

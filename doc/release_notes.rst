@@ -7,6 +7,69 @@ clean clone with ``make signoff`` and is judged by the limits of that commit. Ea
 what changed from the release before, the targets of the change and the figures of the run that signed
 it off. Runs are named by the titles of their run records in runs/.
 
+Release 2.3
+===========
+
+Release 2.3 gates each memory clock pin with the enable that its memory samples, and draws 78.38 mW at TT
+on the workload against 135.89 mW. Its layout is that of commit fc18b26, which the run "Memory clock
+gating" rebuilt from a clean clone with ``make signoff SIGNOFF_ARGS=--record``. That run ended in SIGNOFF
+PASS with 28 checks and every own check passed. The release commit adds the run records and documents and
+a corrected comment in the flow settings, with which ``make flow`` gives the same final DEF, and
+``signoff run signoff/azulite_hle.toml --release`` judges the same build.
+
+What changed from release 2.2:
+
+* Each of the 24 memory clock pins has a clock gate of its own behind the new wrapper
+  hle_memory_clock_gate (ICGx4, swapped to SLVT in the tree stage), with scan_en as test enable. The key
+  and result wrappers gate clk with their registered ce, and the free-list wrapper gates wclk with wen and
+  rclk with ren. The macros still see ce, we, ren and wen, so every access keeps its cycle. These gates
+  are the one exception to the rule that a gate's enable includes its domain's reset (R32).
+* Each wrapper asserts, in every bench run, that the memory clock rises in exactly the cycles whose
+  enable or scan_en is high. ``make fail-memory-gate-open`` sees the assertion fail on a gate enable tied
+  high.
+* ``make memory-duty`` counts each memory's enable duty on the RTL run of the workload, and the
+  specification derives the memories' power from it (section Memory clock power): 61.6 mW, against
+  61.76 mW in the sign-off.
+* Each gate stands beside its memory clock pin. The tree stage feeds the gate's clock input from the level
+  of the register tree at which the memory pin, gate delay included, leads its bank registers by 60 ps at
+  SS and 30 ps at FF, and at which the memory's input pins keep 15 ps of hold at FF. The memory clock
+  buffers of release 2.2 are gone.
+* ``make memory-leads`` lists each gate's distance to its pin and its gating check, and ``make
+  hold-classes`` lists the hold buffers on memory pins by memory.
+* The ECO stage's hold margin is 11 ps, against 8 ps.
+* ``make handoff-timer`` reads the hand-off constraint files with OpenROAD's timer, and ``make
+  power-kinds`` gives the sign-off's power by memory kind.
+* The README picture shows the memories, the logic cells and the straps apart.
+
+The memories by kind are key, result and free list, in that order.
+
+The function, ports, timing targets, outline, pin plan, scan chain pins, locked bench, model and limits of
+release 2.2 apply unchanged, and the abstract is the same file. The cell target is release 2.2's 54,102
+plus the 24 gates and 124 for the tree and repair changes, rounded up to 54,250.
+
+================================  ====================================  ====================  ========================================
+Target                            Release 2.2 ("Balanced scan chains")  Release 2.3           Limit of release 2.3
+================================  ====================================  ====================  ========================================
+power at TT on the workload       135.89 mW                             78.38 mW              at most 95 mW
+clock network                     5.35 mW                               5.23 mW
+registers                         7.21 mW                               7.21 mW
+combinational                     4.13 mW                               4.18 mW
+memories                          119.20 mW                             61.76 mW
+leakage, over all groups          2.74 mW                               2.74 mW
+memories by kind                  50.94 / 41.50 / 26.76 mW              33.27 / 23.17 / 5.32
+static drop                       2.51% VDD, 2.66% VSS                  1.42% VDD, 1.49% VSS  not above release 2.2's
+hold buffers                      592, 57 on memory pins                612, 15 on memory     at most 650, none added on memory pins
+standard cells at sign-off        54,102                                54,125                at most 54,250
+memory clock lead                 73.4 ps SS, 39.1 FF                   76.0 ps SS, 42.8 FF   release 2.2's aim, hold met at the pins
+memory pin hold at FF             +9.6 ps                               +14.0 ps              met without added delay cells
+gating setup, 24 memory gates     none                                  +245.9 ps, worst      listed, every one met at SS
+1.0 GHz targets, outline, pins    held, abstract of release 2.1         held, same abstract   held, abstract of release 2.2
+================================  ====================================  ====================  ========================================
+
+The worst hold at FF is +4.7 ps, against +7.3 ps in release 2.2, on a scan link whose capture clock the
+sign-off's extraction makes 8.1 ps later than the flow's (run record "Memory clock gate trials"). The
+change review is in the Azulite-HLE Design Review, section Release 2.3 change review (R32 to R34).
+
 Release 2.2
 ===========
 

@@ -239,7 +239,30 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 54,102 (516 spare)
      - 27,568 (9,778 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Balanced scan chains", written
-by ``make signoff SIGNOFF_ARGS=--record``. The run "Hold recovery" recorded those of release 2.1 before
-it, and the run "Signing off 2.0" those of the run "Closing 2.0"
-for release 2.0, and the run "Copies of clock gates" recorded its own in its clone only. The sign-off compares later runs with it.
+   * - :doc:`022-memory-clock-gate-trials`
+     - 107328c to 164931c
+     - four tree trials, two routed trials, one whole sign-off (164931c): SIGNOFF PASS, 28 passed
+     - after the tree +64.6 / +83.1 (LVT gates) to +43.9 / +73.7 (flow); signed off +119.7 / +200.3
+     - 0
+     - +8.0 to +11.0 (flow); +4.7 at FF signed off
+     - 0
+     - 0
+     - 53,914 after the tree to 54,082 routed; 54,053 signed off
+     - 27,592 (9,802 cells, 17,790 macros) signed off
+
+   * - :doc:`023-memory-clock-gating`
+     - fc18b26
+     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed
+     - +119.7 / +200.3; shift +362.1
+     - 0
+     - +4.7 at FF
+     - 0
+     - 0
+     - 54,125 (516 spare)
+     - 27,597 (9,807 cells, 17,790 macros)
+
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Memory clock gating", written
+by ``make signoff SIGNOFF_ARGS=--record``. The run "Balanced scan chains" recorded those of release 2.2
+before it, the run "Hold recovery" those of release 2.1, and the run "Signing off 2.0" those of the run "Closing 2.0"
+for release 2.0, and the run "Copies of clock gates" and the first sign-off build of the run "Memory clock gate trials"
+recorded their own in their clones only. The sign-off compares later runs with it.
