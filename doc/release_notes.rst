@@ -13,9 +13,11 @@ Release 2.3
 Release 2.3 gates each memory clock pin with the enable that its memory samples, and draws 78.38 mW at TT
 on the workload against 135.89 mW. Its layout is that of commit fc18b26, which the run "Memory clock
 gating" rebuilt from a clean clone with ``make signoff SIGNOFF_ARGS=--record``. That run ended in SIGNOFF
-PASS with 28 checks and every own check passed. The release commit adds the run records and documents and
-a corrected comment in the flow settings, with which ``make flow`` gives the same final DEF, and
-``signoff run signoff/azulite_hle.toml --release`` judges the same build.
+PASS with 28 checks and every own check passed, and ``signoff run signoff/azulite_hle.toml --release`` on
+the same build ended in SIGNOFF PASS with 29, the record among them. Release 2.3 is commit ccb830e, which
+adds the run records and documents and a corrected comment in the flow settings, with which ``make flow``
+gives the same final DEF. CI (``.ci/run``) passed all eight steps on ccb830e in a clean clone with an empty
+HOME, in 17.3 minutes, with the release run beside it.
 
 What changed from release 2.2:
 

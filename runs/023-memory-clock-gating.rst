@@ -17,8 +17,15 @@ whole sign-off and the own checks in 51.3 minutes::
   N/A   frozen, rebuilt, antenna, levels, faults, record (figures written, not compared)
   SIGNOFF PASS azulite_hle: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/azulite_hle.toml --release`` then judged the same build in 39.4 minutes, after
+the clone had moved to the release commit ccb830e, which adds this record and the documents and corrects a
+comment in the flow settings::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS azulite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Its final DEF is the same file as that of ``make flow THREADS=8`` on commit fc18b26 in another build
-folder. The record replaced these figures of runs/signoff.csv: power 135.89 to 78.38 mW, setup slack 84.8
+folder, and as that of ``make flow THREADS=8`` on commit a38379c, which has the corrected comment. The record replaced these figures of runs/signoff.csv: power 135.89 to 78.38 mW, setup slack 84.8
 to 119.7 ps, hold slack 7.3 to 4.7 ps, cell area 9,777.8 to 9,806.7 um2, synthesized cells 46,210 to
 46,090, timed endpoints 61,668 to 61,700, wire length 792,934 to 793,923 um.
 

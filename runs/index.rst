@@ -252,7 +252,7 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
 
    * - :doc:`023-memory-clock-gating`
      - fc18b26
-     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed
+     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed
      - +119.7 / +200.3; shift +362.1
      - 0
      - +4.7 at FF
