@@ -12,6 +12,9 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 # Layout stage run: $(call LAYOUT_RUN,script,log)
 LAYOUT_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(2) $(1)
 
+# Engine setting that the flow sources before each extraction of routed wires
+export EXTRACTION_HOOK := tools/extraction.tcl
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links, so it runs in the real folder with its inputs one level down.
 EQ_DIR = $(BUILD_DIR)/eqcheck
