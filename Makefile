@@ -16,6 +16,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).synth.v
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 KIT_FILES := $(KIT_DIR)/asap7_tech_m7.lef $(KIT_DIR)/make_tracks.tcl $(KIT_DIR)/setRC.tcl
 PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
+EXTRACTION_FILES := flow/extraction.tcl $(EXTRACTION_HOOK)
 
 .PHONY: kit synth synth-units floorplan pdn scan place picture check-placed equivalence early flow-ci \
     cts route eco final views flow signoff clean-flow readme-picture FORCE
@@ -103,7 +104,7 @@ $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
 
 route: $(BUILD_DIR)/route/$(DESIGN).odb $(BUILD_DIR)/route/congestion.png
 $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/cts/$(DESIGN).odb flow/route.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD_DIR)/cts/$(DESIGN).odb flow/route.tcl $(EXTRACTION_FILES) $(STAGE_COMMON)
 $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/route/inputs.sha256
 	$(call LAYOUT_RUN,flow/route.tcl,$(BUILD_DIR)/route/route.log) > /dev/null
 	@grep -E "^route:" $(BUILD_DIR)/route/route.log
@@ -114,14 +115,14 @@ $(BUILD_DIR)/route/congestion.png: $(BUILD_DIR)/route/$(DESIGN).odb flow/congest
 
 eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl $(EXTRACTION_FILES) $(STAGE_COMMON)
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
 	$(call LAYOUT_RUN,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log) > /dev/null
 	@grep -E "^eco:" $(BUILD_DIR)/eco/eco.log
 
 final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_GDS) $(FINAL_DIR)/final.png
 $(FINAL_DIR)/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/eco/$(DESIGN).odb flow/final.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD_DIR)/eco/$(DESIGN).odb flow/final.tcl $(EXTRACTION_FILES) $(STAGE_COMMON)
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
 	$(call LAYOUT_RUN,flow/final.tcl,$(FINAL_DIR)/final.log) > /dev/null
 	@grep -E "^(final|func):" $(FINAL_DIR)/final.log

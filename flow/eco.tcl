@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/extraction.tcl
 set_thread_count $thread_count
 set stage_dir [file join $build_dir eco]
 file mkdir $stage_dir
@@ -19,7 +20,7 @@ unset_dont_use $hold_buffers
 
 # Count what is left to mend on extracted wires
 proc count_misses {} {
-    extract_parasitics -for_timing -ext_model_file [file join $::kit_dir rcx_patterns.rules]
+    extract_wires [file join $::stage_dir $::design.spef]
     return [dict create setup [llength [timing_violations max]] hold [llength [timing_violations min]] \
                 slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
                 fanout [sta::max_fanout_violation_count]]
@@ -249,7 +250,7 @@ write_def [file join $stage_dir $design.def]
 # Report the result
 detailed_route -check_only -output_drc [file join $stage_dir drc_check.rpt]
 puts "eco: [count_markers [file join $stage_dir drc_check.rpt]] routing violations"
-extract_parasitics -for_timing -ext_model_file [file join $kit_dir rcx_patterns.rules]
+extract_wires [file join $stage_dir $design.spef]
 set summary [file join $stage_dir slack_after.rpt]
 file delete $summary
 report_slack_groups eco $summary max

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/extraction.tcl
 set_thread_count $thread_count
 set stage_dir [file join $build_dir final]
 file mkdir $stage_dir
@@ -30,9 +31,8 @@ puts "final: wrote [file join $stage_dir $design.def] and the netlists"
 # Extract and write parasitics for each corner
 # The kit has one set of extraction rules, so every corner gets the same resistance and capacitance.
 puts "final: extracting parasitics"
-extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
 set spef_slow [file join $stage_dir $design.slow.spef]
-write_spef $spef_slow
+extract_wires $spef_slow
 foreach corner {typical fast} {
     file copy -force $spef_slow [file join $stage_dir $design.$corner.spef]
 }

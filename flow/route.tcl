@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/extraction.tcl
 set_thread_count $thread_count
 set stage_dir [file join $build_dir route]
 file mkdir $stage_dir
@@ -101,7 +102,7 @@ write_def [file join $stage_dir $design.def]
 detailed_route -check_only -output_drc [file join $stage_dir drc_check.rpt]
 puts "route: [count_markers [file join $stage_dir drc_check.rpt]] routing violations"
 report_wire_length -summary > [file join $stage_dir wire_length.rpt]
-extract_parasitics -for_timing -ext_model_file [file join $kit_dir rcx_patterns.rules]
+extract_wires [file join $stage_dir $design.spef]
 set summary [file join $stage_dir slack_by_clock.rpt]
 file delete $summary
 report_slack_groups route $summary max

@@ -165,7 +165,7 @@ set memory_clock_lead_tolerance 0
 set memory_clock_lead_fast 30
 set memory_feed_length 100
 # A feed also moves up while a memory's input pins keep less than this hold slack at FF. The feeds are
-# timed before setup repair, which took N4's result memory from 9.1 ps to 5.7 ps in the first trial of
+# timed before setup repair, which took N0's result memory from 9.1 ps to 5.7 ps in the first trial of
 # release 2.3, after which hold repair put delay cells on 38 of its pins.
 set memory_hold_margin 15
 set hold_margin 5
@@ -175,16 +175,30 @@ set hold_margin 5
 set route_setup_limit -25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# Extraction
+# The sign-off's extraction makes one resistor of each routed shape and hangs the shape's capacitance at
+# its two ends, most of the couplings at the far end. The layout tool's default engine cuts a shape into
+# pieces of at most 50 ohms and spreads the capacitance along them, so it read the 80 um M7 feed of N1's
+# request gate branch 7 ps faster at FF than the sign-off, and the scan link from N0 to N1 at +11.4 ps
+# against +4.7. The engine of extraction_hook keeps a run of wire whole up to -max_res, and depth 2 of
+# the surroundings gave the closest capacitance: on release 2.3's final database the worst setup and
+# hold of each corner came within 1.0 ps of the sign-off's, but SS setup 2.4 ps under, and the mean
+# clock arrivals within 1.0 ps (run record "Extraction correlation").
+set extraction_args {-max_res 100000 -context_depth 2}
+if {[info exists ::env(EXTRACTION_HOOK)]} {
+    set extraction_hook $::env(EXTRACTION_HOOK)
+}
+
 # ECO
 set eco_rounds 2
 set eco_route_rounds 3
 # The ECO gives each endpoint under this margin, in the flow's constraints or the functional mode's, a
-# delay cell of its own. The sign-off reads hold up to 5 ps worse than the flow: with a margin of 5 ps
-# its worst hold at FF was 3.8 ps, and with 8 ps 7.3 ps in release 2.2. In release 2.3 it read 4.7 ps
-# with 8 ps and with 11 ps, on a scan link from N0 to N1 that the flow reads at 11.4 ps, because the
-# sign-off's extraction makes the capture flop's clock 8 ps later. 11 ps raised the worst hold at SS and
-# TT by 3.9 and 3.5 ps for 72 more delay cells.
-set eco_hold_margin 11
+# delay cell of its own. The slack already holds the constraints' 10 ps hold uncertainty. The margin is
+# the release's hold target at sign-off, +7.3 ps at FF, plus the most that the sign-off read an
+# endpoint below the flow among those that the flow read under 15 ps at FF on release 2.3's final
+# database once the extraction matched: 2.8 ps, on N3's response registers, whose launch clock the
+# flow reads 2.5 ps later (run record "Extraction correlation").
+set eco_hold_margin 10.1
 
 # Hand-off
 set handoff_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 source scripts/check_common.tcl
+source flow/extraction.tcl
 
 set database $::env(LIMITS_DB)
 set stage $::env(LIMITS_STAGE)
@@ -197,9 +198,7 @@ if {!$has_tree} {
     # The kit has one set of extraction rules, so the one SPEF, read without a corner, annotates all three.
     if {$stage eq "routed"} {
         set spef_file [file join [file dirname $::env(LIMITS_LOG)] $design.spef]
-        extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
-        write_spef $spef_file
-        read_spef $spef_file
+        extract_wires $spef_file
     } else {
         estimate_parasitics -placement
     }

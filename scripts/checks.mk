@@ -82,7 +82,7 @@ memory-leads: $(PLACED_DB)
 .PHONY: pointer-paths
 pointer-paths: $(PLACED_DB)
 	@mkdir -p $(CHECKS_DIR)/pointers
-	@$(NEWEST_DB); POINTERS_DB=$$db POINTERS_STAGE=$$stage \
+	@$(NEWEST_DB); POINTERS_DB=$$db POINTERS_STAGE=$$stage POINTERS_DIR=$(CHECKS_DIR)/pointers \
 	    $(call LAYOUT_RUN,scripts/pointer_paths.tcl,$(CHECKS_DIR)/pointers/pointers.log) > /dev/null || exit 1; \
 	grep "^pointers:" $(CHECKS_DIR)/pointers/pointers.log
 

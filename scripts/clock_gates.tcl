@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/extraction.tcl
 set_thread_count $thread_count
 
 set database $::env(GATES_DB)
@@ -24,7 +25,7 @@ if {[file exists $spef_file]} {
     read_spef $spef_file
 } elseif {$stage eq "routed"} {
     puts "clock_gates: extracting the routed wires"
-    extract_parasitics -for_timing -ext_model_file [file join $kit_dir rcx_patterns.rules]
+    extract_wires [file join [file dirname $report_file] $design.spef]
 } else {
     estimate_parasitics -placement
 }

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/extraction.tcl
 set_thread_count $thread_count
 set database $::env(LEADS_DB)
 set stage $::env(LEADS_STAGE)
@@ -30,7 +31,7 @@ read_sdc $flow_sdc
 
 # Time the routed database on extracted wires, an earlier one on estimates
 if {$stage eq "routed"} {
-    extract_parasitics -for_timing -ext_model_file [file join $kit_dir rcx_patterns.rules]
+    extract_wires [file join $report_dir $design.$tag.spef]
 } else {
     estimate_parasitics -placement
 }
