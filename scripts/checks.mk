@@ -300,6 +300,13 @@ $(BAD_DIR)/gate_open/hle_sram_key.sv: rtl/hle_sram_key.sv
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 && grep -q "^ *\.enable *(1'b1)," $@ || \
 	    { echo "fail-memory-gate-open: the gate enable was not tied high in $@"; rm -f $@; exit 1; }
 
+# Key wrapper whose memory clock gate is held closed, so the macro is never clocked
+$(BAD_DIR)/gate_closed/hle_sram_key.sv: rtl/hle_sram_key.sv
+	@mkdir -p $(dir $@)
+	sed "s/^\( *\.enable *\)(ce),/\1(1'b0),/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 && grep -q "^ *\.enable *(1'b0)," $@ || \
+	    { echo "fail-memory-gate-closed: the gate enable was not tied low in $@"; rm -f $@; exit 1; }
+
 # Take the locked testbench from the design description
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -312,6 +319,17 @@ checks-fail: fail-memory-gate-open
 # cut off by the time limit from passing.
 fail-memory-gate-open: $(BAD_DIR)/gate_open/hle_sram_key.sv
 	@$(CHECK_RUN) --expect-fail 'u_key_sram\.macro_edge_only_when_enabled' $@ $(BAD_DIR)/$@.log \
+	    timeout 300 $(SIM_RUN) $(BENCH_TOP) $(MEMORY_MODELS) models/cells_sim.v \
+	    $(filter-out rtl/hle_sram_key.sv,$(RTL_FILES)) $< $(BENCH_FILES) +test=misc +period_ns=1
+	@grep -q '^BENCH ' $(BAD_DIR)/$@.log.out || { echo "$@: FAIL the run ended without the bench's verdict"; exit 1; }
+
+.PHONY: fail-memory-gate-closed
+checks-fail: fail-memory-gate-closed
+
+# Run the short misc test on the RTL with the closed gate
+# The first enabled cycle leaves the macro clock low at the falling edge, which the second assertion reports.
+fail-memory-gate-closed: $(BAD_DIR)/gate_closed/hle_sram_key.sv
+	@$(CHECK_RUN) --expect-fail 'u_key_sram\.macro_edge_when_enabled' $@ $(BAD_DIR)/$@.log \
 	    timeout 300 $(SIM_RUN) $(BENCH_TOP) $(MEMORY_MODELS) models/cells_sim.v \
 	    $(filter-out rtl/hle_sram_key.sv,$(RTL_FILES)) $< $(BENCH_FILES) +test=misc +period_ns=1
 	@grep -q '^BENCH ' $(BAD_DIR)/$@.log.out || { echo "$@: FAIL the run ended without the bench's verdict"; exit 1; }
