@@ -181,9 +181,10 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # pieces of at most 50 ohms and spreads the capacitance along them, so it read the 80 um M7 feed of N1's
 # request gate branch 7 ps faster at FF than the sign-off, and the scan link from N0 to N1 at +11.4 ps
 # against +4.7. The engine of extraction_hook keeps a run of wire whole up to -max_res, and depth 2 of
-# the surroundings gave the closest capacitance: on release 2.3's final database the worst setup and
-# hold of each corner came within 1.0 ps of the sign-off's, but SS setup 2.4 ps under, and the mean
-# clock arrivals within 1.0 ps (run record "Extraction correlation").
+# the surroundings gave the closest capacitance. On release 2.3's final database the flow's worst hold
+# then came within 1.0 ps of the sign-off's in every mode and corner, its mean clock arrivals within
+# 1.0 ps, and its worst setup 2.4 ps under at SS and 1.0 ps under at TT (run record "Extraction
+# correlation").
 set extraction_args {-max_res 100000 -context_depth 2}
 if {[info exists ::env(EXTRACTION_HOOK)]} {
     set extraction_hook $::env(EXTRACTION_HOOK)
@@ -197,7 +198,8 @@ set eco_route_rounds 3
 # the release's hold target at sign-off, +7.3 ps at FF, plus the most that the sign-off read an
 # endpoint below the flow among those that the flow read under 15 ps at FF on release 2.3's final
 # database once the extraction matched: 2.8 ps, on N3's response registers, whose launch clock the
-# flow reads 2.5 ps later (run record "Extraction correlation").
+# flow reads 2.5 ps later, because the engine makes one resistor of a run of 28 shapes and vias of the
+# compare gate's feed where the sign-off keeps each (run record "Extraction correlation").
 set eco_hold_margin 10.1
 
 # Hand-off
