@@ -174,6 +174,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks scan-sim xcheck throughput check-views fail-views-corner fail-handoff-corner fail-views-internal \
 	    hold-classes clock-gates memory-leads pointer-paths mutant-proof || status=1; \
+	$(MAKE) -j6 correlation || status=1; \
 	exit $$status
 
 # Remove this flow's build folders

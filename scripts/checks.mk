@@ -333,3 +333,34 @@ fail-memory-gate-closed: $(BAD_DIR)/gate_closed/hle_sram_key.sv
 	    timeout 300 $(SIM_RUN) $(BENCH_TOP) $(MEMORY_MODELS) models/cells_sim.v \
 	    $(filter-out rtl/hle_sram_key.sv,$(RTL_FILES)) $< $(BENCH_FILES) +test=misc +period_ns=1
 	@grep -q '^BENCH ' $(BAD_DIR)/$@.log.out || { echo "$@: FAIL the run ended without the bench's verdict"; exit 1; }
+
+# The flow's timing of the final database against a sign-off run's, one mode and corner a session
+# Run with make -j6; each session times the paths that the sign-off lists for its mode and corner.
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+CORR_DIR = $(CHECKS_DIR)/correlation
+CORR_CASES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode).$(corner)))
+CORR_TARGETS = $(addprefix correlation-,$(CORR_CASES))
+.PHONY: correlation $(CORR_TARGETS)
+correlation: $(CORR_TARGETS)
+	@python3 scripts/correlation.py compare $(SIGNOFF_RUN) $(CORR_DIR)
+$(CORR_TARGETS): THREADS = 2
+$(CORR_TARGETS): correlation-%: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(CORR_DIR)
+	@rm -f $(CORR_DIR)/$*.tsv $(CORR_DIR)/$*.paths.rpt
+	@python3 scripts/correlation.py paths $(SIGNOFF_RUN) $(subst ., ,$*) $(CORR_DIR)/$*.paths
+	@CORR_DB=$< CORR_MODE=$(word 1,$(subst ., ,$*)) CORR_CORNER=$(word 2,$(subst ., ,$*)) CORR_DIR=$(CORR_DIR) \
+	    CORR_PATHS=$(CORR_DIR)/$*.paths $(call LAYOUT_RUN,scripts/correlation.tcl,$(CORR_DIR)/$*.log) > /dev/null || \
+	    { grep -E "^(correlation|Error)" $(CORR_DIR)/$*.log; exit 1; }
+	@grep "^correlation:" $(CORR_DIR)/$*.log
+
+# A sign-off run without its timing reports, for the comparison to fail on
+$(BAD_DIR)/correlation_run/report.json:
+	@mkdir -p $(dir $@)
+	@echo '{"figures": {}}' > $@
+
+.PHONY: fail-correlation-missing
+checks-fail: fail-correlation-missing
+
+fail-correlation-missing: $(BAD_DIR)/correlation_run/report.json
+	@$(CHECK_RUN) --expect-fail '^correlation: ERROR .*timing/func/SS/setup.rpt is missing' $@ $(BAD_DIR)/$@.log \
+	    python3 scripts/correlation.py paths $(BAD_DIR)/correlation_run func SS $(BAD_DIR)/correlation_run/func.SS.paths
