@@ -1868,6 +1868,26 @@ puts the spread of the register tree at about 18 ps, and no setting of the
 builder narrowed the timer's figure (run record "Hold at its cause"), so the
 data-pin hold buffers pay for it.
 
+Extraction and the hold margin
+------------------------------
+
+The flow times routed wires as the sign-off does: every extraction of routed
+wires, in the route, ECO and final stages and in the checks, uses one set of
+options, and the layout tool's engine keeps a run of wire whole, as the
+sign-off's extraction keeps each routed shape, rather than cutting it into
+pieces that spread its capacitance. On release 2.3's final database the
+flow's worst hold at FF moved from +11.4 ps to +4.5 ps against the
+sign-off's +4.7 ps (run record "Extraction correlation"). The flow keeps its
+own extraction and never reads the sign-off's output; ``make correlation``
+compares the two readings.
+
+The ECO stage gives a delay cell to each endpoint whose hold slack, which
+already holds the 10 ps hold uncertainty, is under its margin. The margin is
+the hold target at sign-off plus the most that the sign-off reads an endpoint
+below the flow: +7.3 ps, release 2.2's worst hold at FF, plus 2.8 ps on N3's
+response registers, whose launch feed the flow's engine makes one resistor
+where the sign-off keeps 28, gives 10.1 ps.
+
 Power grid
 ==========
 
