@@ -4,7 +4,8 @@
 paths:   lists the paths of the sign-off's setup and hold reports of one mode and corner, for the flow to time.
 compare: puts the flow's figures beside the sign-off's: worst setup and hold and the mean clock arrival of
          each clock by mode and corner, and each clock stage of each listed path. It marks each difference
-         against its limit and fails only where an input is missing or can't be read.
+         against its limit, and fails where a figure lies outside its limit or an input is missing or can't be
+         read.
 """
 
 import argparse
@@ -201,6 +202,9 @@ def cmd_compare(args):
         out.write("mode   corner side start -> end  part  stage  flow sign-off diff (stage delay)  at flow sign-off diff (time)\n")
         out.write("\n".join(stage_rows) + "\n")
     print(text, end="")
+    if counts["OUTSIDE"]:
+        print(f"correlation: FAIL {counts['OUTSIDE']} figures outside their limits")
+        sys.exit(1)
 
 
 def main():
