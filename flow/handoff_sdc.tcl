@@ -70,14 +70,27 @@ foreach clock [all_clocks] {
 
 # Return the clock arrival that an output's worst path is required against, in ps
 # The timer takes the reference register's early arrival for setup and its late one for hold, and gives
-# the path the credit for the clock path that its launching register shares with that register, so the
+# each path the credit for the clock path that its launching register shares with that register, so the
 # figure differs from port to port. A crossing bound that ignores clock latency counts from no arrival.
 # An input delay takes the late arrival for -max and the early one for -min, with no credit.
+# A number holds one credit only. Where several registers launch to one port (resp_valid comes from its
+# own register and from the reset synchronizer), a path with a larger credit than the worst one would
+# read worse in the file than in the project's constraints, so the arrival is set from every launching
+# path such that the port's worst slack is the project's.
 proc output_arrival {port min_max} {
-    set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+    set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count 1000 -endpoint_path_count 1000 \
+                  -unique_paths_to_endpoint]
     if {![llength $ends]} { return {} }
-    set worst [lindex [lsort -real -index 0 [lmap end $ends { list [$end slack] $end }]] 0 1]
-    return [sta::time_sta_ui [expr {[$worst target_clk_delay] + [$worst check_crpr]}]]
+    set worst {}
+    set uncredited {}
+    foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        set arrival [sta::time_sta_ui [expr {[$end target_clk_delay] + [$end check_crpr]}]]
+        set free [expr {$min_max eq "max" ? $slack - $arrival : $slack + $arrival}]
+        if {$worst eq {} || $slack < $worst} { set worst $slack }
+        if {$uncredited eq {} || $free < $uncredited} { set uncredited $free }
+    }
+    return [expr {$min_max eq "max" ? $worst - $uncredited : $uncredited - $worst}]
 }
 
 # Evaluate the project's constraints with every command recorded
