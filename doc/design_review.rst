@@ -563,3 +563,94 @@ run record "Memory clock gate trials" or in CI.
        "Memory clock gating"
      - passes: the clock network group 5.23 mW against 5.35 mW, and the
        block 78.38 mW against the 78.5 mW expected
+
+Release 2.4 change review
+=========================
+
+Release 2.4 makes the flow's extraction of routed wires read as the
+sign-off's does, and sets the ECO stage's hold margin from what remains
+between the two. No RTL changes. Its change plan was read against the
+requirements and release 2.3's measured figures by a reviewer who had no
+part in the change, together with the sign-off's description of its own
+extraction and the flow's stages. Four faults were found, and all four
+stand.
+
+The sign-off build of release 2.4 is recorded in the run record "Extraction
+correlation", and every run named below was made in it or in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R35
+     - The ECO stage compares each endpoint's slack with its margin, and
+       that slack already holds the 10 ps hold uncertainty. A margin of the
+       remainder plus 10 ps comes out at 10 to 11 ps, release 2.3's own, so
+       no cell is recovered. With the extraction corrected, the three
+       endpoints that the sign-off read at 4.7, 6.2 and 7.1 ps each get a
+       cell, which gives 615 hold buffers and 54,128 cells against caps of
+       612 and 54,125.
+     - major
+     - The margin is the sign-off hold target plus the measured remainder,
+       and the uncertainty is not added again. The remainder measured on
+       release 2.3's database is 2.8 ps, on N3's response registers, so
+       the margin is 10.1 ps (Azulite-HLE Design Specification, section
+       Extraction and the hold margin).
+     - the release 2.4 sign-off build, with hold at FF, the hold buffer
+       count and the cell count against the targets
+     - passes: hold at FF +8.8 ps, 599 hold buffers with 15 on memory
+       pins as before, and 54,112 cells
+   * - R36
+     - The sign-off's reading of each endpoint exists only in its own
+       output, made from the final DEF after the ECO stage has run. Reading
+       it into the ECO stage reads the sign-off's output into the flow, and
+       it would be stale after every delay cell.
+     - major
+     - Where a second reading is needed, the flow extracts both ways with
+       its own command and mends each endpoint to the lower slack. The
+       sign-off's output is only compared with, in the record.
+     - the ECO stage of the release 2.4 sign-off build, which extracts
+       with the flow's ``extract_wires`` only
+     - passes: the corrected extraction reads as the sign-off does at
+       every corner within the remainder above, so one reading was enough,
+       and no stage reads the sign-off's output
+   * - R37
+     - The sign-off extracts afresh and keeps its paths, its constraints as
+       read, and the clock latency and skew figures, not an arrival at
+       each pin or a parasitics file. A comparison at 14,100 flops, 157
+       latches and 24 memory pins at three corners would need the
+       sign-off's parasitics in a session of the project's own.
+     - major
+     - The agreement is stated on what the sign-off reports: worst setup
+       and hold by mode and corner within 1.0 ps, and each clock's latency
+       and skew figures and each clock stage of its listed paths within
+       2.0 ps. ``make correlation`` compares them, and fails when a
+       figure is missing.
+     - ``make correlation`` on release 2.3's database and on the release
+       2.4 build, in the run record "Extraction correlation"
+     - open: 169 of 175 figures within their limits, against 163 in
+       release 2.3. Worst setup at SS is 2.40 ps apart (1.19 in shift),
+       at TT 1.00 ps, worst hold at FF 1.29 ps, and one clock stage at TT
+       2.64 ps. Each stands in tb/pending with its cause.
+   * - R38
+     - The sign-off configuration reads the seven-layer LEF and extraction
+       rules that the kit set-up writes, as the flow's extraction does, so
+       an edit to the kit set-up moves the sign-off's reading as well and
+       leaves the gap. The settings that differ lie in the flow.
+     - minor
+     - The kit set-up is unchanged. The extraction setting is applied just
+       before extraction, after the routed database is saved, and the
+       route, ECO and final stages and the checks extract with one set of
+       options.
+     - the release 2.4 sign-off build and the own checks, compared with
+       release 2.3's figures
+     - passes: the placed, tree and routed DEF files and the abstract are
+       release 2.3's files, byte for byte; the own figures moved by at
+       most 5.2 ps (clk_core's insertion delay at SS, 306.2 ps), and
+       every one is met

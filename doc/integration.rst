@@ -11,17 +11,17 @@ and takes its core clock, core reset and scan signals on the south edge. The
 behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
-Release 2.3 is the 1.0 GHz core speed grade of the block, with balanced
+Release 2.4 is the 1.0 GHz core speed grade of the block, with balanced
 scan chains, hand-off constraints for each mode and corner, and a clock gate
-in front of each memory clock pin. The chain lengths and timing figures in
-this guide come from its sign-off build (commit fc18b26, run "Memory clock
-gating"), whose views ``make check-views`` compared with the block in the
-same run. Sections `What changed for you in release 2.3`_, `What changed for
-you in release 2.2`_, `What changed for you in release 2.1`_ and `What
-changed for you in release 2.0`_ give what differs from the releases
-before. Other
-figures name the run that made them, and the pin positions are those of the
-pin plan.
+in front of each memory clock pin, timed in the flow as the sign-off times
+it. The chain lengths and timing figures in this guide come from its
+sign-off build (run "Extraction correlation", on the layout of commit
+fb16830), whose views ``make check-views`` compared with the block in the
+same build. Sections `What changed for you in release 2.4`_, `What changed
+for you in release 2.3`_, `What changed for you in release 2.2`_, `What
+changed for you in release 2.1`_ and `What changed for you in release 2.0`_
+give what differs from the releases before. Other figures name the run that
+made them, and the pin positions are those of the pin plan.
 
 Hand-off views
 ==============
@@ -71,6 +71,34 @@ files come from ``make kit`` (see `Seven-layer kit`_).
 ``make check-views`` times the block with the project's constraints and with
 each hand-off file, and the abstract and each model in an empty top (see
 `Timing models and parasitics`_).
+
+What changed for you in release 2.4
+===================================
+
+Release 2.4 has the function, ports, timing targets, outline, pin plan,
+scan chains and memory clock gates of release 2.3, and its abstract is the
+same file byte for byte. Placement, the clock tree and routing are release
+2.3's. The ECO stage, which now reads routed wires as the sign-off does,
+placed a different set of delay cells, so the netlist, the parasitics, the
+timing models and the hand-off constraints are new, and you take all views
+of release 2.4.
+
+* The worst hold inside the block at FF is +8.8 ps, against +4.7 ps, on
+  N3's response registers. It is +17.7 ps at TT and +29.0 ps at SS.
+* The block holds 54,112 standard cells, of which 516 are spare and 599 are
+  hold buffers, against 54,125 and 612. 15 of them stand on memory input
+  pins, as before.
+* Power at TT on the workload (78.38 mW) and the static drop (1.42% on VDD,
+  1.49% on VSS) are those of release 2.3.
+* The timing models change inside only. Every port keeps its arcs and
+  budgets. The project's own timing now reads the clock tree a few
+  picoseconds slower, as the sign-off does: clk_core's latest register sees
+  its clock 306.2 ps after the pin at SS, against 301.0 ps, and clk_pkt's
+  157.5 ps, against 157.9 ps.
+* The hand-off constraint files fold each output's clock credit so that the
+  port's worst slack is the project's where two registers launch to one
+  port (resp_valid), so their output delays on resp_valid differ from
+  release 2.3's by more than the tree does.
 
 What changed for you in release 2.3
 ===================================
@@ -349,32 +377,32 @@ Clocks
      - 1000 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 301.0 ps measured
+     - at most 350 ps, 306.2 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 157.9 ps measured
+     - at most 350 ps, 157.5 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Memory clock gating", as the latest register on either clock edge. At TT
-they are 234.5 and 121.7 ps, and at FF 201.8 and 103.2 ps. The two clocks are
+"Extraction correlation", as the latest register on either clock edge. At TT
+they are 238.5 and 121.6 ps, and at FF 204.1 and 103.2 ps. The two clocks are
 asynchronous to each other, and you may deliver them with any phase. In shift
 mode both run at 100 MHz. Inside the block the memory clock pins are driven
-ahead of their bank registers, by 76.0 ps at SS, 49.5 ps at TT and 42.8 ps at
+ahead of their bank registers, by 75.3 ps at SS, 49.1 ps at TT and 42.6 ps at
 FF on average, to keep hold at the memory inputs. Each memory clock pin is
 driven by a clock gate of its own, which passes the clock only in the cycles
 in which the memory is accessed.
 
-On average clk_pkt reaches the block's registers this long after its pin.
-The port budgets count from this arrival.
+On average clk_pkt reaches the block's registers this long after its pin, in
+the run "Extraction correlation". The port budgets count from this arrival.
 
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      133.8 ps
+SS      135.1 ps
 TT      103.8 ps
-FF      88.3 ps
+FF      87.5 ps
 ======  ========
 
 Resets
@@ -514,15 +542,17 @@ they name as a reference pin. A model has no such pin, and the arrival
 differs between corners, so each hand-off file holds the budgets as plain
 numbers for its own corner. An input takes that register's late arrival into
 its -max delay and the early one into its -min delay. The 450 ps request
-budget at SS, for example, reads as an input delay of 597.64 ps, because
-the register sees clk_pkt 147.64 ps after the pin at its latest. An output
+budget at SS, for example, reads as an input delay of 595.63 ps, because
+the register sees clk_pkt 145.63 ps after the pin at its latest. An output
 takes the early arrival into its -max delay and the late one into its -min
 delay, each less the part of the clock tree that its launching register
 shares with that register, so its values differ by a few picoseconds from
-port to port. The head of each file names the corner and, for each clock, the
+port to port. Where several registers launch to one port, the credit is set
+so that the port's worst slack is the one that the project's constraints
+give. The head of each file names the corner and, for each clock, the
 mean arrival, the number of rising-edge flops that it was taken over, and the
 register with its early and late arrival. The arrivals of the functional mode
-on the routed layout of release 2.3 (run "Memory clock gating") are these.
+on the routed layout of release 2.4 (run "Extraction correlation") are these.
 
 .. list-table::
    :header-rows: 1
@@ -536,43 +566,43 @@ on the routed layout of release 2.3 (run "Memory clock gating") are these.
      - Flops
    * - SS
      - clk_pkt
-     - 135.8 ps
-     - 124.0 ps
-     - 147.6 ps
+     - 135.1 ps
+     - 124.6 ps
+     - 145.6 ps
      - 3,105
    * - SS
      - clk_core
-     - 252.1 ps
-     - 235.3 ps
-     - 268.8 ps
+     - 252.6 ps
+     - 232.3 ps
+     - 272.9 ps
      - 11,087
    * - TT
      - clk_pkt
-     - 104.2 ps
-     - 95.1 ps
-     - 113.3 ps
+     - 103.8 ps
+     - 94.4 ps
+     - 113.2 ps
      - 3,105
    * - TT
      - clk_core
-     - 195.1 ps
-     - 179.3 ps
-     - 210.9 ps
+     - 196.0 ps
+     - 181.6 ps
+     - 210.5 ps
      - 11,087
    * - FF
      - clk_pkt
-     - 87.7 ps
-     - 80.3 ps
+     - 87.5 ps
+     - 79.9 ps
      - 95.2 ps
      - 3,105
    * - FF
      - clk_core
-     - 165.0 ps
-     - 152.8 ps
-     - 177.3 ps
+     - 166.5 ps
+     - 154.1 ps
+     - 178.9 ps
      - 11,087
 
 A file of another corner misjudges every port by the difference of these
-arrivals. The SS file on the FF block moves the port slacks by up to 95 ps.
+arrivals. The SS file on the FF block moves the port slacks by up to 100.5 ps.
 
 The Gray pointer bounds of the clock crossings and the 10% derates of the
 memories name cells and library cells inside the block. They stand in the
@@ -603,10 +633,12 @@ fails when it is more than 5 ps from the block. The hand-off files fail
 when any name in them matches nothing, on the model or on the netlist. Every
 timing runs in a session of its own.
 
-In the run "Memory clock gating" every hand-off file agreed with the
+In the run "Extraction correlation" every hand-off file agreed with the
 project's constraints within 0.005 ps, the report's last digit, on all timed
 figures of the six modes and corners, and every model was within 1.72 ps of
-the block. scan_en and test_mode have no timed path in
+the block. Before the credit at resp_valid was set from both of its
+launching registers, the SS file read that port's hold 7.73 ps lower than
+the project's constraints, and the comparison failed. scan_en and test_mode have no timed path in
 either mode, because case analysis holds them. The block's worst stream port
 slacks with the functional files were these.
 
@@ -620,23 +652,23 @@ slacks with the functional files were these.
      - Output setup
      - Output hold
    * - SS
-     - +199.5 ps (resp_ready)
-     - +41.8 ps (req_valid)
-     - +288.4 ps (resp_data)
-     - +86.4 ps (resp_data)
+     - +201.5 ps (resp_ready)
+     - +42.1 ps (req_valid)
+     - +295.7 ps (resp_valid)
+     - +92.0 ps (resp_data)
    * - TT
-     - +275.4 ps (resp_ready)
-     - +21.6 ps (req_valid)
-     - +343.0 ps (resp_data)
-     - +57.8 ps (resp_data)
+     - +275.5 ps (resp_ready)
+     - +20.2 ps (req_valid)
+     - +343.4 ps (resp_valid)
+     - +56.9 ps (resp_data)
    * - FF
-     - +312.4 ps (resp_ready)
-     - +11.5 ps (req_data)
-     - +371.6 ps (resp_valid)
-     - +41.2 ps (resp_data)
+     - +312.6 ps (resp_ready)
+     - +10.1 ps (req_data)
+     - +371.7 ps (resp_valid)
+     - +40.7 ps (resp_data)
 
-The hold margin that the boundary keeps is therefore smallest at FF, 11.5 ps
-at the inputs and 41.2 ps at the outputs, with the neighbours' registers
+The hold margin that the boundary keeps is therefore smallest at FF, 10.1 ps
+at the inputs and 40.7 ps at the outputs, with the neighbours' registers
 clocked when the block's registers are, as the budgets assume.
 
 The comparison runs in the project's layout tool. ``make handoff-timer``
@@ -646,58 +678,67 @@ netlist and SPEF. OpenROAD counts an output's -max delay from the reference
 register's late arrival and its -min delay from the early one, with no
 credit for the clock path that the launching register shares with it, so
 at the outputs it reads the hand-off files as the stricter of the two. On
-the build of the run "Memory clock gating" it gave these differences,
+the build of the run "Extraction correlation" it gave these differences,
 hand-off file less project constraints, as the largest over the group's
-ports and both checks.
+ports and both checks. The last column holds req_ready and resp_ready.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 17 17 17 17 16
 
    * - Mode, corner
-     - Stream inputs
-     - Stream outputs
+     - Request inputs
+     - Response outputs
      - Scan inputs
      - Scan outputs
+     - Other ports
    * - func, SS
-     - +0.4 ps
-     - -17.1 ps
-     - +2.9 ps
-     - -28.9 ps
-   * - func, TT
-     - +0.1 ps
-     - -13.4 ps
-     - -2.2 ps
-     - -24.4 ps
-   * - func, FF
-     - -0.2 ps
-     - -11.0 ps
      - +0.2 ps
-     - -20.3 ps
+     - -14.2 ps
+     - +0.3 ps
+     - -33.4 ps
+     - -14.2 ps
+   * - func, TT
+     - -0.5 ps
+     - -13.5 ps
+     - +0.9 ps
+     - -24.5 ps
+     - -13.5 ps
+   * - func, FF
+     - -0.3 ps
+     - -11.2 ps
+     - -0.9 ps
+     - -19.7 ps
+     - -11.2 ps
    * - shift, SS
-     - -1.5 ps
-     - -15.7 ps
-     - +3.5 ps
-     - -29.5 ps
+     - +0.4 ps
+     - -0.7 ps
+     - -2.0 ps
+     - -31.2 ps
+     - -14.4 ps
    * - shift, TT
-     - -2.5 ps
-     - -13.7 ps
      - -2.9 ps
-     - -25.5 ps
+     - -14.0 ps
+     - -1.3 ps
+     - -23.8 ps
+     - -14.0 ps
    * - shift, FF
-     - -2.6 ps
-     - -12.0 ps
-     - -2.1 ps
-     - -21.0 ps
+     - -2.8 ps
+     - -12.1 ps
+     - +1.4 ps
+     - -21.7 ps
+     - -12.1 ps
 
 At the outputs the difference is the reference register's spread between
 its early and late arrival, less the shared clock path that the project's
 layout tool credits, so it shrinks with the tree's delay from SS to FF. At
 the inputs each tool picks its own register nearest the mean, which moves a
-budget by at most 3.5 ps. Paths inside the block agree exactly, so the
+budget by at most 2.9 ps. Paths inside the block agree exactly, so the
 internal files hold the Gray pointer bounds and memory derates as the
-project's constraints do. The measurement on release 2.2 gave up to 18.8 ps
-on the stream outputs and 34.3 ps on the scan outputs.
+project's constraints do. The measurement on release 2.3 gave up to 17.1 ps
+on the stream outputs and 29.5 ps on the scan outputs. The scan outputs
+differ more in release 2.4 because clk_core's reference register now reads
+40.5 ps between its early and late arrival at SS, against 33.5 ps.
 
 Three cases show the comparison failing: ``make fail-handoff-corner`` times
 the FF block with the SS hand-off file, ``make fail-views-corner`` puts the
@@ -715,7 +756,7 @@ Power
 The grid uses M1 and M2 followpins, M5 vertical straps, M6 horizontal straps
 and M7 vertical straps. The M6 and M7 straps are 0.544 um wide, in VDD and VSS
 pairs seven times in 40 um on M6 and six times on M7, so that a pair of each
-layer crosses at every feed point. In the run "Memory clock gating" the straps took
+layer crosses at every feed point. In the run "Extraction correlation" the straps took
 23.68% of the M6 tracks and 21.86% of the M7 tracks over the standard cells,
 within the 25% allowed.
 
@@ -734,7 +775,7 @@ The block's own static drop may be at most 3% per rail, 21 mV at the 0.7 V of
 the typical corner. The chip's drop to the feed points adds to it, so the
 chip's budget must leave the block this share.
 
-In the run "Memory clock gating" the sign-off's static analysis, fed at these
+In the run "Extraction correlation" the sign-off's static analysis, fed at these
 points, read 9.9 mV (1.42%) on VDD and 10.4 mV (1.49%) on VSS, both at the
 result memory of N3 at the east edge, with 78.38 mW drawn at TT on the
 workload run at 1.0 GHz. The block's own drop is therefore about 10 mV of
@@ -766,6 +807,9 @@ its 21 mV, and the chip's drop to the feed points comes on top of it.
      - 135.89 mW
      - 78.38 mW
 
+Release 2.4 draws the figures of release 2.3 in every group, to the
+hundredth of a milliwatt (run "Extraction correlation").
+
 The memories' figure is each memory's timing view, driven by the workload's
 activity, plus a fixed estimate for each memory (51.84 mW in all) that the
 specification sets, so it is an estimate. The memory clock gates clock each
@@ -781,7 +825,7 @@ Scan
 The block has 16 scan chains, each from scan_in[n] to scan_out[n]. Chains 0,
 1, 14 and 15 are on clk_pkt and chains 2 to 13 on clk_core, and no chain
 crosses a clock domain. The table gives each chain as traced from the routed
-layout of the run "Memory clock gating". A chain of odd length inverts from
+layout of the run "Extraction correlation". A chain of odd length inverts from
 scan_in to scan_out, and one of even length does not. The 67 synchronizer
 and reset synchronizer flops are not scanned.
 
@@ -882,7 +926,7 @@ chain share a leaf wherever the stripe allows. Where a link between two leaves
 has less than 10 ps of hold slack, a lock-up latch (DLLx1_ASAP7_75t_L, named
 scan_lockup_N, open while its clock is low) clocked from the launching leaf
 sits between the two flops. The latches add no bit to the chains. In the
-run "Memory clock gating" 157 of the 754 links between leaves have a latch.
+run "Extraction correlation" 157 of the 754 links between leaves have a latch.
 ``make scan-sim`` writes the traced order, in shift order with each flop's
 polarity against scan_in, to build/checks/scan/chains.txt, and shifts every
 chain of the routed netlist end to end. The scan flops pass their inverted
@@ -924,7 +968,7 @@ spare_07_flop_0, and the tie nets spare_G_tielow_net and spare_G_tiehigh_net.
 lists each one with its cell, place, orientation and nets. The cells are
 FIRM, and the gates, tie cells and tie nets are dont_touch.
 
-In the run "Memory clock gating" all 516 were still where placement put them, with
+In the run "Extraction correlation" all 516 were still where placement put them, with
 their tie nets, and none was in use.
 
 For a metal-only change you take the cells of the groups nearest the fix.
@@ -990,11 +1034,13 @@ signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
 rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
-The run "Memory clock gating" of release 2.3 ended SIGNOFF PASS with 28
-checks, and its release run on the same build passed 29, as did the runs
+The run "Extraction correlation" of release 2.4 ended SIGNOFF PASS with 28
+checks. The runs "Memory clock gating" of release 2.3,
 "Balanced scan chains" of release 2.2, "Hold recovery" of release 2.1 and
-"Signing off 2.0" of release 2.0. No
-item of the sign-off is open.
+"Signing off 2.0" of release 2.0 passed 28 checks and their release runs 29.
+No item of the sign-off is open. The project's comparison of the flow's
+timing with the sign-off's misses its own limits on six of 175 figures, which the
+README lists.
 
 These figures rest on estimates:
 
@@ -1012,7 +1058,7 @@ These figures rest on estimates:
 These were not checked:
 
 * The sign-off's DRC ran on 120 of the die's 600 windows in the run
-  "Memory clock gating", and no further draw was run on this build, so most of the
+  "Extraction correlation", and no further draw was run on this build, so most of the
   die has not been checked.
 * The kit has no ASAP7 LVS deck, so LVS traced the GDS metal to the cells'
   pins and extracted no devices.

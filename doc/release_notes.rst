@@ -7,6 +7,90 @@ clean clone with ``make signoff`` and is judged by the limits of that commit. Ea
 what changed from the release before, the targets of the change and the figures of the run that signed
 it off. Runs are named by the titles of their run records in runs/.
 
+Building a release
+==================
+
+Every release builds from a clean clone of its commit with ``make signoff``, and is judged by the limits
+of that commit.
+
+=======  ===========  ========================  ================================================
+Release  Commit       Signed off in run record  Build from a clean clone
+=======  ===========  ========================  ================================================
+2.3      ccb830e      "Memory clock gating"     ``git checkout ccb830e``, then ``make signoff``
+2.2      9589e21      "Balanced scan chains"    ``git checkout 9589e21``, then ``make signoff``
+2.1      d31cf55      "Hold recovery"           ``git checkout d31cf55``, then ``make signoff``
+2.0      40ce905      "Signing off 2.0"         ``git checkout 40ce905``, then ``make signoff``
+1.2      7de928f      "Update lock ECO"         ``git checkout 7de928f``, then ``make signoff``
+1.1      37e036b      "Closing 1.1"             ``git checkout 37e036b``, then ``make signoff``
+1.0      8d82567      "Closing"                 ``git checkout 8d82567``, then ``make signoff``
+=======  ===========  ========================  ================================================
+
+A release commit adds its run records and documents to the layout commit that its sign-off run rebuilt,
+and changes no stage of the flow beyond a comment, so ``make flow`` gives the same final DEF. Release 2.3
+is commit ccb830e on the layout of commit fc18b26, and release 2.2 is commit 9589e21 on that of commit
+b360fa3. Release 1.2's ``make signoff`` builds release 1.1 and then the ECO on it, and needs a quiet
+machine. The outline is that of the RTL freeze of release 1.0. The RTL of releases 2.0 to 2.2 is frozen at
+commit 81a7d5d, and after freeze an RTL change needs a reason from a report, a review or a failing test:
+release 2.3 changes the memory wrappers for the power report of the run "Balanced scan chains", and
+release 2.4 changes no RTL.
+
+Release 2.4
+===========
+
+Release 2.4 makes the flow's extraction of routed wires read as the sign-off's does, and sets the ECO
+stage's hold margin from what remains between the two. Worst hold at FF rises from +4.7 ps to +8.8 ps with
+13 fewer hold buffers. Its layout is that of commit fb16830, and
+the run "Extraction correlation" rebuilt commit b9649d7, which corrects the hand-off file writer, from a
+clean clone with ``make signoff SIGNOFF_ARGS=--record`` to the same final DEF. That run ended in SIGNOFF
+PASS with 28 checks, and every own check passed except the comparison with the sign-off, which misses six
+figures (below).
+
+What changed from release 2.3:
+
+* The route, ECO and final stages and the own checks that time a routed database extract with one
+  procedure, ``extract_wires``, and one set of options. The layout tool's engine, set in tools/, keeps a
+  run of wire whole as the sign-off's extraction keeps each routed shape, so a long clock feed is read
+  with its couplings at the far end, as the sign-off reads it. The engine is set after the routed database
+  is saved, so the placed, tree and routed DEF files are release 2.3's files.
+* The ECO stage's hold margin is 10.1 ps, the sign-off target of +7.3 ps plus the 2.8 ps that the
+  sign-off still reads N3's response registers below the flow (Azulite-HLE Design Specification, section
+  Extraction and the hold margin). It put 153 delay cells in, against 166.
+* ``make correlation`` puts the flow's worst setup and hold, mean clock arrivals and clock latency by mode
+  and corner, and each clock stage of the sign-off's listed paths, beside a sign-off run's reports, and
+  fails on a figure outside its limit. ``make signoff`` runs it after the own checks.
+* The hand-off constraint files set each output's clock credit from every register that launches to it,
+  so that the port's worst slack is the project's. resp_valid, which its own register and the reset
+  synchronizer both drive, read 7.73 ps low at SS in the first build.
+* ``make fail-memory-gate-closed`` sees the memory clock edge assertion fail on a gate held closed, as
+  ``make fail-memory-gate-open`` does on a gate held open.
+
+The function, ports, timing targets, outline, pin plan, scan chains, memory clock gates, locked bench,
+model and limits of release 2.3 apply unchanged, and the abstract is the same file.
+
+=========================================  ==========================  ==========================  ===========================
+Target                                     Release 2.3                 Release 2.4                 Limit of release 2.4
+=========================================  ==========================  ==========================  ===========================
+flow against sign-off, worst setup and     12 of 175 figures outside,  6 of 175 outside, hold at   within 1.0 ps (missed)
+hold by mode and corner                    hold at FF 6.3 ps apart     FF 1.3 ps, setup at SS 2.4
+clock figures and stages of listed paths   one stage 7.2 ps apart      one stage 2.6 ps apart      within 2.0 ps, or listed
+worst hold at FF                           +4.7 ps                     +8.8 ps                     at least +7.3 ps
+hold buffers                               612, 15 on memory pins      599, 15 on memory pins      at most 612, none added
+standard cells at sign-off                 54,125                      54,112                      at most 54,125
+power at TT on the workload                78.38 mW                    78.38 mW                    at most 78.9 mW
+static drop                                1.42% VDD, 1.49% VSS        1.42% VDD, 1.49% VSS        at most 1.45% and 1.52%
+insertion delay at SS, own check           301.0 / 157.9 ps            306.2 / 157.5 ps            at most 350 ps
+1.0 GHz targets, outline, pins             held, abstract of 2.2       held, same abstract         held, abstract of 2.3
+=========================================  ==========================  ==========================  ===========================
+
+The agreement between the flow and the sign-off is missed on six figures after five extraction
+settings: worst setup at SS by 2.40 ps (1.19 ps in shift mode) and at TT by 1.00 ps, where the flow reads
+long data wires with more capacitance, worst hold at FF by 1.29 ps, and one clock stage at TT by 2.64 ps,
+where the flow's engine makes one resistor of a run of shapes that the sign-off keeps apart (run record
+"Extraction correlation"). tb/pending lists each miss with its figure and cause, and the release goes on
+from this routed database. The ECO margin of 10.1 ps holds the hold remainder.
+
+The change review is in the Azulite-HLE Design Review, section Release 2.4 change review (R35 to R38).
+
 Release 2.3
 ===========
 

@@ -261,8 +261,20 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 54,125 (516 spare)
      - 27,597 (9,807 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Memory clock gating", written
-by ``make signoff SIGNOFF_ARGS=--record``. The run "Balanced scan chains" recorded those of release 2.2
-before it, the run "Hold recovery" those of release 2.1, and the run "Signing off 2.0" those of the run "Closing 2.0"
+   * - :doc:`024-extraction-correlation`
+     - fb16830, then b9649d7 with the corrected hand-off file writer
+     - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed, on both; the view comparison failed at
+       resp_valid on fb16830 and passed on b9649d7; the comparison with the sign-off missed 6 of 175 figures
+     - +119.7 / +200.8; shift +362.1
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 54,112 (516 spare)
+     - 27,596 (9,806 cells, 17,790 macros)
+
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Extraction correlation", written
+by ``make signoff SIGNOFF_ARGS=--record``. The run "Memory clock gating" recorded those of release 2.3
+before it, the run "Balanced scan chains" those of release 2.2, the run "Hold recovery" those of release 2.1, and the run "Signing off 2.0" those of the run "Closing 2.0"
 for release 2.0, and the run "Copies of clock gates" and the first sign-off build of the run "Memory clock gate trials"
 recorded their own in their clones only. The sign-off compares later runs with it.
