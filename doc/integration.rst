@@ -1035,7 +1035,7 @@ rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
 The run "Extraction correlation" of release 2.4 ended SIGNOFF PASS with 28
-checks. The runs "Memory clock gating" of release 2.3,
+checks, and its release run on the same build passed 29. The runs "Memory clock gating" of release 2.3,
 "Balanced scan chains" of release 2.2, "Hold recovery" of release 2.1 and
 "Signing off 2.0" of release 2.0 passed 28 checks and their release runs 29.
 No item of the sign-off is open. The project's comparison of the flow's

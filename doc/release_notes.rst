@@ -16,6 +16,7 @@ of that commit.
 =======  ===========  ========================  ================================================
 Release  Commit       Signed off in run record  Build from a clean clone
 =======  ===========  ========================  ================================================
+2.4      d7bb59e      "Extraction correlation"  ``git checkout d7bb59e``, then ``make signoff``
 2.3      ccb830e      "Memory clock gating"     ``git checkout ccb830e``, then ``make signoff``
 2.2      9589e21      "Balanced scan chains"    ``git checkout 9589e21``, then ``make signoff``
 2.1      d31cf55      "Hold recovery"           ``git checkout d31cf55``, then ``make signoff``
@@ -43,7 +44,10 @@ stage's hold margin from what remains between the two. Worst hold at FF rises fr
 the run "Extraction correlation" rebuilt commit b9649d7, which corrects the hand-off file writer, from a
 clean clone with ``make signoff SIGNOFF_ARGS=--record`` to the same final DEF. That run ended in SIGNOFF
 PASS with 28 checks, and every own check passed except the comparison with the sign-off, which misses six
-figures (below).
+figures (below). ``signoff run signoff/azulite_hle.toml --release`` on the same build ended in SIGNOFF PASS
+with 29, the record among them. Release 2.4 is commit d7bb59e, which adds the run record and the
+documents to commit b9649d7 and changes no stage of the flow. CI (``.ci/run``) passed all eight steps on
+d7bb59e in a clean clone with an empty HOME, in 15.6 minutes.
 
 What changed from release 2.3:
 

@@ -144,6 +144,15 @@ Every own check passed except ``make correlation``, which failed on 6 of its 175
 hold slack 4.7 to 8.8 ps, cell area 9,806.7 to 9,805.9 um2, power 78.3776 to 78.3775 mW, wire length
 793,923 to 793,916 um. Setup slack, synthesized cells and timed endpoints are unchanged.
 
+``signoff run signoff/azulite_hle.toml --release`` then judged the same build in 22.3 minutes, after the
+clone had moved to the release commit d7bb59e, which adds this record, the documents and the pending
+rows::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS azulite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI passed all eight steps on d7bb59e in a clean clone with an empty HOME, in 15.6 minutes.
+
 The hand-off file at resp_valid
 -------------------------------
 

@@ -264,7 +264,8 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
    * - :doc:`024-extraction-correlation`
      - fb16830, then b9649d7 with the corrected hand-off file writer
      - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed, on both; the view comparison failed at
-       resp_valid on fb16830 and passed on b9649d7; the comparison with the sign-off missed 6 of 175 figures
+       resp_valid on fb16830 and passed on b9649d7; the comparison with the sign-off missed 6 of 175 figures;
+       release run on d7bb59e SIGNOFF PASS, 29 passed
      - +119.7 / +200.8; shift +362.1
      - 0
      - +8.8 at FF
