@@ -16,7 +16,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).synth.v
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 KIT_FILES := $(KIT_DIR)/asap7_tech_m7.lef $(KIT_DIR)/make_tracks.tcl $(KIT_DIR)/setRC.tcl
 PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
-EXTRACTION_FILES := flow/extraction.tcl $(EXTRACTION_HOOK)
+EXTRACTION_FILES := flow/extraction.tcl flow/extract_routed.tcl scripts/check_annotation.py
 
 .PHONY: kit synth synth-units floorplan pdn scan place picture check-placed equivalence early flow-ci \
     cts route eco final views flow signoff clean-flow readme-picture FORCE
@@ -115,7 +115,7 @@ $(BUILD_DIR)/route/congestion.png: $(BUILD_DIR)/route/$(DESIGN).odb flow/congest
 
 eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl $(EXTRACTION_FILES) $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_hold.tcl $(EXTRACTION_FILES) $(STAGE_COMMON)
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
 	$(call LAYOUT_RUN,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log) > /dev/null
 	@grep -E "^eco:" $(BUILD_DIR)/eco/eco.log
@@ -168,13 +168,19 @@ flow: final views $(BUILD_DIR)/route/congestion.png
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
+	@date +%s > build/signoff_start
 	$(MAKE) clean-flow
 	$(MAKE) flow
+	@date +%s > build/signoff_flow
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	date +%s > build/signoff_command; \
 	$(MAKE) -k checks scan-sim xcheck throughput check-views fail-views-corner fail-handoff-corner fail-views-internal \
-	    hold-classes clock-gates memory-leads pointer-paths mutant-proof || status=1; \
+	    hold-classes clock-gates memory-leads pointer-paths mutant-proof annotation-routed remainder || status=1; \
 	$(MAKE) -j6 correlation || status=1; \
+	start=$$(cat build/signoff_start); flow=$$(cat build/signoff_flow); command=$$(cat build/signoff_command); end=$$(date +%s); \
+	awk -v a=$$start -v b=$$flow -v c=$$command -v d=$$end 'BEGIN { printf "signoff: %.1f min in all, flow %.1f, sign-off command %.1f, own checks %.1f\n", \
+	    (d - a) / 60, (b - a) / 60, (c - b) / 60, (d - c) / 60 }'; \
 	exit $$status
 
 # Remove this flow's build folders

@@ -28,17 +28,16 @@ write_verilog -remove_cells $handoff_cells [file join $stage_dir $design.v]
 write_verilog -include_pwr_gnd -remove_cells $handoff_cells [file join $stage_dir $design.pg.v]
 puts "final: wrote [file join $stage_dir $design.def] and the netlists"
 
-# Extract and write parasitics for each corner
+# Extract the final DEF and write its parasitics for each corner
 # The kit has one set of extraction rules, so every corner gets the same resistance and capacitance.
 puts "final: extracting parasitics"
 set spef_slow [file join $stage_dir $design.slow.spef]
-extract_wires $spef_slow
+extract_wires $spef_slow [file join $stage_dir $design.def]
 foreach corner {typical fast} {
     file copy -force $spef_slow [file join $stage_dir $design.$corner.spef]
+    file copy -force $spef_slow.source [file join $stage_dir $design.$corner.spef.source]
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $stage_dir $design.$corner.spef]
-}
+read_sdc $flow_sdc
 
 # Report timing and the tree with the flow constraints, then in functional mode
 set summary [file join $stage_dir slack_by_clock.rpt]

@@ -94,7 +94,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-# Save before extraction, which drops the router's patches
+# Save the routed design
 write_db [file join $stage_dir $design.odb]
 write_def [file join $stage_dir $design.def]
 
@@ -102,7 +102,8 @@ write_def [file join $stage_dir $design.def]
 detailed_route -check_only -output_drc [file join $stage_dir drc_check.rpt]
 puts "route: [count_markers [file join $stage_dir drc_check.rpt]] routing violations"
 report_wire_length -summary > [file join $stage_dir wire_length.rpt]
-extract_wires [file join $stage_dir $design.spef]
+extract_wires [file join $stage_dir $design.spef] [file join $stage_dir $design.def]
+read_sdc $flow_sdc
 set summary [file join $stage_dir slack_by_clock.rpt]
 file delete $summary
 report_slack_groups route $summary max

@@ -176,31 +176,22 @@ set route_setup_limit -25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Extraction
-# The sign-off's extraction makes one resistor of each routed shape and hangs the shape's capacitance at
-# its two ends, most of the couplings at the far end. The layout tool's default engine cuts a shape into
-# pieces of at most 50 ohms and spreads the capacitance along them, so it read the 80 um M7 feed of N1's
-# request gate branch 7 ps faster at FF than the sign-off, and the scan link from N0 to N1 at +11.4 ps
-# against +4.7. The engine of extraction_hook keeps a run of wire whole up to -max_res, and depth 2 of
-# the surroundings gave the closest capacitance. On release 2.3's final database the flow's worst hold
-# then came within 1.0 ps of the sign-off's in every mode and corner, its mean clock arrivals within
-# 1.0 ps, and its worst setup 2.4 ps under at SS and 1.0 ps under at TT (run record "Extraction
-# correlation").
-set extraction_args {-max_res 100000 -context_depth 2}
-if {[info exists ::env(EXTRACTION_HOOK)]} {
-    set extraction_hook $::env(EXTRACTION_HOOK)
-}
+# Routed wires are extracted from the stage's DEF in a session of their own, with OpenROAD's
+# extraction, the kit set-up's rules and the cut resistances of setRC.tcl, as the sign-off extracts them.
+# The layout tool's engines read long wires up to 7 ps apart from the sign-off (run record "Extraction
+# correlation"). Every stage that times routed wires checks that the file annotates every signal net.
 
 # ECO
-set eco_rounds 2
+set eco_rounds 3
 set eco_route_rounds 3
-# The ECO gives each endpoint under this margin, in the flow's constraints or the functional mode's, a
+# The ECO gives each endpoint under this margin at FF, in the flow's, functional and shift constraints, a
 # delay cell of its own. The slack already holds the constraints' 10 ps hold uncertainty. The margin is
-# the release's hold target at sign-off, +7.3 ps at FF, plus the most that the sign-off read an
-# endpoint below the flow among those that the flow read under 15 ps at FF on release 2.3's final
-# database once the extraction matched: 2.8 ps, on N3's response registers, whose launch clock the
-# flow reads 2.5 ps later, because the engine makes one resistor of a run of 28 shapes and vias of the
-# compare gate's feed where the sign-off keeps each (run record "Extraction correlation").
-set eco_hold_margin 10.1
+# the release's hold target at sign-off, +7.3 ps, plus the remainder: the most that the ECO's hold
+# session read an endpoint above the sign-off's own reading, among the 5,912 endpoints per mode that it
+# read under 15 ps on release 2.4's final database, matched by name. That is 0.850 ps, at eight data
+# pins of B1's result memory. Flops differ by 0.083 ps at most and port-launched paths by 0.043 ps
+# (run record "Sign-off extraction"). 7.3 + 0.850, rounded up to 0.1 ps, is 8.2 ps.
+set eco_hold_margin 8.2
 
 # Hand-off
 set handoff_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

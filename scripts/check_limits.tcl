@@ -197,8 +197,8 @@ if {!$has_tree} {
     # Take routed parasitics where the database is routed
     # The kit has one set of extraction rules, so the one SPEF, read without a corner, annotates all three.
     if {$stage eq "routed"} {
-        set spef_file [file join [file dirname $::env(LIMITS_LOG)] $design.spef]
-        extract_wires $spef_file
+        annotate_routed $database [file join [file dirname $::env(LIMITS_LOG)] $design.spef]
+        read_sdc constraints/azulite_hle.func.sdc
     } else {
         estimate_parasitics -placement
     }

@@ -364,3 +364,81 @@ checks-fail: fail-correlation-missing
 fail-correlation-missing: $(BAD_DIR)/correlation_run/report.json
 	@$(CHECK_RUN) --expect-fail '^correlation: ERROR .*timing/func/SS/setup.rpt is missing' $@ $(BAD_DIR)/$@.log \
 	    python3 scripts/correlation.py paths $(BAD_DIR)/correlation_run func SS $(BAD_DIR)/correlation_run/func.SS.paths
+
+# Annotation check of the stages that time routed wires, on a good file and on bad ones
+# In CI the database is the placed one, and the good file gives each net a star of its pins. After a
+# full build, ANNOTATION_DB and ANNOTATION_SPEF can name the final database and its extracted file, with
+# an ANNOTATION_DIR of their own.
+ANNOTATION_DIR ?= $(CHECKS_DIR)/annotation
+ANNOTATION_DB ?= $(PLACED_DB)
+ANNOTATION_SPEF ?= $(ANNOTATION_DIR)/star.spef
+ANNOTATION_RUN = $(call LAYOUT_RUN,scripts/annotation_case.tcl,$(1))
+.PHONY: check-annotation fail-annotation-net fail-annotation-branch fail-annotation-stale fail-annotation-file
+checks-fail: check-annotation fail-annotation-net fail-annotation-branch fail-annotation-stale fail-annotation-file
+
+$(ANNOTATION_DIR)/design.pins: $(ANNOTATION_DB) scripts/annotation_case.tcl flow/extraction.tcl
+	@mkdir -p $(ANNOTATION_DIR)
+	@ANNOTATION_DB=$(ANNOTATION_DB) ANNOTATION_PINS=$@ $(call ANNOTATION_RUN,$(ANNOTATION_DIR)/pins.log) > /dev/null \
+	    || { grep -E "^(annotation|Error)" $(ANNOTATION_DIR)/pins.log; exit 1; }
+$(ANNOTATION_DIR)/star.spef: $(ANNOTATION_DIR)/design.pins scripts/bad_spef.py
+	python3 scripts/bad_spef.py --kind star --pins $< --out $@
+$(ANNOTATION_DIR)/net_out.spef: $(ANNOTATION_SPEF) scripts/bad_spef.py
+	python3 scripts/bad_spef.py --kind net --spef $< --out $@
+$(ANNOTATION_DIR)/branch_out.spef: $(ANNOTATION_SPEF) scripts/bad_spef.py
+	python3 scripts/bad_spef.py --kind branch --spef $< --out $@
+
+check-annotation: $(ANNOTATION_SPEF) $(ANNOTATION_DB)
+	@ANNOTATION_DB=$(ANNOTATION_DB) ANNOTATION_SPEF=$(ANNOTATION_SPEF) \
+	    $(CHECK_RUN) $@ $(ANNOTATION_DIR)/good.log $(call ANNOTATION_RUN,$(ANNOTATION_DIR)/good.log)
+
+# A net taken out, and one pin's branch taken out, each read into a fresh session
+fail-annotation-net: $(ANNOTATION_DIR)/net_out.spef $(ANNOTATION_DB)
+	@ANNOTATION_DB=$(ANNOTATION_DB) ANNOTATION_SPEF=$< $(CHECK_RUN) --expect-fail '^annotation: FAIL net \S+ is unannotated in the timer' \
+	    $@ $(ANNOTATION_DIR)/$@.log $(call ANNOTATION_RUN,$(ANNOTATION_DIR)/$@.log)
+fail-annotation-branch: $(ANNOTATION_DIR)/branch_out.spef $(ANNOTATION_DB)
+	@ANNOTATION_DB=$(ANNOTATION_DB) ANNOTATION_SPEF=$< $(CHECK_RUN) --expect-fail '^annotation: FAIL net \S+ is partly annotated in the timer' \
+	    $@ $(ANNOTATION_DIR)/$@.log $(call ANNOTATION_RUN,$(ANNOTATION_DIR)/$@.log)
+
+# The net taken out after the good file was read, where the timer keeps the earlier network
+fail-annotation-stale: $(ANNOTATION_DIR)/net_out.spef $(ANNOTATION_SPEF) $(ANNOTATION_DB)
+	@ANNOTATION_DB=$(ANNOTATION_DB) ANNOTATION_FIRST=$(ANNOTATION_SPEF) ANNOTATION_SPEF=$< \
+	    $(CHECK_RUN) --expect-fail '^annotation: FAIL net \S+ is unannotated: the file has no network for it' \
+	    $@ $(ANNOTATION_DIR)/$@.log $(call ANNOTATION_RUN,$(ANNOTATION_DIR)/$@.log)
+
+# The branch taken out, held against the design's pins alone
+fail-annotation-file: $(ANNOTATION_DIR)/branch_out.spef $(ANNOTATION_DIR)/design.pins
+	@$(CHECK_RUN) --expect-fail '^annotation: FAIL net \S+ is partly annotated: the network lacks the pin' $@ $(ANNOTATION_DIR)/$@.log \
+	    python3 scripts/check_annotation.py --spef $< --pins $(ANNOTATION_DIR)/design.pins
+
+# The annotation checks on the final database and the file that the final stage extracted
+.PHONY: annotation-routed
+annotation-routed: $(FINAL_DIR)/$(DESIGN).odb
+	@$(MAKE) --no-print-directory check-annotation fail-annotation-net fail-annotation-branch fail-annotation-stale fail-annotation-file \
+	    ANNOTATION_DB=$(FINAL_DIR)/$(DESIGN).odb ANNOTATION_SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef \
+	    ANNOTATION_DIR=$(CHECKS_DIR)/annotation_routed
+
+# Hold remainder of the final database against a sign-off run, endpoint by endpoint, in the ECO's hold
+# session, and the ECO margin held to the hold target plus that remainder
+HOLD_TARGET := 7.3
+REMAINDER_DIR = $(CHECKS_DIR)/remainder
+.PHONY: remainder
+remainder: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(REMAINDER_DIR)
+	@HOLD_DB=$(FINAL_DIR)/$(DESIGN).odb HOLD_SPEF=$(FINAL_DIR)/$(DESIGN).fast.spef HOLD_OUT=$(REMAINDER_DIR)/hold_final.tsv HOLD_LIMIT=15 \
+	    $(CHECK_RUN) remainder-session $(REMAINDER_DIR)/hold.log $(call LAYOUT_RUN,flow/eco_hold.tcl,$(REMAINDER_DIR)/hold.log)
+	@$(CHECK_RUN) remainder $(REMAINDER_DIR)/remainder.log python3 scripts/remainder.py $(REMAINDER_DIR)/hold_final.tsv $(SIGNOFF_RUN) \
+	    --margin $$(sed -n 's/^set eco_hold_margin //p' flow/settings.tcl) --target $(HOLD_TARGET)
+
+# A margin below the hold target plus the remainder must fail
+.PHONY: fail-remainder-margin
+checks-fail: fail-remainder-margin
+$(BAD_DIR)/remainder_run/timing/func/FF/sta.tsv $(BAD_DIR)/remainder_run/timing/shift/FF/sta.tsv:
+	@mkdir -p $(dir $@)
+	@printf 'slack\tmin\thold\t0\t0.0080\tu_core.ready_q/D\tu_core.valid_q/QN\nslack\tmin\thold\t0\t0.0120\tu_core.ready_q/SI\tscan_in[0]\n' > $@
+$(BAD_DIR)/remainder_flow.tsv:
+	@mkdir -p $(dir $@)
+	@printf 'func\tu_core.ready_q/D\t9.000\tu_core.valid_q/QN\tregister\nfunc\tu_core.ready_q/SI\t12.000\tscan_in[0]\tport\nshift\tu_core.ready_q/D\t9.000\tu_core.valid_q/QN\tregister\nshift\tu_core.ready_q/SI\t12.000\tscan_in[0]\tport\n' > $@
+fail-remainder-margin: $(BAD_DIR)/remainder_run/timing/func/FF/sta.tsv $(BAD_DIR)/remainder_run/timing/shift/FF/sta.tsv \
+    $(BAD_DIR)/remainder_flow.tsv
+	@$(CHECK_RUN) --expect-fail '^remainder: margin 8.2 ps against target 7.3 ps plus remainder, 8.300 ps, FAIL' $@ $(BAD_DIR)/$@.log \
+	    python3 scripts/remainder.py $(BAD_DIR)/remainder_flow.tsv $(BAD_DIR)/remainder_run --margin 8.2 --target 7.3

@@ -19,13 +19,9 @@ set timing_corners {slow SS}
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-set spef_file [file join [file dirname $database] $design.slow.spef]
-if {[file exists $spef_file]} {
-    puts "clock_gates: reading the slow corner's parasitics"
-    read_spef $spef_file
-} elseif {$stage eq "routed"} {
-    puts "clock_gates: extracting the routed wires"
-    extract_wires [file join [file dirname $report_file] $design.spef]
+if {$stage eq "routed"} {
+    annotate_routed $database [file join [file dirname $report_file] $design.spef]
+    read_sdc $flow_sdc
 } else {
     estimate_parasitics -placement
 }

@@ -25,7 +25,7 @@ read_db $database
 set timing_corners [list $corner $tag]
 source flow/corners.tcl
 set ::clock_tree_built 1
-extract_wires [file join $work $mode.$tag.spef]
+annotate_routed $database [file join $work $mode.$tag.spef]
 read_sdc [file join [file dirname $flow_sdc] azulite_hle.$mode.sdc]
 
 # Worst setup and hold, and the mean clock arrival of each clock at its registers

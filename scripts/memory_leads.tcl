@@ -31,7 +31,8 @@ read_sdc $flow_sdc
 
 # Time the routed database on extracted wires, an earlier one on estimates
 if {$stage eq "routed"} {
-    extract_wires [file join $report_dir $design.$tag.spef]
+    annotate_routed $database [file join $report_dir $design.$tag.spef]
+    read_sdc $flow_sdc
 } else {
     estimate_parasitics -placement
 }

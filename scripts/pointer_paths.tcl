@@ -20,7 +20,8 @@ read_sdc constraints/azulite_hle.func.sdc
 
 # Time the routed database on extracted wires, an earlier one on estimates
 if {$stage eq "routed"} {
-    extract_wires [file join $::env(POINTERS_DIR) $design.spef]
+    annotate_routed $database [file join $::env(POINTERS_DIR) $design.spef]
+    read_sdc constraints/azulite_hle.func.sdc
 } else {
     estimate_parasitics -placement
 }
