@@ -12,8 +12,13 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 # Layout stage run: $(call LAYOUT_RUN,script,log)
 LAYOUT_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(2) $(1)
 
-# Engine setting that the flow sources before each extraction of routed wires
-export EXTRACTION_HOOK := tools/extraction.tcl
+# Extraction of routed wires, in an OpenROAD session of its own
+# The layout tool's extraction engines read long wires apart from the sign-off's extraction, and
+# OpenROAD's extraction of the same DEF reads as the sign-off does (run record "Extraction correlation").
+export EXTRACTION_RUN := openroad -no_init -exit
+
+# Layout session of the fast corner alone, in which the ECO stage judges hold
+export HOLD_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS)
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links, so it runs in the real folder with its inputs one level down.
