@@ -654,3 +654,138 @@ correlation", and every run named below was made in it or in CI.
        release 2.3's files, byte for byte; the own figures moved by at
        most 5.2 ps (clk_core's insertion delay at SS, 306.2 ps), and
        every one is met
+
+Release 2.5 change review
+=========================
+
+Release 2.5 extracts routed wires with OpenROAD's extraction in place of the
+layout tool's, which missed the agreement with the sign-off on 6 of 175
+figures in release 2.4. The layout tool still times the result, and the ECO
+stage's hold margin stays the sign-off hold target plus the remainder, now
+taken endpoint by endpoint. No RTL changes. Its change plan was read against
+the requirements, release 2.4's run record, the ECO stage and the flow's
+settings by two reviewers who had no part in the change. The placed, tree and
+routed DEF files were checked and found sound as release 2.4's own, because
+the route stage writes them before it extracts. One SPEF file for every
+corner, a lower margin that can only remove delay cells, the memory pins'
+hold of about 10 ps against a margin near 7.5 ps, and the power and static
+drop targets also held. Six faults were found, and all six stand. The
+run-time case of the second reading is part of R41.
+
+The sign-off build of release 2.5 is recorded in the run record "Sign-off
+extraction", and every run named below was made in it or in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R39
+     - With a margin near 7.5 ps and a hold target of +7.3 ps, the ECO
+       stage has 0.2 ps to spare. Its routing-fix rounds run after the hold
+       rounds. Each round routes again, moves the cells of marked nets by
+       two sites with detailed placement and reroutes every net whose pins
+       moved, and the database is then written with no extraction or hold
+       check in between. Release 1.0 needed a third round. The stage's log
+       counts only endpoints below zero, and the locked hold limit is zero,
+       so an endpoint left at +7.0 ps reaches the sign-off unnoticed.
+     - major
+     - After the routing-fix rounds the stage extracts again, lists every
+       endpoint under the margin in each mode's constraints, mends and
+       routes those, and stops with an error if any is still under the
+       margin. The log counts the endpoints under the margin.
+     - the ECO stage's log with the count after the routing-fix rounds,
+       and worst hold at FF of the run "Sign-off extraction"
+     - fixed in release 2.5
+   * - R40
+     - Release 2.2's record read scan_in[5] to u_front_end.pop_key[19] at
+       +5.6 ps in the flow and +3.8 ps at sign-off. The flow loads both
+       corners in one session, and a port budget counts from the reference
+       register that the loaded corners select, while the sign-off times FF
+       alone. A new extraction does not change that. A scan input that the
+       ECO leaves at 7.5 ps and the sign-off reads 1.8 ps lower ends at
+       +5.7 ps. A remainder measured in the one-corner sessions of ``make
+       correlation`` can't contain that difference.
+     - major
+     - The remainder is taken from the ECO stage's own session, with the
+       endpoints launched from ports listed apart. Where the two sessions
+       differ, the ECO judges hold at FF as the sign-off does, with the
+       fast corner alone and the constraints read after the parasitics.
+     - the remainder table of the run record "Sign-off extraction", with
+       port-launched endpoints apart, and worst input hold at FF at
+       sign-off in that run
+     - fixed in release 2.5
+   * - R41
+     - On the same design ``make signoff`` took 27.2, 51.3 and 43.9 minutes
+       in releases 2.4, 2.3 and 2.2, most of it in the sign-off itself
+       (22.3, 39.4 and 39.8 minutes). The load on the machine alone can
+       decide whether the target of about 35 minutes is met. The new
+       extraction adds at least 18 OpenROAD sessions (one in the route
+       stage, five or more in the ECO stage, one in the final stage and
+       eleven in the project's own checks), and those checks all extract
+       the final DEF that the final stage has already extracted.
+     - minor
+     - One OpenROAD extraction and one layout tool extraction of release
+       2.4's final database are timed, and the added minutes are given for
+       each stage. Every own check that times the final database reads the
+       final stage's SPEF file, once it has confirmed that the file was
+       made from the final DEF. The ECO stage extracts again only after a
+       round has changed the database. The record gives the time of ``make
+       signoff`` beside the sign-off's own time in the same run.
+     - the run-time table of the run record "Sign-off extraction"
+     - fixed in release 2.5
+   * - R42
+     - The ECO stage mends hold in the flow constraints and then in the
+       functional mode's, and never reads the shift mode's constraints,
+       whose port budgets count from the shift mode's own port registers.
+       The stage's own comment warns that such a reference can pass a scan
+       input in one mode and miss it by a picosecond in another. The 2.8 ps
+       of remainder in release 2.4's margin covered that. With a margin near
+       7.5 ps, a scan input left at 7.5 ps in the flow can read near 6.5 ps
+       at FF in shift mode, which is below +7.3 ps and outside the
+       correlation limit for shift hold.
+     - major
+     - The ECO stage mends hold in the shift mode's constraints as well,
+       and the remainder covers the shift mode's endpoints.
+     - the ECO stage's log by mode, and worst hold at FF in shift mode at
+       sign-off, in the run "Sign-off extraction"
+     - fixed in release 2.5
+   * - R43
+     - Release 2.4 gave its remainder as 1.29 ps, from the flow's worst
+       endpoint (+10.11 ps) against the sign-off's worst (+8.82 ps, N3's
+       rsp_row[6]). The flow read rsp_row[6] itself at +11.09 ps, which is
+       2.27 ps from the sign-off. A worst-against-worst figure can
+       understate the difference at one endpoint, here by about 1 ps, and
+       the margin would then be set too low.
+     - major
+     - The remainder is taken for each endpoint, matched by name between
+       the flow's session and the sign-off's reading. The sign-off's side
+       comes from its listed paths, or from its parasitics timed in a
+       session of the project's own for the record only and never in a
+       stage. The record gives the number of matched endpoints and the
+       largest difference, and the margin is derived from that difference.
+     - the remainder table of the run record "Sign-off extraction", with
+       the number of matched endpoints
+     - fixed in release 2.5
+   * - R44
+     - The record shows the layout tool and OpenROAD timing the flow's SPEF
+       file alike (+11.42 ps), and OpenROAD timing its own SPEF file at the
+       sign-off's +4.66 ps. No SPEF file written by OpenROAD had been read
+       into the layout tool. A net whose network misses a pin is only
+       partly annotated, and a check that looks only for unannotated nets
+       passes it.
+     - major
+     - Before the margin is derived, OpenROAD's SPEF file of release 2.4's
+       final DEF is read into the layout tool with no unannotated and no
+       partly annotated net, and the layout tool must time the N0 to N1
+       link at +4.66 ps from it. The stage check fails on either kind of
+       gap, and is shown to fail on a file with one net removed and on one
+       with the branch to one pin removed.
+     - that first read of release 2.4's final DEF in the run record
+       "Sign-off extraction", and the bad-input targets in CI
+     - fixed in release 2.5
