@@ -11,17 +11,18 @@ and takes its core clock, core reset and scan signals on the south edge. The
 behaviour at the ports is specified in the Azulite-HLE Interface, and the
 architecture in the Azulite-HLE Design Specification.
 
-Release 2.4 is the 1.0 GHz core speed grade of the block, with balanced
+Release 2.5 is the 1.0 GHz core speed grade of the block, with balanced
 scan chains, hand-off constraints for each mode and corner, and a clock gate
-in front of each memory clock pin, timed in the flow as the sign-off times
-it. The chain lengths and timing figures in this guide come from its
-sign-off build (run "Extraction correlation", on the layout of commit
-fb16830), whose views ``make check-views`` compared with the block in the
-same build. Sections `What changed for you in release 2.4`_, `What changed
-for you in release 2.3`_, `What changed for you in release 2.2`_, `What
-changed for you in release 2.1`_ and `What changed for you in release 2.0`_
-give what differs from the releases before. Other figures name the run that
-made them, and the pin positions are those of the pin plan.
+in front of each memory clock pin, timed in the flow on the extraction that
+the sign-off makes. The chain lengths and timing figures in this guide come
+from its sign-off build (run "Sign-off extraction", commit fd12b44), whose
+views ``make check-views`` compared with the block in the same build.
+Sections `What changed for you in release 2.5`_, `What changed for you in
+release 2.4`_, `What changed for you in release 2.3`_, `What changed for you
+in release 2.2`_, `What changed for you in release 2.1`_ and `What changed
+for you in release 2.0`_ give what differs from the releases before. Other
+figures name the run that made them, and the pin positions are those of the
+pin plan.
 
 Hand-off views
 ==============
@@ -71,6 +72,33 @@ files come from ``make kit`` (see `Seven-layer kit`_).
 ``make check-views`` times the block with the project's constraints and with
 each hand-off file, and the abstract and each model in an empty top (see
 `Timing models and parasitics`_).
+
+What changed for you in release 2.5
+===================================
+
+Release 2.5 has the function, ports, timing targets, outline, pin plan,
+scan chains and memory clock gates of release 2.4, and its abstract is the
+same file byte for byte. Placement, the clock tree and routing are release
+2.4's. The ECO stage placed fewer delay cells, so the netlist, the
+parasitics, the timing models and the hand-off constraints are new, and you
+take all views of release 2.5.
+
+* The SPEF files now come from OpenROAD's extraction with the seven-layer
+  rules and the cut resistances, the extraction that the sign-off makes. On
+  the same DEF the file equals the sign-off's, so flat timing with these
+  files reads as the sign-off does. Every signal net of two pins or more is
+  annotated, each with all its pins.
+* The worst hold inside the block at FF is +8.5 ps, against +8.8 ps, on a
+  reorder buffer scan link and on the request inputs.
+* The block holds 54,066 standard cells, of which 516 are spare and 553 are
+  hold buffers, against 54,112 and 599. 15 of them stand on memory input
+  pins, as before.
+* Power at TT on the workload (78.38 mW) and the static drop (1.42% on VDD,
+  1.49% on VSS) are those of release 2.4.
+* The timing models change inside only, and every port keeps its arcs. The
+  models and hand-off constraints are written on the new files, and
+  clk_core's latest register sees its clock 303.8 ps after the pin at SS,
+  against 306.2 ps, and clk_pkt's 158.0 ps, against 157.5 ps.
 
 What changed for you in release 2.4
 ===================================
@@ -377,32 +405,32 @@ Clocks
      - 1000 ps
      - 35 ps
      - 10 ps
-     - at most 350 ps, 306.2 ps measured
+     - at most 350 ps, 303.8 ps measured
    * - clk_pkt
      - 1000 ps
      - 30 ps
      - 10 ps
-     - at most 350 ps, 157.5 ps measured
+     - at most 350 ps, 158.0 ps measured
 
 The measured insertion delays come from the project's own check in the run
-"Extraction correlation", as the latest register on either clock edge. At TT
-they are 238.5 and 121.6 ps, and at FF 204.1 and 103.2 ps. The two clocks are
+"Sign-off extraction", as the latest register on either clock edge. At TT
+they are 236.2 and 121.9 ps, and at FF 203.7 and 103.4 ps. The two clocks are
 asynchronous to each other, and you may deliver them with any phase. In shift
 mode both run at 100 MHz. Inside the block the memory clock pins are driven
-ahead of their bank registers, by 75.3 ps at SS, 49.1 ps at TT and 42.6 ps at
+ahead of their bank registers, by 75.8 ps at SS, 49.4 ps at TT and 42.9 ps at
 FF on average, to keep hold at the memory inputs. Each memory clock pin is
 driven by a clock gate of its own, which passes the clock only in the cycles
 in which the memory is accessed.
 
 On average clk_pkt reaches the block's registers this long after its pin, in
-the run "Extraction correlation". The port budgets count from this arrival.
+the run "Sign-off extraction". The port budgets count from this arrival.
 
 ======  ========
 Corner  clk_pkt
 ======  ========
-SS      135.1 ps
-TT      103.8 ps
-FF      87.5 ps
+SS      135.8 ps
+TT      104.3 ps
+FF      87.8 ps
 ======  ========
 
 Resets
@@ -511,7 +539,9 @@ and the clock-to-output and clock tree arcs are nominal and take your derates.
 For flat timing, read azulite_hle.v in place of the model, and the SPEF of the
 corner for that instance (``read_spef -path``). The kit has one set of
 extraction rules, so the three SPEF files are the same extraction, and the
-corners differ in their cell libraries only.
+corners differ in their cell libraries only. The files come from OpenROAD's
+extraction of the final DEF with the seven-layer rules and the kit's cut
+resistances (V1 to V3 17.2 ohm, V4 and V5 11.8 ohm, V6 8.2 ohm a cut).
 
 Constraints
 -----------
@@ -1034,13 +1064,13 @@ signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
 rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
-The run "Extraction correlation" of release 2.4 ended SIGNOFF PASS with 28
-checks, and its release run on the same build passed 29. The runs "Memory clock gating" of release 2.3,
+The run "Sign-off extraction" of release 2.5 ended SIGNOFF PASS with 28
+checks, and every own check passed. The runs "Extraction correlation" of
+release 2.4, "Memory clock gating" of release 2.3,
 "Balanced scan chains" of release 2.2, "Hold recovery" of release 2.1 and
 "Signing off 2.0" of release 2.0 passed 28 checks and their release runs 29.
-No item of the sign-off is open. The project's comparison of the flow's
-timing with the sign-off's misses its own limits on six of 175 figures, which the
-README lists.
+No item of the sign-off is open, and the project's comparison of the flow's
+timing with the sign-off's puts all 175 figures within its limits.
 
 These figures rest on estimates:
 

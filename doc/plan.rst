@@ -1871,22 +1871,39 @@ data-pin hold buffers pay for it.
 Extraction and the hold margin
 ------------------------------
 
-The flow times routed wires as the sign-off does: every extraction of routed
-wires, in the route, ECO and final stages and in the checks, uses one set of
-options, and the layout tool's engine keeps a run of wire whole, as the
-sign-off's extraction keeps each routed shape, rather than cutting it into
-pieces that spread its capacitance. On release 2.3's final database the
-flow's worst hold at FF moved from +11.4 ps to +4.5 ps against the
-sign-off's +4.7 ps (run record "Extraction correlation"). The flow keeps its
-own extraction and never reads the sign-off's output; ``make correlation``
+The flow times routed wires on the extraction that the sign-off makes. Each
+stage that times routed wires (route, ECO, final, and every check on a routed
+database) writes its DEF, extracts it in a separate OpenROAD session with the
+seven-layer LEF and rules of the kit set-up and the cut resistances of the
+flow, and reads the one SPEF file back for every corner. On release 2.4's final
+DEF that file equals the sign-off's line for line. The layout tool's own
+engines were seen to read long wires apart from the sign-off by up to 7 ps
+(run record "Extraction correlation"), so the open tool stands in for this
+step. The flow never reads the sign-off's output, and ``make correlation``
 compares the two readings.
 
-The ECO stage gives a delay cell to each endpoint whose hold slack, which
-already holds the 10 ps hold uncertainty, is under its margin. The margin is
-the hold target at sign-off plus the most that the sign-off reads an endpoint
-below the flow: +7.3 ps, release 2.2's worst hold at FF, plus 2.8 ps on N3's
-response registers, whose launch feed the flow's engine makes one resistor
-where the sign-off keeps 28, gives 10.1 ps.
+A stage fails when its file leaves a signal net out or reaches only part of
+its pins, because the timer would fall back to an estimate for that net
+without a word. Nets of one pin have nothing to annotate. A check of the
+final database reads the final stage's file once the MD5 sum noted beside it
+matches the final DEF.
+
+The ECO stage judges hold at FF in a session of the fast corner alone, with
+the constraints read after the parasitics, in the flow, functional and shift
+constraints, as the sign-off times each mode at FF alone. It gives a delay
+cell to each endpoint whose hold slack, which already holds the 10 ps hold
+uncertainty, is under its margin, extracts again after each round that
+changed the database, and judges again after its routing fixes. It fails on
+any endpoint still under the margin.
+
+The margin is the hold target at sign-off, +7.3 ps, plus the remainder: the
+most that the ECO's hold session reads an endpoint above the sign-off's own
+reading, among the endpoints that it reads under 15 ps at FF, matched by name.
+On release 2.4's final database that is 0.850 ps, at eight data pins of B1's
+result memory, so the margin is 8.2 ps. Flops differ by 0.083 ps at most, and
+paths launched from ports by 0.043 ps. ``make remainder`` measures it again on
+each final database against a sign-off run, and fails when the margin no
+longer holds it.
 
 Power grid
 ==========

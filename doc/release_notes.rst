@@ -16,6 +16,7 @@ of that commit.
 =======  ===========  ========================  ================================================
 Release  Commit       Signed off in run record  Build from a clean clone
 =======  ===========  ========================  ================================================
+2.5      fd12b44      "Sign-off extraction"     ``git checkout fd12b44``, then ``make signoff``
 2.4      d7bb59e      "Extraction correlation"  ``git checkout d7bb59e``, then ``make signoff``
 2.3      ccb830e      "Memory clock gating"     ``git checkout ccb830e``, then ``make signoff``
 2.2      9589e21      "Balanced scan chains"    ``git checkout 9589e21``, then ``make signoff``
@@ -33,7 +34,59 @@ b360fa3. Release 1.2's ``make signoff`` builds release 1.1 and then the ECO on i
 machine. The outline is that of the RTL freeze of release 1.0. The RTL of releases 2.0 to 2.2 is frozen at
 commit 81a7d5d, and after freeze an RTL change needs a reason from a report, a review or a failing test:
 release 2.3 changes the memory wrappers for the power report of the run "Balanced scan chains", and
-release 2.4 changes no RTL.
+release 2.4 and release 2.5 change no RTL. Release 2.4's commit still builds with the layout tool's own
+extraction, which it sets in tools/, and on this machine it gave its final DEF again (md5 6ce2563c).
+
+Release 2.5
+===========
+
+Release 2.5 extracts routed wires with the extraction that the sign-off makes, so that the flow agrees
+with the sign-off on every figure of ``make correlation`` and ``make signoff`` passes whole. The run
+"Sign-off extraction" rebuilt commit fd12b44 from a clean clone with ``make signoff
+SIGNOFF_ARGS=--record``: the sign-off ended in SIGNOFF PASS with 28 checks and every own check passed, in
+28.1 minutes, 19.4 of them in the sign-off command. Release 2.5 is the commit that adds the run
+record and the documents to commit fd12b44 and changes no stage of the flow.
+
+What changed from release 2.4:
+
+* Every stage that times routed wires writes its DEF, extracts it with OpenROAD's extraction in a session
+  of its own (tools/, section Extraction), and reads the one SPEF file back into the layout tool for every
+  corner. On release 2.4's final DEF the file equals the sign-off's, and the layout tool times the scan
+  link that set release 2.3's hold at the sign-off's +4.66 ps.
+* A stage fails on a signal net that its file leaves out or reaches only in part, with the net named.
+  ``make check-annotation`` and four bad-input targets run in CI, and ``make annotation-routed`` runs them
+  on the final database.
+* The ECO stage judges hold at FF in a session of the fast corner alone, in the flow, functional and shift
+  constraints read after the parasitics, extracts again after each round that changes the database, and
+  fails on any endpoint left under its margin after the routing fixes.
+* The ECO margin is 8.2 ps, the +7.3 ps target plus a remainder of 0.850 ps taken endpoint by endpoint
+  (Azulite-HLE Design Specification, section Extraction and the hold margin). The ECO put 107 delay cells
+  in, against 153. ``make remainder`` measures the remainder again against a sign-off run.
+* Checks on the final database read the final stage's file once its note matches the final DEF.
+* ``make signoff`` prints its time in all, in the flow, in the sign-off command and in the own checks.
+
+The function, ports, timing targets, outline, pin plan, scan chains, memory clock gates, locked bench,
+model and limits of release 2.4 apply unchanged. The placed, tree and routed DEF files and the abstract
+are release 2.4's files.
+
+=========================================  ==========================  ==========================  ===========================
+Target                                     Release 2.4                 Release 2.5                 Limit of release 2.5
+=========================================  ==========================  ==========================  ===========================
+flow against sign-off, 175 figures         6 outside their limits      all within                  all within
+tb/pending                                 five correlation rows       empty                       those rows gone
+unannotated or partly annotated nets       not checked                 none                        none
+worst hold at FF                           +8.8 ps                     +8.5 ps                     at least +7.3 ps
+ECO margin                                 10.1 ps                     8.2 ps                      7.3 ps plus the remainder
+hold buffers                               599, 15 on memory pins      553, 15 on memory pins      at most 599, none added
+standard cells at sign-off                 54,112                      54,066                      at most 54,112
+power at TT on the workload                78.38 mW                    78.38 mW                    at most 78.4 mW
+static drop                                1.42% VDD, 1.49% VSS        1.42% VDD, 1.49% VSS        at most 1.45% and 1.52%
+insertion delay at SS, own check           306.2 / 157.5 ps            303.8 / 158.0 ps            at most 350 ps
+``make signoff`` at 8 threads              27.2 min                    28.1 min                    about 35 min
+1.0 GHz targets, outline, pins             held, abstract of 2.3       held, same abstract         held, abstract of 2.4
+=========================================  ==========================  ==========================  ===========================
+
+The change review is in the Azulite-HLE Design Review, section Release 2.5 change review (R39 to R44).
 
 Release 2.4
 ===========
