@@ -16,7 +16,7 @@ of that commit.
 =======  ===========  ========================  ================================================
 Release  Commit       Signed off in run record  Build from a clean clone
 =======  ===========  ========================  ================================================
-2.5      fd12b44      "Sign-off extraction"     ``git checkout fd12b44``, then ``make signoff``
+2.5      0d158b1      "Sign-off extraction"     ``git checkout 0d158b1``, then ``make signoff``
 2.4      d7bb59e      "Extraction correlation"  ``git checkout d7bb59e``, then ``make signoff``
 2.3      ccb830e      "Memory clock gating"     ``git checkout ccb830e``, then ``make signoff``
 2.2      9589e21      "Balanced scan chains"    ``git checkout 9589e21``, then ``make signoff``
@@ -44,8 +44,12 @@ Release 2.5 extracts routed wires with the extraction that the sign-off makes, s
 with the sign-off on every figure of ``make correlation`` and ``make signoff`` passes whole. The run
 "Sign-off extraction" rebuilt commit fd12b44 from a clean clone with ``make signoff
 SIGNOFF_ARGS=--record``: the sign-off ended in SIGNOFF PASS with 28 checks and every own check passed, in
-28.1 minutes, 19.4 of them in the sign-off command. Release 2.5 is the commit that adds the run
-record and the documents to commit fd12b44 and changes no stage of the flow.
+28.1 minutes, 19.4 of them in the sign-off command. Release 2.5 is commit 0d158b1, which adds the run
+record and the documents to commit fd12b44 and changes no stage of the flow. ``signoff run
+signoff/azulite_hle.toml --release`` on the same build at 0d158b1 ended in SIGNOFF PASS with 29 checks, the
+record among them, in 21.4 minutes. CI (``.ci/run``) passed all eight steps on
+0d158b1 in a clean clone with an empty HOME, in 7.5 minutes, the annotation and remainder checks on
+their bad inputs among them.
 
 What changed from release 2.4:
 

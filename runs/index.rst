@@ -277,7 +277,8 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
    * - :doc:`025-sign-off-extraction`
      - fd12b44
      - GDS, views and the whole sign-off: SIGNOFF PASS, 28 passed; every own check passed, the comparison
-       with the sign-off put 175 of 175 figures within their limits
+       with the sign-off put 175 of 175 figures within their limits; release run on 0d158b1 SIGNOFF PASS,
+       29 passed
      - +119.7 / +200.2; shift +362.1
      - 0
      - +8.5 at FF
