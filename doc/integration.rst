@@ -442,10 +442,10 @@ phase and in any order.
 
 At power-up you run both clocks and hold both resets low for at least 10
 cycles of each clock. After the release the core clears its table, about 258
-core cycles, and req_ready rises about 310 clk_pkt cycles after both resets
+core cycles, and req_ready rises about 262 clk_pkt cycles after both resets
 are released. The first request then sees an empty table and the reset
 values of every register. No port completes a transfer while the logic
-behind it is in reset or clearing the table.
+behind it is in reset or clearing the table after a reset.
 
 You may reset one domain alone at any time, also in mid-traffic.
 

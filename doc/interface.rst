@@ -490,11 +490,12 @@ LOOKUP hit writes the age only when it differs from the current epoch.
 A write to AGE_TICK takes effect between its acceptance and its response.
 Because the epoch moves with core cycles, a checker cannot know the exact
 value that an INSERT or LOOKUP wrote. For a PROBE hit, allow every epoch from
-the acceptance of the last earlier INSERT or LOOKUP hit of the entry to that
-request's response. When several LOOKUP hits of the entry were in the slice
-at the same time, any of them may have written the age last, so the range
-starts at the acceptance of the earliest of them. Compare epochs modulo
-65,536. With AGE_TICK at 0 the epoch stands still and ages are exact.
+the acceptance of the last earlier INSERT or LOOKUP hit of the entry to the
+response of that INSERT or LOOKUP. When several LOOKUP hits of the entry were
+in the slice at the same time, any of them may have written the age last, so
+the range runs from the acceptance of the earliest of them to the response of
+the last. Compare epochs modulo 65,536. With AGE_TICK at 0 the epoch stands
+still and ages are exact.
 
 Configuration registers
 =======================
@@ -687,13 +688,17 @@ see.
 Throughput and latency
 ======================
 
-The slice takes one request per core cycle. With resp_ready held high and a
-request offered at every clk_pkt edge, it sustains 1,000 M lookups/s, one per
-core cycle, for a table in which 70% of lookups hit in their bucket and an
-overflow walk reads 1.5 nodes on average. The testbench workload run reports
-the measured rate as lookup_mlps, which must be at least 1,000. The rate holds
-while the stored ages are at the current epoch, as with AGE_TICK at 0. A
-LOOKUP hit that must write back its age can cost one cycle.
+The slice takes one request per core cycle. Only LOOKUP streams are held to
+this rate. A PROBE, INSERT or DELETE waits for earlier requests on its bucket,
+an update takes cycles of its bucket bank, and each CFG_WRITE and CNT_READ
+waits until every earlier request has left the core, so streams of these run
+slower. With resp_ready held high and a request offered at every clk_pkt edge,
+it sustains 1,000 M lookups/s, one per core cycle, for a table in which 70% of
+lookups hit in their bucket and an overflow walk reads 1.5 nodes on average.
+The testbench workload run reports the measured rate as lookup_mlps, which
+must be at least 1,000. The rate holds while the stored ages are at the
+current epoch, as with AGE_TICK at 0. A LOOKUP hit that must write back its
+age can cost one cycle.
 
 A chain hop takes at most 4 core cycles when no other request contends for the
 banks. You can check this at the ports on an otherwise idle slice, measuring
@@ -728,7 +733,7 @@ at least 10 cycles of each clock. After both are released, the core clears the
 table, and then req_ready opens. The first request then sees an empty table,
 HASH_SEED 0xFFFFFFFF, AGE_TICK 0, the update lock clear, epoch 0 and all
 counters at 0. No port completes a transfer while the logic behind it is in
-reset or clearing the table.
+reset or clearing the table after a reset.
 
 Core reset alone
 ----------------
@@ -761,10 +766,11 @@ either side, because the packet reset also resets the parser and the rewrite
 stage. The slice forgets the outstanding requests and gives no response for
 them.
 
-The core stops taking requests, lets each request it has already taken
-finish, and discards their responses. A request is either carried out whole
-or not at all, and which of the outstanding requests were carried out is not
-visible at the ports. The table, the configuration and the counters are kept.
+The core stops taking requests, lets each request it has already taken finish,
+and discards their responses. A request is either carried out whole or not at
+all. The requests carried out are the oldest outstanding ones, in request
+order, and how many they are is not visible at the ports. The table, the
+configuration and the counters are kept.
 
 The update lock is kept too, but an outstanding write to UPDATE_LOCK may have
 been carried out or dropped, so the lock is as the completed requests left it.

@@ -659,7 +659,7 @@ once core_idle is high. When the core is already idle, req_ready rises about
 
 Both resets need no order between them. Each side stays Closed while its own
 reset lasts, and the flush runs once both are released and the core is idle
-and initialized. After power-up req_ready rises about 310 clk_pkt cycles
+and initialized. After power-up req_ready rises about 262 clk_pkt cycles
 after both resets are released. These cycle counts come from RTL simulation
 and vary by a cycle with the phase of the clocks.
 
