@@ -719,8 +719,10 @@ uses ICGx4, which the clock tree stage swaps to its SLVT flavour.
 A gate held open changes only power, so each wrapper asserts that the macro
 clock rises in exactly the cycles in which the enable or scan_en is high: an
 edge must find the enable high, and an enable must give an edge before the
-clock falls. The assertions hold from the first cycle whose enable is known,
-which the first reset ensures, and run in every testbench run.
+clock falls. The enable is taken at the rising edge, where the gate's latch
+closes, because scan_en is a port on clk_pkt and can change while clk_core is
+low. The assertions hold from the first cycle whose enable is known, which the
+first reset ensures, and run in every testbench run.
 
 Internal unit operation
 =======================

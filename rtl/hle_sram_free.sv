@@ -46,14 +46,21 @@ module hle_sram_free (
 
   // Check for a port clock edge in exactly the enabled cycles
   // An edge must find its enable high, and an enable must give an edge before the clock falls. Both hold
-  // from the first cycle whose enable is known, which the first reset ensures.
+  // from the first cycle whose enable is known, which the first reset ensures. The enable is read at the
+  // rising edge, where the gate's latch closes, because scan_en is a port and can change while clk is low.
+  // The gated clock is checked at the end of that time step, once it has risen.
   write_edge_only_when_enabled: assert property (@(posedge write_clk)
       !$isunknown(wen || test_enable) |-> wen || test_enable);
-  write_edge_when_enabled: assert property (@(negedge clk)
-      $past(wen || test_enable) |-> write_clk);
   read_edge_only_when_enabled: assert property (@(posedge read_clk)
       !$isunknown(ren || test_enable) |-> ren || test_enable);
-  read_edge_when_enabled: assert property (@(negedge clk)
-      $past(ren || test_enable) |-> read_clk);
+
+  always @(posedge clk) begin
+    if (wen || test_enable) begin
+      write_edge_when_enabled: assert final (write_clk);
+    end
+    if (ren || test_enable) begin
+      read_edge_when_enabled: assert final (read_clk);
+    end
+  end
 
 endmodule

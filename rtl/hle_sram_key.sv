@@ -35,10 +35,16 @@ module hle_sram_key
 
   // Check for a macro clock edge in exactly the enabled cycles
   // An edge must find the enable high, and an enable must give an edge before the clock falls. Both hold
-  // from the first cycle whose enable is known, which the first reset ensures.
+  // from the first cycle whose enable is known, which the first reset ensures. The enable is read at the
+  // rising edge, where the gate's latch closes, because scan_en is a port and can change while clk is low.
+  // The gated clock is checked at the end of that time step, once it has risen.
   macro_edge_only_when_enabled: assert property (@(posedge gated_clk)
       !$isunknown(ce || test_enable) |-> ce || test_enable);
-  macro_edge_when_enabled: assert property (@(negedge clk)
-      $past(ce || test_enable) |-> gated_clk);
+
+  always @(posedge clk) begin
+    if (ce || test_enable) begin
+      macro_edge_when_enabled: assert final (gated_clk);
+    end
+  end
 
 endmodule

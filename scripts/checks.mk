@@ -334,6 +334,43 @@ fail-memory-gate-closed: $(BAD_DIR)/gate_closed/hle_sram_key.sv
 	    $(filter-out rtl/hle_sram_key.sv,$(RTL_FILES)) $< $(BENCH_FILES) +test=misc +period_ns=1
 	@grep -q '^BENCH ' $(BAD_DIR)/$@.log.out || { echo "$@: FAIL the run ended without the bench's verdict"; exit 1; }
 
+# Memory wrappers that take the enable at the falling edge before, as the earlier checks did
+# A port that changes while clk is low, such as scan_en, then differs from what the gate's latch holds.
+SCAN_PHASE_WRAPPERS := hle_sram_key.sv hle_sram_result.sv hle_sram_free.sv
+SCAN_PHASE_BAD := $(addprefix $(BAD_DIR)/falling_edge_enable/,$(SCAN_PHASE_WRAPPERS))
+
+$(BAD_DIR)/falling_edge_enable/%.sv: rtl/%.sv scripts/falling_edge_enable.py
+	@mkdir -p $(dir $@)
+	python3 scripts/falling_edge_enable.py $< $@
+
+# Take the extra bench's runs from the sign-off configuration
+SCAN_PHASE_TOP := scan_enable_phase_tb
+SCAN_PHASE_BENCH := tests/scan_enable_phase_tb.sv
+SCAN_PHASE_ARGS = $(shell python3 -c 'import tomllib; c = tomllib.load(open("signoff/$(DESIGN).toml", "rb")); \
+    print(" ".join(b["plusargs"][0] for b in c["extra_bench"] if b["top"] == "$(SCAN_PHASE_TOP)"))')
+
+# Run the extra bench on the RTL in the project's simulator, which samples assertions in the preponed region
+.PHONY: scan-enable-phase
+scan-enable-phase:
+	@$(CHECK_RUN) $@ $(CHECKS_DIR)/$@.log \
+	    timeout 300 $(SIM_RUN) $(SCAN_PHASE_TOP) $(MEMORY_MODELS) models/cells_sim.v $(RTL_FILES) \
+	    $(SCAN_PHASE_BENCH) $(SCAN_PHASE_ARGS)
+	@test "$$(tail -n 1 $(CHECKS_DIR)/$@.log.out)" = "BENCH PASS" || { echo "$@: FAIL the last line is not BENCH PASS"; exit 1; }
+	@echo "$@: BENCH PASS, no assertion failed"
+
+.PHONY: fail-scan-enable-phase
+checks-fail: fail-scan-enable-phase
+
+# Run the extra bench that drops scan_en while clk_core is low on the earlier wrappers
+fail-scan-enable-phase: $(SCAN_PHASE_BAD)
+	@$(CHECK_RUN) --expect-fail '_edge_when_enabled' $@ $(BAD_DIR)/$@.log \
+	    timeout 300 $(SIM_RUN) $(SCAN_PHASE_TOP) $(MEMORY_MODELS) models/cells_sim.v \
+	    $(filter-out $(addprefix rtl/,$(SCAN_PHASE_WRAPPERS)),$(RTL_FILES)) $^ $(SCAN_PHASE_BENCH) $(SCAN_PHASE_ARGS)
+	@for name in u_key_sram.macro_edge_when_enabled u_result_sram.macro_edge_when_enabled \
+	        write_edge_when_enabled read_edge_when_enabled; do \
+	    grep -q "$$name" $(BAD_DIR)/$@.log.out || { echo "$@: FAIL no failure of $$name"; exit 1; }; \
+	done; echo "$@: each of the four properties failed"
+
 # The flow's timing of the final database against a sign-off run's, one mode and corner a session
 # Run with make -j6; each session times the paths that the sign-off lists for its mode and corner.
 SIGNOFF_RUN ?= build/signoff/$(DESIGN)

@@ -36,6 +36,9 @@ step flow make flow-ci
 step scan-sim make scan-sim
 step xcheck make xcheck
 
+# Change scan_en in the low phase of clk_core in shift mode, on the RTL
+step scan-enable-phase make scan-enable-phase
+
 # Hold the lookup rate to the slower clock as the phase drifts, and at 1:1 with late synchronizers
 step throughput make throughput
 

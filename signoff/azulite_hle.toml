@@ -30,6 +30,12 @@ sdc = ["constraints/azulite_hle.func.sdc"]
 name = "shift"
 sdc = ["constraints/azulite_hle.shift.sdc"]
 
+# Shift mode with scan_en changing in either phase of clk_core
+[[extra_bench]]
+top = "scan_enable_phase_tb"
+files = ["tests/scan_enable_phase_tb.sv"]
+plusargs = ["+test=scan_enable_phase"]
+
 # Seven-layer kit, written by the set-up script at build time
 [platform]
 lef = [
