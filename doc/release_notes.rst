@@ -16,6 +16,7 @@ of that commit.
 =======  ===========  ========================  ================================================
 Release  Commit       Signed off in run record  Build from a clean clone
 =======  ===========  ========================  ================================================
+2.5.1    e3f0105      "Scan enable phase"       ``git checkout e3f0105``, then ``make signoff``
 2.5      0d158b1      "Sign-off extraction"     ``git checkout 0d158b1``, then ``make signoff``
 2.4      d7bb59e      "Extraction correlation"  ``git checkout d7bb59e``, then ``make signoff``
 2.3      ccb830e      "Memory clock gating"     ``git checkout ccb830e``, then ``make signoff``
@@ -34,8 +35,35 @@ b360fa3. Release 1.2's ``make signoff`` builds release 1.1 and then the ECO on i
 machine. The outline is that of the RTL freeze of release 1.0. The RTL of releases 2.0 to 2.2 is frozen at
 commit 81a7d5d, and after freeze an RTL change needs a reason from a report, a review or a failing test:
 release 2.3 changes the memory wrappers for the power report of the run "Balanced scan chains", and
-release 2.4 and release 2.5 change no RTL. Release 2.4's commit still builds with the layout tool's own
-extraction, which it sets in tools/, and on this machine it gave its final DEF again (md5 6ce2563c).
+release 2.4 and release 2.5 change no RTL. Release 2.5.1 changes only assertions, for a failing test.
+Release 2.4's commit still builds with the layout tool's own extraction, which it sets in tools/, and on
+this machine it gave its final DEF again (md5 6ce2563c).
+
+Release 2.5.1
+=============
+
+Release 2.5.1 corrects the memory clock gate checks, which failed on a legal input in shift mode, and
+adds a test of that input. Only assertions change in the RTL. Synthesis gives the same netlist, and the
+layout is release 2.5's byte for byte. The run "Scan enable phase" rebuilt commit e3f0105 from a clean
+clone with ``make signoff SIGNOFF_ARGS=--record``: the sign-off ended in SIGNOFF PASS with 28 checks and
+every own check passed, in 72.3 minutes, 53.2 of them in the sign-off command. Release 2.5.1 is the commit
+that adds the run record and the documents to commit e3f0105 and changes no stage of the flow.
+
+What changed from release 2.5:
+
+* Each memory wrapper reads the enable (ce, wen or ren, or scan_en) at the rising edge of clk, where the
+  gate's latch closes, and checks that the gated clock has risen at the end of that time step. The checks
+  took the enable at the falling edge before, and scan_en, a port that can change while clk_core is low,
+  failed all 24 of them when it fell in the low phase.
+* The extra bench ``tests/scan_enable_phase_tb.sv`` moves scan_en in both phases of clk_core in shift
+  mode. The sign-off runs it with its coverage and mutant checks, ``make scan-enable-phase`` runs it in
+  CI, and ``make fail-scan-enable-phase`` sees it fail on wrappers with the earlier checks.
+* The interface, the integration guide and the design specification correct the power-up opening to
+  about 262 clk_pkt cycles, the range of a PROBE hit's age, the outcome of a packet reset, which request
+  streams keep one request per core cycle, and the transfers during a configuration clear.
+
+The function, ports, timing targets, outline, pin plan, scan chains, locked bench, model and limits of
+release 2.5 apply unchanged, and every timing, power, drop and cell figure is release 2.5's.
 
 Release 2.5
 ===========

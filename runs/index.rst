@@ -286,9 +286,21 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 0
      - 54,066 (516 spare)
      - 27,593 (9,803 cells, 17,790 macros)
+   * - :doc:`026-scan-enable-phase`
+     - e3f0105
+     - GDS, views and the whole sign-off on release 2.5's layout, byte for byte: SIGNOFF PASS, 28 passed;
+       every own check passed, the extra bench fails on the earlier memory gate checks
+     - +119.7 / +200.2; shift +362.1
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 54,066 (516 spare)
+     - 27,593 (9,803 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Sign-off extraction", written
-by ``make signoff SIGNOFF_ARGS=--record``. The run "Extraction correlation" recorded those of release 2.4
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Scan enable phase", written
+by ``make signoff SIGNOFF_ARGS=--record``, which are those of the run "Sign-off extraction" unchanged. The
+run "Extraction correlation" recorded those of release 2.4
 before it, the run "Memory clock gating" those of release 2.3, the run "Balanced scan chains" those of release 2.2, the run "Hold recovery" those of release 2.1, and the run "Signing off 2.0" those of the run "Closing 2.0"
 for release 2.0, and the run "Copies of clock gates" and the first sign-off build of the run "Memory clock gate trials"
 recorded their own in their clones only. The sign-off compares later runs with it.
