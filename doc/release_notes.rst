@@ -16,7 +16,7 @@ of that commit.
 =======  ===========  ========================  ================================================
 Release  Commit       Signed off in run record  Build from a clean clone
 =======  ===========  ========================  ================================================
-2.5.1    e3f0105      "Scan enable phase"       ``git checkout e3f0105``, then ``make signoff``
+2.5.1    0c73463      "Scan enable phase"       ``git checkout 0c73463``, then ``make signoff``
 2.5      0d158b1      "Sign-off extraction"     ``git checkout 0d158b1``, then ``make signoff``
 2.4      d7bb59e      "Extraction correlation"  ``git checkout d7bb59e``, then ``make signoff``
 2.3      ccb830e      "Memory clock gating"     ``git checkout ccb830e``, then ``make signoff``
@@ -46,8 +46,11 @@ Release 2.5.1 corrects the memory clock gate checks, which failed on a legal inp
 adds a test of that input. Only assertions change in the RTL. Synthesis gives the same netlist, and the
 layout is release 2.5's byte for byte. The run "Scan enable phase" rebuilt commit e3f0105 from a clean
 clone with ``make signoff SIGNOFF_ARGS=--record``: the sign-off ended in SIGNOFF PASS with 28 checks and
-every own check passed, in 72.3 minutes, 53.2 of them in the sign-off command. Release 2.5.1 is the commit
-that adds the run record and the documents to commit e3f0105 and changes no stage of the flow.
+every own check passed, in 72.3 minutes, 53.2 of them in the sign-off command. Release 2.5.1 is commit
+0c73463, which adds the run record and the documents to commit e3f0105 and changes no stage of the flow.
+``signoff run signoff/azulite_hle.toml --release`` on the same build at 0c73463 ended in SIGNOFF PASS with
+29 checks, the record among them, in 42.4 minutes. CI (``.ci/run``) passed all nine steps on 0c73463 in a
+clean clone with an empty HOME, in 19.9 minutes, beside the release run.
 
 What changed from release 2.5:
 

@@ -86,6 +86,15 @@ minutes against 19.4 for release 2.5. Its gate-level runs ended at 907 s and its
 2,744 s, and two single-threaded timing sessions ran for over 20 minutes each. The cause of the slowdown
 was not traced.
 
+``signoff run signoff/azulite_hle.toml --release`` then judged the same build in 42.4 minutes, after the
+clone had moved to the release commit 0c73463, which adds this record and the documents::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS azulite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI passed all nine steps on 0c73463 in a clean clone with an empty HOME, in 19.9 minutes, with the
+release run on the same machine.
+
 The new checks and the extra bench change these sign-off figures, which are not recorded:
 
 ===========================================  ============================  ============================

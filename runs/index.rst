@@ -289,7 +289,8 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
    * - :doc:`026-scan-enable-phase`
      - e3f0105
      - GDS, views and the whole sign-off on release 2.5's layout, byte for byte: SIGNOFF PASS, 28 passed;
-       every own check passed, the extra bench fails on the earlier memory gate checks
+       every own check passed, the extra bench fails on the earlier memory gate checks; release run on
+       0c73463 SIGNOFF PASS, 29 passed
      - +119.7 / +200.2; shift +362.1
      - 0
      - +8.5 at FF
