@@ -168,6 +168,7 @@ flow: final views $(BUILD_DIR)/route/congestion.png
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
+	@mkdir -p build
 	@date +%s > build/signoff_start
 	$(MAKE) clean-flow
 	$(MAKE) flow
