@@ -1064,9 +1064,12 @@ signoff/azulite_hle.toml``, which ``make signoff`` runs after a clean
 rebuild. The README gives the state of the sign-off, and the README in tools/
 names the tools that run each step.
 
-The run "Scan enable phase" of release 2.5.1 ended SIGNOFF PASS with 28
-checks, every own check passed, and its release run on the same build
-passed 29. The run "Sign-off extraction" of release 2.5 did the same. The
+The run "Clean checkout" of release 2.5.2 ended SIGNOFF PASS with 27
+checks, in a clone without the locked limits, so the lock was not compared
+there, and every own check passed. The run "Scan enable phase" of release
+2.5.1 ended SIGNOFF PASS with 28 checks, every own check passed, and its
+release run on the same build passed 29. The run "Sign-off extraction" of
+release 2.5 did the same. The
 runs "Extraction correlation" of
 release 2.4, "Memory clock gating" of release 2.3,
 "Balanced scan chains" of release 2.2, "Hold recovery" of release 2.1 and

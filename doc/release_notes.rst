@@ -11,13 +11,17 @@ Building a release
 ==================
 
 Every release builds from a clean clone of its commit with ``make signoff``, and is judged by the limits
-of that commit.
+of that commit. Releases 2.5 and 2.5.1 stop at the first line of ``make signoff`` in a clone without a
+build folder, so make one first (``mkdir build``) or link build/ to a folder on another disk.
+Releases before 2.5 were signed off with build/ linked to another disk, and none was tried in a clone
+without a build folder.
 
-=======  ===========  ========================  ================================================
+=======  ===========  ========================  ====================================================================
 Release  Commit       Signed off in run record  Build from a clean clone
-=======  ===========  ========================  ================================================
-2.5.1    0c73463      "Scan enable phase"       ``git checkout 0c73463``, then ``make signoff``
-2.5      0d158b1      "Sign-off extraction"     ``git checkout 0d158b1``, then ``make signoff``
+=======  ===========  ========================  ====================================================================
+2.5.2    66984bc      "Clean checkout"          ``git checkout 66984bc``, then ``make signoff``
+2.5.1    0c73463      "Scan enable phase"       ``git checkout 0c73463``, ``mkdir build``, then ``make signoff``
+2.5      0d158b1      "Sign-off extraction"     ``git checkout 0d158b1``, ``mkdir build``, then ``make signoff``
 2.4      d7bb59e      "Extraction correlation"  ``git checkout d7bb59e``, then ``make signoff``
 2.3      ccb830e      "Memory clock gating"     ``git checkout ccb830e``, then ``make signoff``
 2.2      9589e21      "Balanced scan chains"    ``git checkout 9589e21``, then ``make signoff``
@@ -26,7 +30,7 @@ Release  Commit       Signed off in run record  Build from a clean clone
 1.2      7de928f      "Update lock ECO"         ``git checkout 7de928f``, then ``make signoff``
 1.1      37e036b      "Closing 1.1"             ``git checkout 37e036b``, then ``make signoff``
 1.0      8d82567      "Closing"                 ``git checkout 8d82567``, then ``make signoff``
-=======  ===========  ========================  ================================================
+=======  ===========  ========================  ====================================================================
 
 A release commit adds its run records and documents to the layout commit that its sign-off run rebuilt,
 and changes no stage of the flow beyond a comment, so ``make flow`` gives the same final DEF. Release 2.3
@@ -35,9 +39,29 @@ b360fa3. Release 1.2's ``make signoff`` builds release 1.1 and then the ECO on i
 machine. The outline is that of the RTL freeze of release 1.0. The RTL of releases 2.0 to 2.2 is frozen at
 commit 81a7d5d, and after freeze an RTL change needs a reason from a report, a review or a failing test:
 release 2.3 changes the memory wrappers for the power report of the run "Balanced scan chains", and
-release 2.4 and release 2.5 change no RTL. Release 2.5.1 changes only assertions, for a failing test.
+release 2.4 and release 2.5 change no RTL. Release 2.5.1 changes only assertions, for a failing test,
+and release 2.5.2 changes only the first lines of ``make signoff``.
 Release 2.4's commit still builds with the layout tool's own extraction, which it sets in tools/, and on
 this machine it gave its final DEF again (md5 6ce2563c).
+
+Release 2.5.2
+=============
+
+Release 2.5.2 lets ``make signoff`` start in a clean clone that has no build folder, where release 2.5.1
+stopped at its first line. Nothing else changes, and the layout is release 2.5's byte for byte. The run
+"Clean checkout" rebuilt commit 66984bc from a clean clone with no build folder with ``make signoff
+SIGNOFF_ARGS=--record``: the sign-off ended in SIGNOFF PASS with 27 checks, the lock not compared in
+that clone, and every own check passed, in 59.5 minutes, 42.3 of them in the sign-off command. Release
+2.5.2 is the commit that adds the run record and the documents to commit 66984bc and changes no stage
+of the flow.
+
+What changed from release 2.5.1:
+
+* ``make signoff`` makes build/ before it writes the start time there.
+
+The function, ports, timing targets, outline, pin plan, scan chains, locked bench, model and limits of
+release 2.5.1 apply unchanged, and every timing, power, drop, cell, coverage and mutant figure is
+release 2.5.1's.
 
 Release 2.5.1
 =============

@@ -298,9 +298,21 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
      - 0
      - 54,066 (516 spare)
      - 27,593 (9,803 cells, 17,790 macros)
+   * - :doc:`027-clean-checkout`
+     - 66984bc
+     - GDS, views and the whole sign-off from a clean clone with no build folder, on release 2.5's layout
+       byte for byte: SIGNOFF PASS, 27 passed, lock not compared; every own check passed
+     - +119.7 / +200.2; shift +362.1
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 54,066 (516 spare)
+     - 27,593 (9,803 cells, 17,790 macros)
 
-runs/signoff.csv holds the figures that the sign-off recorded in the run "Scan enable phase", written
-by ``make signoff SIGNOFF_ARGS=--record``, which are those of the run "Sign-off extraction" unchanged. The
+runs/signoff.csv holds the figures that the sign-off recorded in the run "Clean checkout", written
+by ``make signoff SIGNOFF_ARGS=--record``, which are those of the runs "Scan enable phase" and
+"Sign-off extraction" unchanged. The
 run "Extraction correlation" recorded those of release 2.4
 before it, the run "Memory clock gating" those of release 2.3, the run "Balanced scan chains" those of release 2.2, the run "Hold recovery" those of release 2.1, and the run "Signing off 2.0" those of the run "Closing 2.0"
 for release 2.0, and the run "Copies of clock gates" and the first sign-off build of the run "Memory clock gate trials"
