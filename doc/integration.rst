@@ -1066,7 +1066,8 @@ names the tools that run each step.
 
 The run "Clean checkout" of release 2.5.2 ended SIGNOFF PASS with 27
 checks, in a clone without the locked limits, so the lock was not compared
-there, and every own check passed. The run "Scan enable phase" of release
+there, and every own check passed. Its release run on the same build, in
+a clone with the locked limits, passed 29. The run "Scan enable phase" of release
 2.5.1 ended SIGNOFF PASS with 28 checks, every own check passed, and its
 release run on the same build passed 29. The run "Sign-off extraction" of
 release 2.5 did the same. The

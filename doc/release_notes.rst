@@ -19,7 +19,7 @@ without a build folder.
 =======  ===========  ========================  ====================================================================
 Release  Commit       Signed off in run record  Build from a clean clone
 =======  ===========  ========================  ====================================================================
-2.5.2    66984bc      "Clean checkout"          ``git checkout 66984bc``, then ``make signoff``
+2.5.2    0f6b5f0      "Clean checkout"          ``git checkout 0f6b5f0``, then ``make signoff``
 2.5.1    0c73463      "Scan enable phase"       ``git checkout 0c73463``, ``mkdir build``, then ``make signoff``
 2.5      0d158b1      "Sign-off extraction"     ``git checkout 0d158b1``, ``mkdir build``, then ``make signoff``
 2.4      d7bb59e      "Extraction correlation"  ``git checkout d7bb59e``, then ``make signoff``
@@ -52,8 +52,11 @@ stopped at its first line. Nothing else changes, and the layout is release 2.5's
 "Clean checkout" rebuilt commit 66984bc from a clean clone with no build folder with ``make signoff
 SIGNOFF_ARGS=--record``: the sign-off ended in SIGNOFF PASS with 27 checks, the lock not compared in
 that clone, and every own check passed, in 59.5 minutes, 42.3 of them in the sign-off command. Release
-2.5.2 is the commit that adds the run record and the documents to commit 66984bc and changes no stage
-of the flow.
+2.5.2 is commit 0f6b5f0, which adds the run record and the documents to commit 66984bc and changes no
+stage of the flow. ``signoff run signoff/azulite_hle.toml --release`` on the same build at 0f6b5f0, in a
+clone with the locked limits, ended in SIGNOFF PASS with 29 checks, the lock and the record among them,
+in about 46 minutes. CI (``.ci/run``) passed all nine steps on 0f6b5f0 in a clean clone with an empty
+HOME, in 22 minutes, beside the release run.
 
 What changed from release 2.5.1:
 

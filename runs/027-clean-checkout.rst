@@ -36,7 +36,7 @@ which the recipe then made inside the clone, with 8 threads::
   signoff: 59.5 min in all, flow 12.1, sign-off command 42.3, own checks 5.1
 
 The clone stood in a folder with no locked limits beside it, so this run did not compare the lock. The
-release run on the same build, from a clone that has them, compares it. Every own check passed, and each bad-input
+release run on the same build, from a clone that has them, compared it. Every own check passed, and each bad-input
 target failed as it should. The record wrote the 16 figures of runs/signoff.csv unchanged. The placed,
 tree, routed, ECO and final DEF files are release 2.5's byte for byte (md5 d91304b6, 10ad751b,
 adfc5d1d, a4f2547b, a4f2547b), so every timing, power, drop and cell figure is release 2.5's, and
@@ -51,7 +51,18 @@ final DEF                              a4f2547b (with build/)     a4f2547b
 sign-off command                       53.2 min                   42.3 min
 =====================================  =========================  =========================
 
-Nothing else ran beside this build. The sign-off command took 42.3 minutes against 19.4 for release
+``signoff run signoff/azulite_hle.toml --release`` then judged the same build in about 46 minutes, from a
+clone of the release commit 0f6b5f0, which adds this record and the documents, with the locked limits
+beside it::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS azulite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI passed all nine steps on 0f6b5f0 in a clean clone with an empty HOME, in 22 minutes, two more than
+its aim, with the release run on the same machine.
+
+Nothing else ran beside the ``make signoff`` build. The sign-off command took 42.3 minutes against 19.4 for release
 2.5 and 53.2 for release 2.5.1, and the cause of the spread was not traced.
 
 Not checked

@@ -301,7 +301,8 @@ are ideal. Every slack rests on the macros' typical-only views, so it is an esti
    * - :doc:`027-clean-checkout`
      - 66984bc
      - GDS, views and the whole sign-off from a clean clone with no build folder, on release 2.5's layout
-       byte for byte: SIGNOFF PASS, 27 passed, lock not compared; every own check passed
+       byte for byte: SIGNOFF PASS, 27 passed, lock not compared; every own check passed; release run
+       on 0f6b5f0 SIGNOFF PASS, 29 passed, lock among them
      - +119.7 / +200.2; shift +362.1
      - 0
      - +8.5 at FF
